@@ -142,7 +142,8 @@ width of one port.
 
 Every input and output of the request, grant, credit and cell bus interfaces
 is registered at the port. Parity bits make the parity of their whole word
-odd. In functional mode scan_en is 0, scan_in is ignored and scan_out is 0 in
+odd. For grant_data this holds for every word delivered with grant_valid,
+not for the reset value 0. In functional mode scan_en is 0, scan_in is ignored and scan_out is 0 in
 the RTL (the chains are inserted in layout).
 
 3. Clocks, resets and the slot
@@ -153,8 +154,8 @@ the RTL (the chains are inserted in layout).
 
 Each reset input passes through a synchronizer into its own domain
 (three core_clk stages for core_rst_n, two apb_clk stages for apb_rst_n).
-Both assertion and release are synchronous, and every register uses a
-synchronous reset. Both clocks must run during reset.
+Both assertion and release are synchronous, and every register that has a
+reset uses a synchronous one. Both clocks must run during reset.
 
 The minimum length of each reset is given below. It follows from the
 synchronizers and the clock-crossing handshake that a reset must clear, as
@@ -169,7 +170,8 @@ derived in the specification.
      - What it clears
    * - core_rst_n
      - 80 ns (64 core_clk, 8 apb_clk cycles)
-     - All core_clk state: request ports, counter banks, request matrix,
+     - All core_clk state other than the holding registers of the APB
+       crossing: request ports, counter banks, request matrix,
        matcher, credits, grants, cell bus, register file and counters. The
        APB side is left alone apart from the reset status that it sees.
    * - apb_rst_n
@@ -181,7 +183,7 @@ unchanged. The core domain is in reset from the cycle after the third
 core_clk edge that samples core_rst_n low until the cycle after the third
 edge that samples it high. The APB domain is in reset likewise, after two
 apb_clk edges. No port accepts a transfer while the logic behind it is in
-reset: req_ready is low in every cycle in which the core domain is in reset
+reset. req_ready is low in every cycle in which the core domain is in reset
 or its counter banks are initializing (section 3.3), and apb_pready is low in
 every apb_clk cycle in which the APB domain is in reset.
 
@@ -202,10 +204,10 @@ clock edge can thus derive s for every later cycle.
 ------------------
 
 After a core reset each counter bank writes zero counts to all 64 words of
-its SRAM, one word per cycle, in slot cycles 0 to 63 counted from the end of
-reset. req_ready rises in the cycle after the last write (cycle 64 after
-reset, which is s = 0 of slot 4) for every input whose request port is free.
-STATUS.INIT_DONE reads 1 from then on.
+its SRAM, one word per cycle, in the 64 cycles that follow the end of reset
+(cycles 0 to 63). req_ready rises in the cycle after the last write (cycle
+64 after reset, which is s = 0 of slot 4) for every input whose request port
+is free. STATUS.INIT_DONE reads 1 from then on.
 
 4. Request ingress
 ==================
@@ -239,8 +241,10 @@ input's counter bank takes it. req_ready[i] is low while the port register
 holds a message, while input i has already sent a message in the current
 slot, and while the core domain is in reset or initializing. Otherwise it is
 high. The slot of a message is the slot of the cycle in which it was taken,
-so a message taken in cycle 15 of slot n allows another in cycle 0 of slot
-n+1 (if the port register is free again by then).
+so a message taken in cycle 15 of slot n allows another in slot n+1 as soon
+as the port register is free again. The port register holds the first
+message in cycle 0 of slot n+1, so the earliest second handshake is in
+cycle 1.
 
 A message whose parity is even is dropped in the cycle after it is taken. It
 changes no count, adds one to PARITY_ERRORS and sets STATUS.PARITY. It still
@@ -254,7 +258,7 @@ A message with increment 0 is legal and changes no count.
 Each of the 1,024 queues has a 24-bit count of pending cells, 0 after reset.
 An increment adds to the count and saturates at 16,777,215. A saturating
 increment sets STATUS.SATURATED. A grant of the queue subtracts one. A grant
-of a queue whose count is 0 leaves it at 0 and sets STATUS.UNDERFLOW; this
+of a queue whose count is 0 leaves it at 0 and sets STATUS.UNDERFLOW. This
 can only follow an uncorrectable SRAM error (section 7).
 
 4.3 When a count becomes visible to the matcher
@@ -266,14 +270,14 @@ depends on the update queue of the counter bank, which is exact and
 described here so that a reference model can predict every grant.
 
 Bank b serves inputs 4b to 4b+3. Its update queue holds up to QUEUE_DEPTH
-increments (8 in this build), each for one count, in order of arrival.
+increments (4 in this build), each for one count, in order of arrival.
 Each cycle the bank does the following.
 
 1. Issue. At most one operation starts. Pending decrements (section 5.3) go
    first, the lowest input first. Otherwise the oldest queued increment
    starts. An operation is passed over for this cycle if its SRAM word
    ``{input[1:0], output[4:1]}`` is the word being written in this cycle (the
-   operation issued three cycles earlier); the next candidate in the same
+   operation issued three cycles earlier). The next candidate in the same
    order is then tried, and if none remains the cycle is a bubble.
 2. Take. At most one message moves from the bank's request port registers
    into the update queue, the lowest input first. It merges into a queued
@@ -328,8 +332,10 @@ schedule of one slot is as follows.
 At the end of cycle 15 of each slot (and at reset, where both samples are 0)
 the block samples, for every output j, ``out_eligible[j] = OUTPUT_ENABLE[j]
 and outstanding[j] < CAPACITY[j]``, and for every input i,
-``in_eligible[i] = INPUT_ENABLE[i]``. All four iterations of the following
-slot use these samples. A register write, a credit return or an enable
+``in_eligible[i] = INPUT_ENABLE[i]``, from the values held during cycle 15.
+All four iterations of the following slot use these samples. A credit
+return that lowers outstanding[j] at the end of cycle 15 therefore counts
+from the sample after next. A register write, a credit return or an enable
 change during a slot takes effect from the next slot.
 
 5.3 Iterations
@@ -385,7 +391,7 @@ value until the next grant of the same input (0 after reset).
      - 11
      - Makes the parity of bits 11:0 odd
 
-A last flag of 1 does not mean that the queue is now empty: an increment that
+A last flag of 1 does not mean that the queue is now empty. An increment that
 had not completed by the accept step can follow, and a later grant of the
 same queue is then correct.
 
@@ -399,12 +405,15 @@ the number of cells that left output j's egress buffer in a cycle. The port
 is registered, so a return presented in cycle c lowers outstanding[j] at the
 end of cycle c+1. A return larger than outstanding[j] leaves it at 0 and sets
 STATUS.CREDIT. When a return and the slot's grants fall on the same edge,
-both apply.
+the grants are added first, so the count becomes the larger of 0 and
+outstanding + grants - return, and STATUS.CREDIT is set only when the return
+exceeds outstanding + grants. STATUS.CREDIT is set one cycle after that
+edge.
 
 A write of CAPACITY[j] changes only the limit. It never changes
 outstanding[j], so the number of cells on the way to output j never exceeds
-the larger of the old and new capacity. After a core reset CAPACITY is 0 and
-outstanding is 0; software must leave CAPACITY[j] at 0 until the egress
+the larger of the old and new capacity. After a core reset CAPACITY and
+outstanding are 0. Software must leave CAPACITY[j] at 0 until the egress
 buffer of output j has drained, because credits of cells granted before the
 reset are no longer counted.
 
@@ -413,7 +422,7 @@ reset are no longer counted.
 
 Each count is stored with a (30,24) single-error-correcting,
 double-error-detecting code. When an operation reads a count with one
-flipped bit, the count is corrected and the operation goes on; the bank's
+flipped bit, the count is corrected and the operation goes on. The bank's
 ECC_CORRECTED counter rises by one and STATUS.CORRECTED is set. When the read
 finds an uncorrectable error, the count is written back as 0, the
 operation's own delta is dropped, the queue stops requesting, the bank's
@@ -425,7 +434,7 @@ and sees no error.
 ECC_INJECT corrupts one stored codeword for test. When armed, the next count
 update written by the selected bank (not an initialization write) has bit 0
 of its codeword inverted, and bit 1 as well if DOUBLE is set. The ARM bit
-then clears. The count and the matrix take the correct new value; only the
+then clears. The count and the matrix take the correct new value. Only the
 stored copy is wrong, and the next operation on that count that reads the
 SRAM sees the error.
 
@@ -449,17 +458,19 @@ cycle in which apb_pready is high. Every access crosses into the core domain
 by a request and acknowledge handshake, so a transfer takes about five
 apb_clk cycles. Address bits 1:0 are ignored.
 
-A transfer ends with apb_pslverr high, and has no effect, in these cases:
+A transfer ends with apb_pslverr high in these cases:
 
-* the address is not in the register map;
+* the address is not in the register map
 * the core domain is in reset, as seen through the reset status
   synchronizer in the APB domain (which is "in reset" while the APB domain
-  itself is in reset);
-* a core reset arrives while the transfer waits for the core domain.
-  A write may or may not have taken effect.
+  itself is in reset)
+* a core reset arrives while the transfer waits for the core domain
+
+In the first two cases the transfer has no effect. In the third a write may
+or may not have taken effect.
 
 A transfer in the first cycle after either reset ends is served normally
-once both domains are out of reset; while the APB domain is still leaving
+once both domains are out of reset. While the APB domain is still leaving
 reset, apb_pready stays low and the transfer waits.
 
 9.2 Register map
@@ -493,7 +504,7 @@ sets the counter to 0.
      - RW1C, RO
      - 0
      - 0 PARITY, 1 CORRECTED, 2 UNCORRECTABLE, 3 SATURATED, 4 UNDERFLOW,
-       5 CREDIT (sticky, write 1 to clear); 8 INIT_DONE (read only)
+       5 CREDIT (sticky, write 1 to clear), 8 INIT_DONE (read only)
    * - 0x00C
      - ECC_INJECT
      - RW
@@ -538,7 +549,7 @@ follows.
    * - CAPACITY written while cells are outstanding
      - outstanding is unchanged (section 6)
    * - Counter written in the cycle it counts an event
-     - The write wins and the counter reads 0; the event is lost
+     - The write wins, so the counter reads 0 and the event is lost
    * - STATUS bit cleared in the cycle its event recurs
      - The bit stays set
    * - ECC_INJECT written while armed
@@ -546,9 +557,9 @@ follows.
    * - Increment and grant of one queue in one cycle
      - Both are applied, in either order (section 4.3)
    * - Two operations on one SRAM word
-     - Serialized by the update queue; the result is their sum
+     - Serialized by the update queue, with their sum as the result
    * - Increment in flight when its queue is granted
-     - last reflects only completed updates; a later grant can follow
+     - last reflects only completed updates, and a later grant can follow
    * - Access while the core domain is in reset
      - apb_pslverr, no effect
    * - Request while the core domain is in reset or initializing

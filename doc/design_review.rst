@@ -1,0 +1,206 @@
+=======================================
+Pontarlier-SCH scheduler: design review
+=======================================
+
+1. Findings
+===========
+
+The plan of the scheduler was reviewed twice against the requirements,
+and more faults were found while it was turned into the specification.
+Each finding is listed below with its failing case, its severity, the fix
+as built and the bench run or flow run that covers it. DR-1 to DR-12 come
+from the first review, DR-13 to DR-16 from the second, and DR-17 to DR-21
+from the specification work. Section numbers refer to "Pontarlier-SCH
+scheduler: specification".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - DR-1
+     - At QUEUE_DEPTH 4, inputs 0 to 3 of one bank send at s = 15 and
+       again at s = 0, and eight messages reach a queue whose ready was
+       computed when it was empty, so three are lost.
+     - High
+     - The port register holds a message until the update queue takes it,
+       req_ready is low while it holds one, and the queue takes one message
+       per cycle only into a matching or free entry (section 6.4).
+     - burst, at QUEUE_DEPTH 4 and at the chosen depth, with count
+       conservation checked by the scoreboard
+   * - DR-2
+     - Queue (5, 9) holds one cell and input 5 sends an increment for it
+       at s = 13, but the grant step at s = 0 still reads last = 1 and the
+       link layer is told that the queue is empty.
+     - Medium
+     - last is captured at the accept step and means that the completed
+       count was one, so a later grant of the same queue can follow.
+     - last_flag
+   * - DR-3
+     - Inputs 0 to 3 of bank 0 send at s = 13, and input 3, taken last,
+       requests an idle output. Its matrix bit appears after the last grant
+       step of the next slot, so the grant leaves 28 cycles after the
+       request, close to the limit of 30.
+     - Medium
+     - Increments issue oldest first, the budget is derived (section 8),
+       and a stage added on the path needs a new budget.
+     - latency, and the bank model
+   * - DR-4
+     - A decrement writes half 0 of a word while an increment of half 1
+       reads the same word in the same cycle, and the macro does not
+       define the read data.
+     - Medium
+     - The issue stage passes over an operation whose word is written in
+       that cycle.
+     - random, with adjacent outputs of one input back to back, against
+       the SRAM model that flags the case
+   * - DR-5
+     - A double error in half 0 zeroes the whole word while the matrix
+       keeps the request of half 1, whose next grant wraps its count to
+       16,777,215 and drains the output's credit with phantom grants.
+     - High
+     - Each half is its own codeword and is written back as 0 by a masked
+       write with its own matrix update. A decrement of 0 stays 0.
+     - ecc
+   * - DR-6
+     - A core reset clears the read data and the acknowledge while the APB
+       side synchronizes the acknowledge, and the read ends with OKAY and
+       zero or changing data.
+     - High
+     - The holding registers have no reset, and the APB side ends an
+       outstanding request with apb_pslverr once the core reset status is
+       set.
+     - resets, with a core reset in each apb_clk cycle of a read and of a
+       write
+   * - DR-7
+     - Pointers, credits and grant registers sit behind clock gates that
+       open only at s = 8 and 9, while the slot counter stays at 0 in
+       reset, so grant_valid is unknown for up to nine cycles after it.
+     - Medium
+     - Each clock gate's enable includes its domain's synchronized reset.
+     - Four-state simulation after reset, and resets with a core reset in
+       every slot cycle
+   * - DR-8
+     - An APB setup phase in the 10 to 20 ns before the APB side sees a
+       core reset raises a request that is never acknowledged, so
+       apb_pready stays low for the whole reset.
+     - Medium
+     - The status synchronizer resets to the in-reset value, an outstanding
+       request ends with apb_pslverr, and the core reset lasts at least
+       80 ns (section 2.2).
+     - resets, with apb_rst_n released first and an access in its first
+       cycle, and random_start
+   * - DR-9
+     - A 5 um bus column over the 71 um between the bands holds 355 um2,
+       and one register stage needs 302 um2 before drivers, repeaters and
+       taps.
+     - High
+     - The columns are 10 um wide (710 um2), and the bus is budgeted at
+       about 4,600 placed cells.
+     - Placement run, floorplan check
+   * - DR-10
+     - An outline sized on the first netlist misses 0.07 um2 per flop for
+       the scan swap and 0.8 points of taps, so the placed design reads
+       about 52% against a frozen 47%.
+     - Medium
+     - Starting utilization counts the cells after the scan swap, the taps
+       and the macros at the start of placement.
+     - Floorplan check against sign-off's utilization figure
+   * - DR-11
+     - With about 1,250 sinks per slice, the clock levels below each spine
+       tap carry about 3,000 um of wire against the spine's 240 um and may
+       route on M4, and apb_clk is not covered.
+     - Medium
+     - A trunk is every clock net above the last buffer level, of both
+       clocks, routed on M5 to M7.
+     - Trunk-share check on the routed design
+   * - DR-12
+     - The typical-only SRAM is derated 10% late at SS and 10% early at
+       FF but only 5% on the other sides, which sign-off's 10% rule for
+       typical-only instances does not accept.
+     - High
+     - The SRAM takes 0.90 early and 1.10 late at every corner, with the
+       aging derate on top (section 15).
+     - SDC read at each corner
+   * - DR-13
+     - Output j has capacity 1 and inputs 0 and 1 are backlogged for it.
+       Its credit returns at s = 3, so it grants input 0 in iteration 3 of
+       every slot, and its pointer, which moves only for iteration-1
+       matches, never reaches input 1.
+     - High
+     - Eligibility of every output and input is sampled once at the end of
+       s = 15 and used in all four iterations.
+     - random, with outputs of capacity 1 and returns after s = 0
+   * - DR-14
+     - Output j has capacity 8 and 5 cells outstanding. A rewrite of 8
+       that reloads the credit count, or a core reset followed by a
+       restored capacity, lets 13 cells head for an 8-cell buffer.
+     - High
+     - Each output keeps an outstanding count that a CAPACITY write does
+       not change, and software keeps CAPACITY at 0 after a core reset
+       until the egress buffer drains.
+     - apb, with CAPACITY written while cells are outstanding, and resets
+   * - DR-15
+     - During an APB read of a capacity of 8 the core raises its
+       acknowledge and then enters reset. The clock gate of the read-data
+       register, opened by the reset, loads 0, and the read ends with 0
+       and no error.
+     - High
+     - The holding registers have no clock gate and load through a plain
+       load enable, which a reset never asserts.
+     - resets, with a core reset in each apb_clk cycle of a read
+   * - DR-16
+     - 65 messages of 262,143 cells to one queue pass 16,777,215, and a
+       wrapping count drops the queue from the matrix with millions of
+       cells pending.
+     - Medium
+     - Counts and merged increments saturate at 16,777,215 and set the
+       sticky STATUS.SATURATED.
+     - burst, with the largest increments to one queue until it saturates
+   * - DR-17
+     - A queued increment of queue (1, 4) issues at s = 2, the cycle in
+       which the iteration-1 decrement of (1, 4) becomes pending. Merged
+       into the issuing entry, the decrement is lost and a cell that does
+       not exist is granted later.
+     - High
+     - Decrements never merge with increments. The order of the two is
+       free, because every grant follows a completed count of at least one
+       and only the input's own decrement can lower it.
+     - random, last_flag, and the bank model
+   * - DR-18
+     - A message for count (2, 7) arrives in the cycle in which the queued
+       entry of (2, 7) issues. Merged into that entry, it is added after
+       the pipeline has read the delta, and its cells are lost.
+     - High
+     - A message merges only into an entry that does not issue in the same
+       cycle, and an issuing entry counts as free.
+     - random, and the bank model
+   * - DR-19
+     - Two operations on one count issue in cycles c and c+1. The second
+       reads the SRAM before the first writes it, and forwarding into the
+       decode stage alone misses the first result.
+     - High
+     - The write stage forwards into the decode stage and into the add
+       stage (section 6.5).
+     - random, with increments of one count in consecutive cycles, and the
+       bank model
+   * - DR-20
+     - An operation writes 0 for an uncorrectable count, and the next
+       operation on it, issued a cycle later, takes the forwarded 0 while
+       its own SRAM read still shows the bad word, so the error is counted
+       twice and a second delta is dropped.
+     - Medium
+     - Errors are checked only on a count read from the SRAM.
+     - ecc, with operations back to back on a corrupted count
+   * - DR-21
+     - An uncorrectable error zeroes queue (3, 6) between the grant step
+       and the accept step that match it, which breaks the plan's rule that
+       only decrements of matched inputs clear bits during matching.
+     - Low
+     - The rule names the exception, and the grant's decrement of 0 stays 0
+       and sets STATUS.UNDERFLOW.
+     - ecc

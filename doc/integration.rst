@@ -1,0 +1,277 @@
+=============================================
+Pontarlier-SCH scheduler: integration notes
+=============================================
+
+1. Block
+========
+
+The scheduler is delivered as one hard block, ``scheduler``, built flat in
+the ASAP7 kit. It sits between the link-layer receive block to the west and
+the cell crossbar to the east. Its behaviour at the ports is specified in
+"Pontarlier-SCH scheduler: ports and registers", and its structure in
+"Pontarlier-SCH scheduler: specification".
+
+The block is delivered with the views listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Contents
+   * - GDS
+     - Layout of the block
+   * - LEF
+     - Outline, pins and obstructions
+   * - Liberty
+     - Timing of the block at the SS and FF corners
+   * - Netlist
+     - Final netlist with scan chains
+   * - SPEF
+     - Extracted parasitics
+   * - SDC
+     - Constraints of the func and shift modes, with the derates
+
+2. Clocks
+=========
+
+The block has two clocks, listed below. Both enter at the centre of the
+south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Clock
+     - func
+     - shift
+     - Notes
+   * - core_clk
+     - 800 MHz
+     - 100 MHz
+     - Drives all logic except the APB bridge
+   * - apb_clk
+     - 100 MHz
+     - 100 MHz
+     - Asynchronous to core_clk
+
+Both clocks must run while either reset is asserted. The insertion delay of
+each clock inside the block is at most 350 ps, with at most 80 ps of skew.
+The port budgets in section 4 count from the mean clock arrival at the
+block's port registers. The chip clock tree must therefore be balanced to
+the block's insertion delay, so that the neighbours' registers and the
+block's port registers see the same edge together.
+
+3. Resets
+=========
+
+Both resets are active low and may be asserted and released at any time.
+Each is synchronized inside the block, and its path from the pin to the
+first synchronizer stage is held within 1.25 ns. The minimum lengths and
+the effect of each reset are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Reset
+     - Minimum low time
+     - Effect
+   * - core_rst_n
+     - 80 ns (64 core_clk, 8 apb_clk)
+     - Clears every core_clk register that has a reset. req_ready is low
+       from the first cycle in which the core domain is in reset, and
+       grant_valid, grant_data and cell_bus_out are 0 from the next. APB
+       transfers end with apb_pslverr once the APB side sees the reset.
+   * - apb_rst_n
+     - 40 ns (4 apb_clk)
+     - Clears the APB bridge. apb_pready is low throughout. The core
+       ports go on unchanged.
+
+A reset of one domain leaves the other domain's registers unchanged. The
+core domain leaves reset three core_clk edges after core_rst_n is first
+sampled high, and slot 0 begins in the next cycle. The counter banks then
+initialize for 64 cycles, and req_ready rises at s = 0 of slot 4. If
+apb_rst_n is released first, every APB transfer ends with apb_pslverr until
+the core reset status clears.
+
+4. Port timing
+==============
+
+The block is timed with the budgets below. Each is the delay outside
+the block in the func mode, from the mean clock arrival at the port
+registers, and the neighbour's logic and the chip wiring must fit within
+it. Every port is timed with a BUFx2_ASAP7_75t_L driver and a 5 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 40
+
+   * - Ports
+     - Direction
+     - Budget
+     - Clock
+   * - req_valid, req_data
+     - In
+     - 500 ps
+     - core_clk
+   * - req_ready
+     - Out
+     - 500 ps
+     - core_clk
+   * - grant_valid, grant_data
+     - Out
+     - 550 ps
+     - core_clk
+   * - credit_return
+     - In
+     - 600 ps
+     - core_clk
+   * - cell_bus_in
+     - In
+     - 625 ps
+     - core_clk
+   * - cell_bus_out
+     - Out
+     - 625 ps
+     - core_clk
+   * - apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata
+     - In
+     - 4 ns
+     - apb_clk
+   * - apb_prdata, apb_pready, apb_pslverr
+     - Out
+     - 4 ns
+     - apb_clk
+   * - scan_en, scan_in
+     - In
+     - 4 ns
+     - core_clk, chain 15 on apb_clk, shift mode
+   * - scan_out
+     - Out
+     - 4 ns
+     - core_clk, chain 15 on apb_clk, shift mode
+
+Every request, grant, credit and cell bus port is registered inside the
+block, so no path runs through it from one port to another.
+
+5. Edges and layers
+===================
+
+The pins are placed as listed below. W is the die width, which is fixed at
+the first synthesis and given in the LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 14 32
+
+   * - Edge
+     - Ports
+     - Layers
+     - Order
+   * - North
+     - req_valid, req_ready, req_data, grant_valid, grant_data
+     - M5, M7
+     - Input i centred at x = (i + 0.5) W / 32
+   * - South
+     - credit_return
+     - M5, M7
+     - Output j centred at x = (j + 0.5) W / 32
+   * - South
+     - APB, scan_en, scan_in, scan_out, core_clk, core_rst_n, apb_clk,
+       apb_rst_n
+     - M5, M7
+     - At the centre
+   * - West
+     - cell_bus_in
+     - M4, M6
+     - Over the whole edge
+   * - East
+     - cell_bus_out
+     - M4, M6
+     - Over the whole edge
+
+Signals and clocks use M1 to M7 inside the block, and its power grid uses
+M8 and M9.
+
+6. Power
+========
+
+The block has one supply, VDD and VSS, with its power pins on the M9 straps
+of its grid. The grid uses M8 and M9 above the M1 and M2 rails. The block's
+static IR drop is at most 2% per rail, measured from its M9 pins with 3 mW
+taken for each of the eight SRAMs. The drop of the chip grid up to those
+pins adds to it, so the chip's own IR budget must leave room for the
+block's 2%.
+
+7. Cell bus
+===========
+
+cell_bus_out in cycle c+2 equals cell_bus_in in cycle c. The latency is
+exactly two core_clk cycles, with one register stage at the west edge and
+one at the east edge. The bus has no handshake,
+is never stalled and is not clock gated. A core reset clears both stages,
+so cell_bus_out is 0 during the reset and for two cycles after it, and the
+cells on the bus in that time are lost.
+
+8. Software rules
+=================
+
+Software must follow the rules below. Registers are specified in
+"Pontarlier-SCH scheduler: ports and registers", section 9.
+
+* After a core reset CAPACITY is 0 for every output, so no output is
+  granted. Keep CAPACITY[j] at 0 until the egress buffer of output j has
+  drained, and then write its capacity in cells. Cells granted before the
+  reset are not counted by the block.
+* A CAPACITY write changes only the limit. Cells already granted still
+  count against the new value.
+* Enable and capacity writes take effect from the next eligibility
+  sample, at the end of a slot.
+* Rewrite the configuration after every core reset. A write that meets a
+  core reset ends with apb_pslverr and may or may not have taken effect.
+* An access to an unmapped address, or while the core is in reset, ends
+  with apb_pslverr and has no effect.
+* STATUS bits are sticky and cleared by writing 1. Counters stop at their
+  largest value and are cleared by any write, and an event in the cycle of
+  that write is lost.
+* ECC_INJECT corrupts a stored count and is meant for test only. An
+  uncorrectable error sets the count of one queue to 0, and the block does
+  not recover the cells of that queue by itself.
+
+9. Scan
+=======
+
+The block has 16 scan chains with their ports on the south edge. Chains 0
+to 14 are clocked by core_clk and chain 15 by apb_clk. The modes are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 20 38
+
+   * - Mode
+     - scan_en
+     - Clocks
+     - Resets
+     - scan_in, scan_out
+   * - func
+     - 0
+     - 800 and 100 MHz
+     - As driven
+     - scan_in ignored, scan_out not used
+   * - shift
+     - 1
+     - 100 MHz both
+     - Held high
+     - Shift in and out, 4 ns budgets
+
+Clock gates take scan_en on their test enable, so every flop shifts. A
+capture cycle with scan_en at 0 is covered by the func mode timing. In the
+delivered netlist scan_out carries the chain ends and toggles in the func
+mode, so it must not be used there.
+
+10. Sign-off status
+===================
+
+The sign-off status of this release is given in the README.

@@ -1,0 +1,1165 @@
+=======================================
+Pontarlier-SCH scheduler: specification
+=======================================
+
+1. Design
+=========
+
+The scheduler matches the 32 inputs of a scheduled fabric element to its 32
+outputs once per cell slot. A slot is 16 core_clk cycles, which is 20 ns at
+800 MHz and one 256-byte cell at the link rate of 102.4 Gb/s. Inputs report
+new cells as increments of the count of a virtual output queue (input i,
+output j). The 1,024 counts are kept in eight SRAM counter banks, and a flop
+matrix holds whether each queue is non-empty and whether it holds exactly
+one cell. An iterative round-robin matcher with four grant and accept
+iterations pairs inputs with outputs that hold egress credit. Each match
+leaves as a grant on the input's grant port and goes back to its counter
+bank as a decrement.
+
+A 576-bit cell bus of the link layer passes through the block from west to
+east in exactly two register stages. Control and status registers sit
+behind an APB port on a clock of their own. The neighbours are the link-layer
+receive block to the west and the cell crossbar to the east.
+
+The block is built flat as one level, ``scheduler``, in the ASAP7 kit. It
+is hardened for a 15-year central-office life, so its timing carries aging
+derates on top of on-chip variation. Its main figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Figure
+     - Value
+   * - Core clock
+     - core_clk, 800 MHz (1.25 ns)
+   * - Control clock
+     - apb_clk, 100 MHz, asynchronous to core_clk
+   * - Cell slot
+     - 16 core_clk cycles (20 ns)
+   * - Sustained throughput
+     - 32 request updates and 32 grants per slot
+   * - Uncontended latency
+     - At most 30 cycles from request to grant (28 by design, section 8)
+   * - Queues
+     - 1,024 counts of 24 bits, SEC-DED protected
+   * - Size
+     - About 50,000 placed standard cells and eight 64x64 SRAM macros
+   * - Outline
+     - Rectangle of about 2:1, wider east to west, 47% starting utilization
+   * - Timing corners
+     - Setup at SS 0.63 V 100 C, hold at SS and FF
+   * - Layers
+     - Signals and clocks on M1 to M7, power grid on M8 and M9
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The two clocks are listed below. They are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 14 12 32
+
+   * - Clock
+     - Period, func
+     - Period, shift
+     - Setup uncertainty
+     - Hold uncertainty
+     - Logic
+   * - core_clk
+     - 1.25 ns
+     - 10 ns
+     - 38 ps
+     - 8 ps
+     - Request ports, counter banks, matrix, matcher, credits, grants,
+       cell bus, register file
+   * - apb_clk
+     - 10 ns
+     - 10 ns
+     - 300 ps
+     - 8 ps
+     - APB bridge
+
+Every signal that crosses between the clocks goes through a synchronizer,
+or is held stable by a holding register while a synchronized qualifier
+selects it (section 10). The crossings and the asynchronous reset inputs are
+bounded by a maximum delay of one core_clk period (1.25 ns) and are not
+checked for hold.
+
+2.2 Resets
+----------
+
+Both resets are active low and asynchronous at the pins. Each passes a
+synchronizer into its own domain, three core_clk stages for core_rst_n and
+two apb_clk stages for apb_rst_n, so that assertion and release are both
+synchronous inside. Every register that has a reset uses a synchronous one,
+because no ASAP7 scan flop has an asynchronous reset. Both clocks must run
+while either reset is asserted.
+
+A reset must stay low until every synchronizer and handshake that it
+clears has settled. The steps are listed below. Each synchronizer is
+counted as its stages plus one period, because its first sample can miss a
+change that comes close to an edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Reset
+     - Step
+     - Time
+   * - core_rst_n
+     - The reset synchronizer (three stages) puts the core domain in reset
+     - 4 core_clk, 5 ns
+   * -
+     - The reset status synchronizer in apb_clk (two stages) sets its
+       output
+     - 3 apb_clk, 30 ns
+   * -
+     - The APB side ends an outstanding request with apb_pslverr and
+       lowers its request
+     - 1 apb_clk, 10 ns
+   * -
+     - The request synchronizer in core_clk (two stages) sees the request
+       low
+     - 3 core_clk, 3.75 ns
+   * -
+     - Needed
+     - 48.75 ns
+   * - apb_rst_n
+     - The reset synchronizer (two stages) puts the APB domain in reset
+     - 3 apb_clk, 30 ns
+   * -
+     - The next apb_clk edge clears the bridge's request
+     - 1 apb_clk, 10 ns
+   * -
+     - The request synchronizer in core_clk sees the request low
+     - 3 core_clk, 3.75 ns
+   * -
+     - The core side lowers its acknowledge
+     - 1 core_clk, 1.25 ns
+   * -
+     - After the release the APB domain stays in reset for two apb_clk
+       edges, and its acknowledge synchronizer samples again only then
+     - Less 2 apb_clk, 20 ns
+   * -
+     - Needed
+     - 25 ns
+
+The minimum lengths are set in whole periods of both clocks with the margin
+shown below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 40 24
+
+   * - Reset
+     - Needed
+     - Minimum low time
+     - Margin
+   * - core_rst_n
+     - 48.75 ns
+     - 80 ns (64 core_clk, 8 apb_clk)
+     - 31.25 ns
+   * - apb_rst_n
+     - 25 ns
+     - 40 ns (4 apb_clk, 32 core_clk)
+     - 15 ns
+
+A core reset of this length lasts longer than the status latency into
+apb_clk plus one apb_clk cycle, so the APB side always sees it. An APB
+reset must last until the core side has lowered the acknowledge of an
+abandoned request, because the APB side would otherwise take that
+acknowledge as the end of its next transfer. What each reset clears is
+given in section 11.
+
+2.3 Modes
+---------
+
+The block has the two modes listed below. scan_en is set by case analysis
+in each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 10 20 30
+
+   * - Mode
+     - core_clk
+     - apb_clk
+     - scan_en
+     - Resets
+     - Timed paths
+   * - func
+     - 1.25 ns
+     - 10 ns
+     - 0
+     - As driven
+     - All register paths and every port budget
+   * - shift
+     - 10 ns
+     - 10 ns
+     - 1
+     - Held inactive
+     - Scan paths and the scan ports
+
+3. Ports
+========
+
+The ports are summarized below by interface. Their fields and behaviour are
+specified in "Pontarlier-SCH scheduler: ports and registers". Each budget
+is the delay outside the block, counted from the mean clock arrival at the
+port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 12 12 26
+
+   * - Interface
+     - Ports
+     - Pins
+     - Edge
+     - Budget
+   * - Request ingress
+     - req_valid, req_ready, req_data
+     - 832
+     - North
+     - In 500 ps, req_ready out 500 ps
+   * - Grant egress
+     - grant_valid, grant_data
+     - 416
+     - North
+     - Out 550 ps
+   * - Credit return
+     - credit_return
+     - 128
+     - South
+     - In 600 ps
+   * - Cell bus
+     - cell_bus_in, cell_bus_out
+     - 576, 576
+     - West, east
+     - In 625 ps, out 625 ps
+   * - APB
+     - apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata,
+       apb_prdata, apb_pready, apb_pslverr
+     - 81
+     - South
+     - In and out 4 ns
+   * - Scan
+     - scan_en, scan_in, scan_out
+     - 33
+     - South
+     - In and out 4 ns, shift mode
+   * - Clocks and resets
+     - core_clk, core_rst_n, apb_clk, apb_rst_n
+     - 4
+     - South
+     - Resets bounded by 1.25 ns
+
+Every port is timed with a BUFx2_ASAP7_75t_L driver and a 5 fF load. Every
+input and output of the request, grant, credit and cell bus interfaces is
+registered at the port.
+
+4. Units
+========
+
+The RTL is split into the units below, one module per file. The estimates
+are synthesized cells. The last column is filled in from the first
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 18 8 33 12 14
+
+   * - Unit
+     - Module
+     - Copies
+     - Contents
+     - Estimate
+     - Measured at first synthesis
+   * - Request ingress
+     - request_ingress
+     - 32
+     - Port register, parity check, one-per-slot throttle
+     - 2,500
+     - To be measured
+   * - Counter bank
+     - counter_bank
+     - 8
+     - SRAM wrapper, update queue, read-modify-write pipeline, SEC-DED
+       codec
+     - 21,000
+     - To be measured
+   * - Request matrix
+     - request_matrix
+     - 1
+     - Request and last flags, row update
+     - 6,000
+     - To be measured
+   * - Matcher
+     - matcher
+     - 1
+     - 32 grant and 32 accept round-robin arbiters, pointers
+     - 13,000
+     - To be measured
+   * - Egress credits
+     - egress_credit
+     - 1
+     - Outstanding counts, eligibility
+     - 2,500
+     - To be measured
+   * - Grant egress
+     - grant_egress
+     - 1
+     - Grant registers, parity
+     - 1,000
+     - To be measured
+   * - Cell bus
+     - cell_bus_stage
+     - 2
+     - One register stage each
+     - 2,300
+     - To be measured
+   * - Control
+     - apb_bridge, control_registers
+     - 1 each
+     - APB bridge, register file, handshake
+     - 2,500
+     - To be measured
+   * - Slot counter
+     - slot_timer
+     - 1
+     - Slot cycle and slot number
+     - 30
+     - To be measured
+   * - Top
+     - scheduler
+     - 1
+     - Reset and status synchronizers
+     - 10
+     - To be measured
+   * - Total
+     -
+     -
+     -
+     - 50,840
+     - To be measured
+
+The estimates count all copies of a unit. The cell bus grows to about 4,600
+placed cells with its port buffers and repeaters. counter_bank contains the
+modules update_queue, secded_encoder and secded_decoder, and matcher
+contains one round_robin_arbiter for each grant and each accept arbiter.
+
+SRAMs, clock gates and synchronizers are used only through their wrappers.
+sram_64x64 holds the fakeregfile_64x64 macro with both of its clocks on
+core_clk. clock_gate holds an ICGx1_ASAP7_75t_L cell whose test enable is
+driven by scan_en. synchronizer is a plain chain of flops with a parameter
+for the number of stages and the reset value.
+
+The size parameter QUEUE_DEPTH is the depth of each bank's update queue. It
+is planned at 8 and accepted from 4 to 16, and each step changes the size
+by about 800 cells over the eight banks. Throughput does not depend on it
+(section 6.4). It is set within that range at the first synthesis, to come
+nearest the specification's 50,000 placed instances.
+
+5. Slot schedule and matching
+=============================
+
+5.1 Slot schedule
+-----------------
+
+The slot cycle s runs from 0 to 15, starting in the first cycle after the
+core reset ends. The work of each unit in one slot is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 30 20
+
+   * - s
+     - Matcher
+     - Counter banks
+     - Credits and grants
+   * - 0, 2, 4, 6
+     - Grant step of iterations 1 to 4, on the live matrix
+     - Increments
+     -
+   * - 1, 3, 5, 7
+     - Accept step of iterations 1 to 4
+     - Increments, decrements of earlier iterations
+     -
+   * - 2, 4, 6, 8
+     - Matches of the previous accept step become pending decrements
+     - Decrements first
+     -
+   * - 8 (end)
+     - Pointers move for matches of iteration 1
+     - Decrements first
+     - Outstanding counts and grant registers updated
+   * - 9
+     -
+     -
+     - grant_valid and grant_data driven for one cycle
+   * - 11
+     -
+     - Last cycle in which a decrement issues
+     -
+   * - 15 (end)
+     - Matches cleared, eligibility sampled for the next slot
+     - Every decrement of the slot has completed
+     -
+
+5.2 Matcher
+-----------
+
+Eligibility is sampled once per slot, at the end of s = 15. An output is
+eligible while OUTPUT_ENABLE is set and its outstanding count is below its
+CAPACITY, and an input is eligible while INPUT_ENABLE is set. All four
+iterations of the next slot use these samples, so a credit that returns
+during a slot counts from the next one.
+
+In a grant step each eligible, unmatched output j picks, among the
+eligible, unmatched inputs whose request bit (i, j) is set, the first one at
+or after its grant pointer G[j]. In the accept step each unmatched input i
+picks, among the outputs that granted it, the first one at or after its
+accept pointer A[i]. The pair is then matched and masked for the rest of the
+slot. The last flag of the match is taken from the matrix in the accept
+cycle. At the end of s = 8, G[j] moves to i+1 and A[i] to j+1 for matches of
+iteration 1 only.
+
+Each step is one cycle. An arbiter finds the first request at or after its
+pointer as a parallel prefix. A thermometer mask from the pointer selects
+the requests at or after it, and a prefix OR over the masked and over the
+unmasked vector finds the first set bit of each. OR is associative, so the
+prefix over 32 bits takes five levels, as the carry computation does in
+"Boolean algebra, Boolean functions and circuits", section "The adder".
+
+5.3 Credits and grants
+----------------------
+
+egress_credit keeps an 8-bit outstanding count per output. It rises by one
+at the end of s = 8 for each matched output and falls by the registered
+credit return in every cycle, stopping at 0. A CAPACITY write changes only
+the limit, never the count. After a core reset software keeps CAPACITY at 0
+until the egress buffer has drained, because the cells granted before the
+reset are no longer counted.
+
+grant_egress loads the grant registers at the end of s = 8 and drives
+grant_valid for one cycle at s = 9. grant_data holds {parity, slot, last,
+output} until the next grant of the same input. The slot field is the slot
+number modulo 32, counted from the end of the core reset.
+
+6. Request ingress and counter banks
+====================================
+
+6.1 Request ingress
+-------------------
+
+Each input has a port register that is loaded at the handshake and holds
+the message until the bank's update queue takes it. Parity is checked on
+the port register in the next cycle. A message with even parity is then
+dropped and counted, and it still counts as the input's message for its
+slot. req_ready is low while the core domain is in reset or the banks are
+initializing, while the port register holds a message, and while the input
+has already sent in the current slot.
+
+6.2 Word format
+---------------
+
+Bank b holds the counts of inputs 4b to 4b+3 for all 32 outputs in one
+64x64 1R1W SRAM with a bit write mask. The word address is {input[1:0],
+output[4:1]}, and output[0] selects the half. The fields of a word are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Contents
+   * - 29:0
+     - Half 0
+     - Codeword of the count of output {output[4:1], 0}, data at 23:0 and
+       check bits at 29:24
+   * - 31:30
+     - Spare
+     - Written as 0
+   * - 61:32
+     - Half 1
+     - Codeword of the count of output {output[4:1], 1}, same layout
+   * - 63:62
+     - Spare
+     - Written as 0
+
+Every write is masked to one 32-bit half, so operations on the two halves
+of a word never disturb each other.
+
+6.3 SEC-DED code
+----------------
+
+Each half is its own (30,24) Hsiao code word, with 24 data bits and 6 check
+bits. The H matrix is given in the source of the codec, secded_encoder.
+Its properties are the following.
+
+* Every column has odd weight and all 30 columns differ. The check bits
+  have the six weight-1 columns, and the data bits use all twenty weight-3
+  columns and four of the six weight-5 columns, which is the least total
+  weight.
+* Each row therefore covers 13 or 14 data bits, so every check bit is an
+  XOR of 13 or 14 data bits and every syndrome bit an XOR of 14 or 15
+  received bits, four levels of two-input XOR.
+* The minimum distance is 4. A zero syndrome means no error. A syndrome that
+  equals a column marks a single error at that bit, which is inverted. A
+  syndrome of even weight marks a double error, and an odd weight that
+  matches no column marks three or more. Both are uncorrectable.
+* The code is linear, so the codeword of a zero count is all zeros. The
+  initialization writes and the write-back of an uncorrectable half use
+  this.
+
+The encoder and the syndrome are linear functions. Each of their outputs
+is therefore a sum of degree-one monomials in the XOR normal form of
+"Boolean algebra, Boolean functions and circuits", section "It is not the
+field", and the codec is written directly in that form.
+
+6.4 Update queue
+----------------
+
+Each bank has one update queue of QUEUE_DEPTH entries. An entry holds one
+increment and is identified by its count (input and output). Every cycle
+the bank issues at most one operation and takes at most one message, by
+the rules below.
+
+* Issue. Pending decrements go first, the lowest input first, and then the
+  oldest queued increment. A candidate whose SRAM word is being written in
+  this cycle is passed over and the next one in the same order is tried.
+  If none remains, the cycle is a bubble.
+* Take. The port registers of the bank are served lowest input first. A
+  message merges into a queued entry for the same count that does not
+  issue in this cycle, or else takes a free entry, where an entry that
+  issues in this cycle counts as free. If neither exists, the message stays
+  in its port register and no other input is tried in that cycle.
+* Decrements. A match becomes a pending decrement of its input from the
+  cycle after the accept step. The bank holds one per input, because each
+  input is matched at most once per slot. Decrements never merge with
+  increments and never wait for queue space.
+
+Merged increments add with saturation at 16,777,215. A bank takes at most
+four messages and issues at most four decrements per slot, so it uses 8 of
+its 16 issue cycles. Because the port registers hold what the queue cannot
+take, no depth from 4 to 16 loses a message, and the depth sets only how
+many increments can wait and merge.
+
+6.5 Read-modify-write pipeline
+------------------------------
+
+An operation passes through the four stages listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Stage
+     - Cycle
+     - Work
+   * - Issue
+     - c
+     - Select the operation and drive the SRAM read address
+   * - S1
+     - c+1
+     - SRAM read data, SEC-DED decode and correction, forwarding from S3
+   * - S2
+     - c+2
+     - Saturating add or decrement, forwarding from S3, encode
+   * - S3
+     - c+3
+     - Masked SRAM write and matrix write, both at the end of the cycle
+
+The new count is visible to the matcher from cycle c+4. An operation on the
+same count issued at c+1 takes the result from S3 into its S2, and one
+issued at c+2 takes it into its S1. An operation issued at c+3 on the same
+word is passed over, because the macro does not define a read of the word
+that it writes in the same cycle. From c+4 on the SRAM holds the new value.
+
+Every decrement of a slot completes by the end of s = 15, so a queue
+emptied by a grant is absent from the next slot's matrix. The last
+decrements become pending at s = 8. A bank holds at most four, on four
+different words, and only an increment of the same input can block one of
+them. The last decrement therefore issues by s = 11 and completes at the
+end of s = 14, one cycle ahead of the deadline.
+
+6.6 Errors, saturation and initialization
+-----------------------------------------
+
+A count read from the SRAM with a single error is corrected, and the bank
+reports it to ECC_CORRECTED. A count with an uncorrectable error is written
+back as 0 with request and last cleared, the operation's delta is dropped,
+and the other half of the word is not touched. Errors are checked only on a
+count read from the SRAM, because a forwarded count is newer than the SRAM
+copy. An increment that passes 16,777,215 saturates and sets
+STATUS.SATURATED. A decrement of 0 leaves 0 and sets STATUS.UNDERFLOW.
+
+ECC_INJECT inverts codeword bit 0, and bit 1 for a double error, in the
+next update write of the selected bank. After a core reset each bank writes
+all-zero words to its 64 addresses in 64 cycles with a full mask, and no
+operation issues and no message is taken before that ends.
+
+7. Request matrix and ordering rules
+====================================
+
+The matrix holds request[i][j] (count not zero) and last[i][j] (count
+exactly one) in 2,048 flops, with one clock gate per bank. Its only writer
+is the S3 stage of the owning bank, one count per bank per cycle, so the
+matrix always equals the counts of the operations that have completed. The
+rules that keep the matcher correct are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Rule
+     - Reason
+   * - Every decrement of slot n updates the matrix by the end of s = 15
+       of slot n
+     - A queue emptied by a grant must be absent from slot n+1
+   * - A queue is granted at most once per slot
+     - Each input is matched once per slot
+   * - A bit cleared during matching belongs to an input already matched,
+       or to a count zeroed by an uncorrectable error
+     - Clears come only from the slot's decrements and from uncorrectable
+       write-backs
+   * - A bit set during matching is a real cell
+     - Increments only raise counts, and they saturate instead of wrapping
+   * - Increments and decrements of one count apply in either order, and
+       decrements do not merge with increments
+     - Every grant follows a completed count of at least one, and only the
+       input's own decrement can lower it
+   * - A message merges only into an entry that does not issue in the same
+       cycle
+     - An issuing entry's delta has already been read
+   * - No word is read in the cycle in which it is written
+     - The macro does not define the read data
+   * - The last flag of a match goes out in grant_data
+     - It means that the completed count was one at the accept step, so a
+       later grant of the same queue can follow
+
+A grant that meets a count zeroed by an uncorrectable error decrements 0,
+which stays 0 and sets STATUS.UNDERFLOW.
+
+8. Uncontended latency
+======================
+
+The specification's limit is 30 cycles from the handshake of a request to
+its grant, with no contention on the queue. The path of a request that
+arrives in cycle t is listed below, where w counts the cycles that it waits
+behind earlier takes and operations of its bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Step
+     - Cycle
+     - Note
+   * - Handshake
+     - t
+     - Taken at the end of the cycle
+   * - Port register, parity check, take
+     - t+1
+     - At the earliest
+   * - In the update queue
+     - t+2
+     - At the earliest
+   * - Issue
+     - t+2+w
+     - Behind earlier takes and pending decrements
+   * - S1, S2, S3
+     - t+3+w to t+5+w
+     -
+   * - Visible to the matcher
+     - t+6+w
+     -
+   * - Grant and accept steps
+     - First grant step at or after visibility
+     - s = 0, 2, 4 or 6
+   * - grant_valid
+     - s = 9 of that slot
+     -
+
+A lone request in an idle block has w = 0. Its worst case arrives at s = 1,
+is visible at s = 7 just after the last grant step, and is granted at s = 9
+of the next slot, 24 cycles after arrival.
+
+The worst uncontended case has the other three inputs of the bank sending in
+the same cycle. The measured input is the last of the four to be taken, and
+an iteration-1 decrement of the next slot issues ahead of it.
+
+1. The four requests arrive at s = 13 of slot n (t).
+2. The takes are served one per cycle, so the measured message enters the
+   queue at s = 2 of slot n+1 (t+5). The three other increments issue at
+   s = 15, 0 and 1.
+3. Decrements pending from s = 2 go first. With one of them the measured
+   increment issues at s = 3 (w = 4), and with three at s = 5 (w = 6).
+4. It is visible at s = 7 to s = 9, after the last grant step of slot n+1.
+5. It is granted at s = 0 and accepted at s = 1 of slot n+2, and
+   grant_valid rises at s = 9 of slot n+2.
+
+The latency is 3 + 16 + 9 = 28 cycles, two cycles inside the limit. Any
+stage added on this path needs a new budget. The bound is checked over every
+arrival cycle and decrement pattern by the bank model, and measured by the
+latency run (section 18).
+
+9. Cell bus
+===========
+
+cell_bus_in is registered in the west column and again in the east column,
+and cell_bus_out comes straight from the second stage, so its latency is
+exactly two core_clk cycles. Both stages are cleared by the core reset, and
+cell_bus_out is 0 during the reset and for two cycles after it. The bus has
+no handshake and is not clock gated.
+
+10. Control and crossings
+=========================
+
+The APB bridge runs on apb_clk and the register file on core_clk. Each
+access crosses by a four-phase request and acknowledge handshake. The
+address, write data and write flag are held on the APB side, and the read
+data and error flag on the core side, stable while their qualifier is
+asserted.
+
+The holding registers have no reset and no clock gate. They load through a
+plain load enable, because a reset of either side must not change data that
+a synchronized qualifier can still select, and a clock gate opened by the
+reset would reload them. The core side acts only on a rising synchronized
+request while its acknowledge is low, and lowers the acknowledge when the
+synchronized request is low. The APB side starts a request only when the
+synchronized acknowledge is low.
+
+The reset status of the core domain reaches apb_clk through a two-stage
+synchronizer that resets to the in-reset value. While it is set, the APB
+side answers every transfer with apb_pslverr without a request, and it ends
+an outstanding request with apb_pslverr. Unmapped addresses also answer
+apb_pslverr, and apb_prdata is 0 unless apb_pready is high and apb_pslverr
+is low.
+
+The registers hold the per-output capacities, input and output enables,
+per-bank ECC counters, the parity error counter, sticky status and the ECC
+injection control. Their map is in "Pontarlier-SCH scheduler: ports and
+registers", section 9.2.
+
+11. Resets
+==========
+
+A core reset clears all core_clk state that has a reset. This covers the
+request ports, update queues and pipelines, the matrix, the matcher, the
+credits, the grant registers, the cell bus and the register file. The banks
+then initialize for 64 cycles while req_ready stays low. An APB reset
+clears the bridge and its synchronizers. Its reset status synchronizer
+starts at the in-reset value. A reset of one domain alone leaves every
+register of the other domain unchanged.
+
+No port accepts a transfer while the logic behind it is in reset. req_ready
+is gated by the core reset itself, and apb_pready is low in every cycle of
+the APB reset. Each clock gate's enable includes its domain's synchronized
+reset, so that a synchronous reset reaches gated registers. The holding
+registers of section 10 have no gate and keep their values. The minimum
+length of each reset is derived in section 2.2.
+
+12. Floorplan
+=============
+
+12.1 Outline
+------------
+
+The outline is sized at the first synthesis for the figures below.
+Starting utilization counts the standard cells after the scan swap, the
+taps and the macros over the core area at the start of placement, as
+sign-off counts it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Shape
+     - Rectangle of about 2:1, wider east to west
+   * - Starting utilization
+     - 47%
+   * - First estimate
+     - 200 by 100 um
+   * - Die width and height
+     - Fixed at the first synthesis
+
+12.2 Regions
+------------
+
+The regions follow the data flow from north to south and from west to
+east, as listed below. W is the die width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Region
+     - Place
+     - Contents
+   * - North band
+     - Top 12 um
+     - Request ingress and grant egress, input i at x = (i + 0.5) W / 32
+   * - Bank row
+     - Below the north band
+     - Eight SRAMs as four mirrored pairs, bank b in slice b of the width
+       between the bus columns
+   * - Matcher core
+     - Centre
+     - Request matrix as a 32 by 32 array, grant arbiters along one axis
+       and accept arbiters along the other
+   * - South band
+     - Bottom 12 um
+     - Egress credits (output j at x = (j + 0.5) W / 32), APB, control,
+       scan ports, clock and reset pins at the centre
+   * - West and east columns
+     - 10 um each
+     - Cell bus stages 1 and 2 with their port buffers
+
+The macro has all its signal pins on one edge on M4. The two macros of a
+pair stand back to back at the boundary of their slices, so that each faces
+its own bank's logic. The gap beside a macro must be at least 14 um, or the
+rows there get no taps.
+
+12.3 Pins
+---------
+
+Pins are placed by interface and edge, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 16 24
+
+   * - Edge
+     - Ports
+     - Layers
+     - Order
+   * - North
+     - req_valid, req_ready, req_data, grant_valid, grant_data
+     - M5, M7
+     - By input, 39 pins per input
+   * - South
+     - credit_return
+     - M5, M7
+     - By output, 4 pins per output
+   * - South
+     - APB, scan, clocks and resets
+     - M5, M7
+     - At the centre
+   * - West
+     - cell_bus_in
+     - M4, M6
+     - Over the whole edge
+   * - East
+     - cell_bus_out
+     - M4, M6
+     - Over the whole edge
+
+Power pins are on M9 (section 14).
+
+13. Clocking
+============
+
+core_clk enters at the centre of the south edge. A designed spine runs
+from the pin to one tap per bank slice, eight taps in all, and the tree
+builder makes the levels from each tap to the leaf buffers, about 1,250
+sinks per slice. The SRAM clock pins are on the register tree. apb_clk also
+enters at the south centre and drives a small tree over the APB bridge in
+the south band.
+
+A clock trunk is every clock net above the last buffer level, of both
+clocks. Trunks route on M5 to M7 with at least 90% of their length there,
+and only the leaf nets use lower layers. The targets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Target
+   * - Trunk length on M5 to M7
+     - At least 90%
+   * - Insertion delay
+     - At most 350 ps
+   * - Skew
+     - At most 80 ps
+   * - Transition on clock nets
+     - At most 40 ps
+
+Clock gates are ICG cells behind clock_gate, with scan_en on their test
+enable. They gate the matcher pointers, the grant data registers and the
+matrix rows of each bank, and can gate the configuration registers. The
+cell bus and the holding registers of section 10 are not gated.
+
+14. Power grid
+==============
+
+The standard-cell rails run on M1 and M2 along the rows. Straps on M8 and
+M9 form the grid above them, and the block's power pins are on M9. Each SRAM
+has its power pins on M4, and a macro grid connects them up to the M8
+straps. Static IR drop is at most 2% on each rail, with each SRAM taken at
+3 mW (24 mW for the eight). The strap width and pitch are set by the grid
+script to meet this limit.
+
+15. Timing budget
+=================
+
+Setup is closed at SS 0.63 V 100 C and hold at SS and FF, with 5% OCV and
+the aging derate on top in every mode. The derates are generated from the
+installed kit at build time by the long-life set-up script, and are listed
+below. The SRAM has only a typical view, so it takes 10% on both sides at
+every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 16 18 18
+
+   * - Corner
+     - Late cell
+     - Early cell
+     - Nets
+     - SRAM late
+     - SRAM early
+   * - SS
+     - 1.05 x 1.06 = 1.113
+     - 0.95
+     - 1.05 late, 0.95 early
+     - 1.10 x 1.06 = 1.166
+     - 0.90
+   * - FF
+     - 1.05
+     - 0.95 x 0.96 = 0.912
+     - 1.05 late, 0.95 early
+     - 1.10
+     - 0.90 x 0.96 = 0.864
+
+Maximum transition is 70 ps on data and 40 ps on clocks. LVT is the base
+library, and SLVT cells are at most 32% of instances. A core_clk cycle
+leaves 1,212 ps after the setup uncertainty, less the setup time of the
+capturing flop. The longest planned paths are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - Planned delay
+     - With the SS derate
+   * - SRAM read data through SEC-DED decode and correction into S1
+     - 218 ps macro, about 250 ps logic
+     - 254 ps and 278 ps, 532 ps in all
+   * - One round-robin step across the matcher array
+     - About 600 ps
+     - About 670 ps
+   * - Cell bus from stage 1 to stage 2
+     - About 190 um of repeated wire
+     - Measured at placement
+
+The SRAM figures rest on a typical-only model and are estimates. Each port
+budget leaves the share below inside the block for the port buffer and the
+wire between the pin and the port register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Port
+     - Outside
+     - Inside
+   * - req_valid, req_data, req_ready
+     - 500 ps
+     - 712 ps
+   * - grant_valid, grant_data
+     - 550 ps
+     - 662 ps
+   * - credit_return
+     - 600 ps
+     - 612 ps
+   * - cell_bus_in, cell_bus_out
+     - 625 ps
+     - 587 ps
+   * - APB
+     - 4 ns
+     - 5.7 ns
+   * - Scan, in shift mode
+     - 4 ns
+     - 5.7 ns on chain 15, 5.96 ns on the others
+
+The block is one level, so flat timing across a hierarchy does not apply.
+
+16. Main sizes and margins
+==========================
+
+The main sizes and margins are derived below. Floorplan figures use the
+first estimate of 200 by 100 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - Quantity
+     - Derivation
+     - Result
+   * - Slot
+     - 256 bytes at 102.4 Gb/s is 20 ns, or 16 cycles of 1.25 ns
+     - 16 cycles
+   * - Bank load
+     - 4 increments and at most 4 decrements per slot of 16 cycles
+     - 50% of issue cycles
+   * - Decrement deadline
+     - Last issue at s = 11, completion at the end of s = 14
+     - 1 cycle of margin
+   * - Uncontended latency
+     - Section 8
+     - 28 of 30 cycles
+   * - Counts per bank
+     - 4 inputs by 32 outputs in 64 words of two halves, 60 of 64 bits
+       used
+     - 128 counts
+   * - Count range
+     - 16,777,215 holds 64 messages of the largest increment, 262,143
+     - 64 messages
+   * - Bus column area
+     - 10 um by the 71 um between the bands is 710 um2. One stage needs
+       576 x (0.3645 scan flop + 0.0875 clear gate + 0.0729 port buffer)
+       = 302 um2
+     - 43% before drivers, repeaters and taps
+   * - Gap beside a macro
+     - A slice is one eighth of the width between the bus columns,
+       22.5 um, less the 8.36 um macro
+     - 14.14 um against 14 um, met for W of 199 um or more
+   * - North pins
+     - 1,248 pins over 200 um, 624 on each of M5 and M7, so 0.32 um per
+       pin on each layer
+     - 6.7 M5 tracks, 5.0 M7 tracks per pin
+   * - West and east pins
+     - 576 pins over 100 um, 288 on each of M4 and M6, so 0.35 um per pin
+       on each layer
+     - 7.2 M4 tracks, 5.4 M6 tracks per pin
+   * - South pins
+     - 128 credit pins by output, 118 APB, scan, clock and reset pins at
+       the centre
+     - 246 pins
+   * - Bus crossing
+     - 576 wires against about 3,600 horizontal M4 and M6 tracks over
+       100 um
+     - 16% of those tracks
+   * - Scan swap
+     - 0.3645 um2 scan flop against 0.2916 um2 plain flop, and 0.8 points
+       of taps
+     - About 5 points of utilization
+   * - Clock trunks
+     - Spine of about 240 um, levels below the taps of about 3,000 um
+     - Both on M5 to M7
+   * - SRAM power
+     - 8 macros at 3 mW
+     - 24 mW
+
+The gap beside a macro leaves only 0.14 um of margin at the first
+estimate. A narrower outline at the first synthesis needs a new macro
+arrangement, which goes through the design review again.
+
+17. Test
+========
+
+The block has full scan with 16 chains. Chains 0 to 14 are on core_clk and
+balanced, and chain 15 is on apb_clk. Flops are swapped to scan flops after
+the floorplan and stitched by location after the first global placement.
+The stages of a synchronizer stay consecutive in a chain, so that the scan
+path is the same short net as the functional one. No chain ends on a first
+stage, so that no scan output is driven by a flop that samples an
+asynchronous signal. Clock gates take scan_en on their test enable, so
+every gated flop shifts. scan_en is distributed by a buffer tree.
+
+In the shift mode both clocks run at 100 MHz with scan_en high and both
+resets held inactive. In the RTL scan_in is unread and scan_out is 0,
+because the chains are inserted in the layout. A scan shift simulation of
+the final netlist passes a pattern through every chain.
+
+18. Verification
+================
+
+A reference model predicts every port transaction, and the self-checking
+testbench compares the block against it. The testbench is written from this
+specification and "Pontarlier-SCH scheduler: ports and registers"
+independently of the RTL, runs in Verilator, and has a watchdog in each
+run. Its runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Content
+   * - workload
+     - Every queue backlogged, 32 requests per slot, credits returned at
+       line rate. Prints ``FIGURE grants_per_slot`` and
+       ``FIGURE updates_per_slot`` over a steady window, and gives the
+       activity for power.
+   * - latency
+     - No contention on the measured queue while the other three inputs of
+       its bank send in the same cycle, at every arrival cycle. Prints
+       ``FIGURE uncontended_latency_cycles``.
+   * - random
+     - Random traffic with credit stalls, outputs of capacity 1 with late
+       returns, adjacent outputs of one input back to back, and increments
+       of one count in consecutive cycles
+   * - burst
+     - The slot-boundary burst on all four inputs of one bank with
+       iteration-1 decrements, at QUEUE_DEPTH 4 and at the chosen depth,
+       and the largest increments to one queue until it saturates
+   * - last_flag
+     - An increment for the matched queue accepted in each of the six
+       cycles before its grant step
+   * - ecc
+     - Single and double errors injected into one half while the other
+       half has traffic, and operations back to back on a corrupted count
+   * - parity
+     - Requests with parity errors
+   * - apb
+     - Every register, unmapped addresses, CAPACITY written while cells
+       are outstanding, counters written as they count
+   * - resets
+     - Each reset alone and both together in mid-traffic at every slot
+       cycle and at the minimum length, a core reset in each apb_clk
+       cycle of a read and of a write, and an access in the first cycle
+       after each reset ends
+   * - random_start
+     - Both resets at their minimum length, alone and together, from a
+       random start state
+
+The sram_64x64 simulation model flags a read and a write of one word in the
+same cycle as an error. A short four-state simulation checks that no
+control output is unknown after reset.
+
+The ordering is model-checked in Murphi, by two small models that run
+outside CI in under five minutes each. The first covers the request, grant
+and credit messages at 2 inputs by 2 outputs, and treats any message that a
+state does not expect as an error. The second follows one counter bank
+cycle by cycle, with the update queue, merges, forwarding, decrement
+priority, matrix write-back, the slot deadline and the rule against reading
+a word while it is written, and with only the stalls and bypasses stated
+here. It is sized where requests collide, with two inputs and the two
+outputs that share an SRAM word. A second configuration with the four
+inputs of a bank, each sending once, checks the latency bound of section 8
+over every arrival cycle. The models check ownership, exact counts,
+order and deadlock. They leave out the SEC-DED code, parity, the APB port
+and the full count width. Each counterexample becomes a bench test.
+
+Mutants join CI once the testbench passes, and a surviving mutant leads to
+a better test. Line and branch coverage must reach 90% from RTL freeze,
+with each exclusion given a reason. Short scripts measure the targets that
+sign-off does not: the clock trunk share on M5 to M7, insertion delay and
+skew of both clocks at every corner, the SLVT share, starting and final
+utilization, worst transition, derated slack per mode and corner, and the
+aging derates as seen in a timing report.
