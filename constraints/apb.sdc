@@ -1,0 +1,11 @@
+# ============================================================================
+# apb.sdc : APB port on apb_clk
+# ============================================================================
+
+set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+set_input_delay  {*}$apb_outside -max 4000 $apb_inputs
+set_input_delay  {*}$apb_outside -min    0 $apb_inputs
+set_output_delay {*}$apb_outside -max 4000 $apb_outputs
+set_output_delay {*}$apb_outside -min    0 $apb_outputs
