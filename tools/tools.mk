@@ -1,0 +1,60 @@
+# ============================================================================
+# tools.mk : commands of the synthesis, layout, simulation and proof tools
+# ============================================================================
+
+GATESYN       ?= gatesyn
+LAYPNR        ?= /usr/local/bin/laypnr
+POPPY         ?= poppy
+EQCHECK       ?= eqcheck
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_SCRIPT   = $(PROJECT_DIR)/tools/synth.tcl
+SYNTH_RUN      = $(GATESYN) $(SYNTH_SCRIPT)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The flow's stages run in the place-and-route tool, which takes OpenROAD's
+# commands and writes databases that only it reads.
+FLOW_TOOL_HOOKS = $(PROJECT_DIR)/tools/place_options.tcl
+FLOW_TOOLS     = OPENROAD_EXE=$(LAYPNR) PRE_GLOBAL_PLACE_TCL=$(FLOW_TOOL_HOOKS)
+PNR_RUN        = $(LAYPNR) -exit
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+SIM_RUN        = $(POPPY) sim
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+
+# The checker refuses links and inputs in its working folder, so it runs in the
+# real build folder with its inputs one level below. scan_en is held at 0 and
+# the scan outputs are taken off both designs. The two clocks make the
+# crossings unchecked here; they are judged by sign-off.
+EQCHECK_DIR    = $(BUILD_DIR)/flow/eqcheck
+EQCHECK_DB    ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+EQCHECK_LIBS   = $(foreach vt,L SL,$(foreach kind,AO INVBUF OA SIMPLE,$(wildcard \
+                   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)VT_SS_nldm_*.lib.gz)) \
+                   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
+                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+
+.PHONY: equivalence
+equivalence: $(EQCHECK_DB) $(SYNTH_NETLIST)
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	cp -r $(SYNTH_STAGES) $(EQCHECK_DIR)/in/stages
+	EQCHECK_DB=$(EQCHECK_DB) EQCHECK_NETLIST=$(EQCHECK_DIR)/in/placed.v \
+	  $(PIN_CPUS) $(PNR_RUN) $(PROJECT_DIR)/tools/eqcheck_netlist.tcl > $(EQCHECK_DIR)/netlist.log 2>&1
+	$(PIN_CPUS) $(GATESYN) ref --top scheduler $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
+	  -o $(EQCHECK_DIR)/in/reference.v --findings $(EQCHECK_DIR)/findings.txt $(RTL_SOURCES) \
+	  > $(EQCHECK_DIR)/reference.log 2>&1
+	sh $(PROJECT_DIR)/tools/eqcheck_job.sh $(EQCHECK_LIBS) > $(EQCHECK_DIR)/in/job.yaml
+	cd $(EQCHECK_DIR) && $(PIN_CPUS) $(EQCHECK) --config in/job.yaml \
+	  > eqcheck.out 2>&1; status=$$?; tail -5 eqcheck.out; exit $$status
