@@ -1,0 +1,84 @@
+# ============================================================================
+# config.mk : flow settings of the scheduler on ASAP7
+# ============================================================================
+
+FLOW_DIR    := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)..)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME            = scheduler
+export DESIGN_NICKNAME        = scheduler
+export PLATFORM               = asap7
+
+export SYNTH_NETLIST_FILES    = $(PROJECT_DIR)/build/synth/scheduler.v
+export SDC_FILE              ?= $(PROJECT_DIR)/constraints/scheduler_func.sdc
+
+# The flow reads a copy of the constraints, which find their other files here.
+# The derates are the widest of the slow and fast corners. Hooks read the
+# constraints again by SCHEDULER_SDC, as the flow unsets SDC_FILE after
+# synthesis.
+export CONSTRAINTS_DIR        = $(PROJECT_DIR)/constraints
+export LONGLIFE_CORNER        = SS FF
+export SCHEDULER_SDC          = $(SDC_FILE)
+
+# Counter-bank SRAM
+export ADDITIONAL_LEFS        = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS        = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY        = fake.*
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# LVT is the base, and SLVT serves the critical paths.
+export ASAP7_USE_VT           = LVT SLVT
+export CORNER                 = WC
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)floorplan.tcl
+export POST_FLOORPLAN_TCL     = $(FLOW_DIR)scan_insert.tcl
+export IO_CONSTRAINTS         = $(FLOW_DIR)pins.tcl
+export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)macro_place.tcl
+export POST_MACRO_PLACE_TCL   = $(FLOW_DIR)regions.tcl
+export PDN_TCL                = $(FLOW_DIR)pdn.tcl
+
+# Starting utilization as sign-off counts it, and width over height
+export FLOORPLAN_UTILIZATION  = 0.47
+export FLOORPLAN_ASPECT       = 2.0
+
+# Rows stop 1.08 um (four rows) short of each macro, which keeps cells off its
+# pins' edge and its corners.
+export MACRO_PLACE_HALO       = 1.08 1.08
+export MACRO_ROWS_HALO_X      = 1.08
+export MACRO_ROWS_HALO_Y      = 1.08
+
+# Ports are buffered at the floorplan by regions.tcl.
+export DONT_BUFFER_PORTS      = 1
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Global placement weights nets by timing but leaves the netlist alone. The
+# repeaters that it adds otherwise took 10% more cell area and gave 27 ps less
+# slack after placement than repair at the resize step alone.
+export GPL_KEEP_OVERFLOW      = 0
+
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)scan_stitch.tcl
+export PRE_RESIZE_TCL         = $(FLOW_DIR)port_buffers.tcl

@@ -1,0 +1,10 @@
+# ============================================================================
+# floorplan_signal_m9.mk : settings that let signals onto the grid's M9
+# ============================================================================
+
+export FLOORPLAN_UTILIZATION = 0.47
+export FLOORPLAN_ASPECT      = 2.0
+export MACRO_ROWS_HALO_X     = 1.08
+export MACRO_ROWS_HALO_Y     = 1.08
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M9
