@@ -30,6 +30,19 @@ PNR_RUN        = $(LAYPNR) -exit
 
 SIM_RUN        = $(POPPY) sim
 
+# Short runs of the project's own checks. A netlist runs with the kit's cell
+# models and without their timing.
+SIM_THREADS   ?= 4
+SIM_CHECK      = $(SIM_RUN) --threads $(SIM_THREADS)
+SIM_NETLIST    = $(SIM_CHECK) -nospecify
+
+# ----------------------------------------------------------------------------
+# Netlist of a layout database, for simulation
+# ----------------------------------------------------------------------------
+
+# Reads LAYOUT_DB and writes LAYOUT_NETLIST, scan ports included
+LAYOUT_NETLIST_RUN = $(PNR_RUN) $(PROJECT_DIR)/tools/layout_netlist.tcl
+
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
 # ----------------------------------------------------------------------------
