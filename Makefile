@@ -7,6 +7,7 @@ SIGNOFF      ?= signoff
 CONFIG        = signoff/scheduler.toml
 
 include $(PROJECT_DIR)/flow/flow.mk
+include $(PROJECT_DIR)/scripts/checks.mk
 
 .DEFAULT_GOAL := help
 
@@ -22,6 +23,9 @@ help:
 	@echo "make place       floorplan, scan and placement"
 	@echo "make equivalence placed netlist proved equal to the RTL"
 	@echo "make early       early sign-off of the constraints and taps"
+	@echo "make xcheck      four-state run: no control output unknown after reset"
+	@echo "make scan-shift  shift simulation through every scan chain"
+	@echo "make layout-figures  trunk share, clocks, Vt share, utilization, slews, slack"
 	@echo "make ci          what continuous integration runs"
 	@echo "make signoff     every level from a clean build to GDS, then the sign-off"
 
