@@ -469,9 +469,14 @@ A transfer ends with apb_pslverr high in these cases:
 In the first two cases the transfer has no effect. In the third a write may
 or may not have taken effect.
 
-A transfer in the first cycle after either reset ends is served normally
-once both domains are out of reset. While the APB domain is still leaving
-reset, apb_pready stays low and the transfer waits.
+A transfer in the first cycle after an APB reset ends waits with
+apb_pready low while the APB domain is still leaving reset, and is then
+served normally. After a core reset the APB side learns of the release
+through its two-stage status synchronizer, up to three apb_clk cycles after
+the core domain has left reset. A transfer set up in that window ends with
+apb_pslverr and has no effect, so software retries it. Every transfer set up
+three or more apb_clk cycles after the core domain leaves reset is served
+normally.
 
 9.2 Register map
 ----------------

@@ -199,6 +199,10 @@ package scheduler_model_pkg;
     int                    credit_errors;
     int                    largest_queue;
     int                    iteration_matches[5];
+    int                    entry_issues[BANKS][QUEUE_DEPTH];
+    int                    accept_offers[PORTS];
+    bit [31:0]             accept_pointers[PORTS];
+    bit [31:0]             accept_distances[PORTS];
 
     function new();
       reset_sync  = 0;
@@ -465,12 +469,22 @@ package scheduler_model_pkg;
 
     function void accept_step(int iteration);
       for (int i = 0; i < PORTS; i++) begin
+        int offers;
         if (in_matched[i])
           continue;
+        offers = 0;
+        foreach (grant_choice[j])
+          if (grant_choice[j] == i)
+            offers++;
         for (int k = 0; k < PORTS; k++) begin
           int j;
           j = (accept_pointer[i] + k) % PORTS;
           if (grant_choice[j] == i) begin
+            accept_distances[i][k] = 1;
+            if (offers >= 2) begin
+              accept_offers[i]++;
+              accept_pointers[i][accept_pointer[i]] = 1;
+            end
             in_matched[i]      = 1;
             out_matched[j]     = 1;
             match_output[i]    = j;
@@ -528,6 +542,8 @@ package scheduler_model_pkg;
         issued.output_index = entries[b][k].output_index;
         issued.delta        = entries[b][k].delta;
         issued_entry        = k;
+        if (entries[b][k].delta >= 'h8000)
+          entry_issues[b][k]++;
       end
       if (issued.valid)
         issued = compute_result(b, issued);
@@ -930,7 +946,46 @@ package scheduler_model_pkg;
                               merges, take_stalls, largest_queue, passovers, forwarded_reads)};
       text = {text, $sformatf(" injections %0d corrected %0d uncorrectable %0d saturations %0d underflows %0d credit errors %0d",
                               injections, corrections, uncorrectables, saturations, underflows, credit_errors)};
+      text = {text, " deltas of 32,768 or more by queue entry in every bank"};
+      for (int k = 0; k < QUEUE_DEPTH; k++) begin
+        int fewest;
+        fewest = entry_issues[0][k];
+        for (int b = 1; b < BANKS; b++)
+          if (entry_issues[b][k] < fewest)
+            fewest = entry_issues[b][k];
+        text = {text, $sformatf(" %0d", fewest)};
+      end
+      text = {text, $sformatf(" accept steps with several offers per input at least %0d, pointers at least %0d, distances at least %0d",
+                              fewest_accept_offers(), fewest_accept_pointers(), fewest_accept_distances())};
       return text;
+    endfunction
+
+    // Accept arbiter coverage, taken over all inputs
+    function int fewest_accept_offers();
+      int fewest;
+      fewest = accept_offers[0];
+      foreach (accept_offers[i])
+        if (accept_offers[i] < fewest)
+          fewest = accept_offers[i];
+      return fewest;
+    endfunction
+
+    function int fewest_accept_pointers();
+      int fewest;
+      fewest = PORTS;
+      foreach (accept_pointers[i])
+        if ($countones(accept_pointers[i]) < fewest)
+          fewest = $countones(accept_pointers[i]);
+      return fewest;
+    endfunction
+
+    function int fewest_accept_distances();
+      int fewest;
+      fewest = PORTS;
+      foreach (accept_distances[i])
+        if ($countones(accept_distances[i]) < fewest)
+          fewest = $countones(accept_distances[i]);
+      return fewest;
     endfunction
 
   endclass

@@ -148,6 +148,13 @@ module scheduler_tb;
   int              handshakes_total = 0;
   int              sent_cells[PORTS][PORTS];
   int              granted_cells[PORTS][PORTS];
+  int              output_grants[PORTS];
+  int              output_winner[PORTS];
+  int              cells_on_way[PORTS];
+  int              cells_allowed[PORTS];
+  int              ready_rise_cycle[PORTS];
+  int              handshake_slot_cycle[PORTS];
+  bit [PORTS-1:0]  ready_before     = 0;
   episode_t        core_episodes[$];
   episode_t        apb_episodes[$];
   bit              core_reset_open  = 0;
@@ -176,13 +183,19 @@ module scheduler_tb;
 
   initial begin
     for (int i = 0; i < PORTS; i++) begin
-      credit_delay[i]    = -1;
-      credit_extra[i]    = 0;
-      grant_count[i]     = 0;
-      grant_cycle[i]     = 0;
-      grant_seen[i]      = 0;
-      handshake_cycle[i] = 0;
-      handshake_count[i] = 0;
+      credit_delay[i]         = -1;
+      credit_extra[i]         = 0;
+      output_grants[i]        = 0;
+      output_winner[i]        = -1;
+      cells_on_way[i]         = 0;
+      cells_allowed[i]        = -1;
+      ready_rise_cycle[i]     = -1;
+      handshake_slot_cycle[i] = -1;
+      grant_count[i]          = 0;
+      grant_cycle[i]          = 0;
+      grant_seen[i]           = 0;
+      handshake_cycle[i]      = 0;
+      handshake_count[i]      = 0;
       for (int j = 0; j < PORTS; j++) begin
         sent_cells[i][j]    = 0;
         granted_cells[i][j] = 0;
@@ -263,6 +276,12 @@ module scheduler_tb;
         grant_seen[i]  = grant_data[12*i +: 12];
         grants_total++;
         granted_cells[i][j]++;
+        output_grants[j]++;
+        output_winner[j] = i;
+        cells_on_way[j]++;
+        if (cells_allowed[j] >= 0 && cells_on_way[j] > cells_allowed[j])
+          fail($sformatf("cells on the way mismatch at %s: output %0d has %0d granted and not returned, expected at most %0d",
+                         where_text(), j, cells_on_way[j], cells_allowed[j]));
         if (credit_delay[j] >= 0)
           credit_due[j].push_back(cycle + 1 + credit_delay[j]);
       end
@@ -285,7 +304,9 @@ module scheduler_tb;
     if (in_reset) begin
       for (int j = 0; j < PORTS; j++) begin
         credit_due[j].delete();
-        credit_extra[j] = 0;
+        credit_extra[j]     = 0;
+        cells_on_way[j]     = 0;
+        ready_rise_cycle[j] = -1;
       end
     end
   endfunction
@@ -301,7 +322,8 @@ module scheduler_tb;
         if (ready[i] === 1'b1) begin
           message_t message;
           message = sources[i].pop_front();
-          handshake_cycle[i] = cycle;
+          handshake_cycle[i]      = cycle;
+          handshake_slot_cycle[i] = models[0].known ? SLOT_CYCLES * models[0].slot_number + models[0].slot_cycle : -1;
           handshake_count[i]++;
           handshakes_total++;
           if (^message.data)
@@ -345,6 +367,7 @@ module scheduler_tb;
         returns = 15;
       end
       credit_return[4*j +: 4] = returns;
+      cells_on_way[j] -= returns;
     end
 
     // Cell bus
@@ -399,6 +422,10 @@ module scheduler_tb;
       if (failed)
         continue;
       ready = req_ready;
+      for (int i = 0; i < PORTS; i++)
+        if (ready[i] === 1'b1 && !ready_before[i] && ready_rise_cycle[i] < 0)
+          ready_rise_cycle[i] = cycle;
+      ready_before = ready;
       if (cycle == 0)
         $display("INFO outputs before reset: req_ready %h grant_valid %h cell_bus_out[63:0] %h", req_ready, grant_valid,
                  cell_bus_out[63:0]);
@@ -647,6 +674,19 @@ module scheduler_tb;
     end
   endtask
 
+  task automatic wait_output_grant(int output_index, int limit, string what, output int winner);
+    int previous;
+    int waited;
+    previous = output_grants[output_index];
+    waited   = 0;
+    while (output_grants[output_index] == previous) begin
+      @(cycle_done);
+      if (++waited > limit)
+        fail($sformatf("time-out: no grant on output %0d for %s after %0d cycles", output_index, what, limit));
+    end
+    winner = output_winner[output_index];
+  endtask
+
   task automatic send(int input_index, int destination, int increment, bit bad_parity = 0);
     sources[input_index].push_back('{data: request_word(destination, increment, bad_parity), not_before: cycle});
   endtask
@@ -848,6 +888,36 @@ module scheduler_tb;
   // ==========================================================================
   // Run random
   // ==========================================================================
+  // Output 17 of capacity 1 gets its credit back at s = 3 after each grant. Its grants alternate between
+  // inputs 0 and 1 only if all four iterations use the sample of s = 15, since only iteration 1 moves pointers.
+  task automatic check_late_credit_fairness();
+    localparam int OUTPUT_INDEX = 17;
+    int winner;
+    int previous;
+    int previous_cycle;
+    credit_delay[OUTPUT_INDEX] = 9;
+    send(0, OUTPUT_INDEX, 4);
+    send(1, OUTPUT_INDEX, 4);
+    wait_cycles(24);
+    fork
+      apb_write(ADDRESS_CAPACITY + 4 * OUTPUT_INDEX, 1);
+    join_none
+    previous       = -1;
+    previous_cycle = 0;
+    for (int k = 0; k < 8; k++) begin
+      wait_output_grant(OUTPUT_INDEX, 128, "late credit fairness", winner);
+      if (winner == previous)
+        fail($sformatf("late credit fairness mismatch: output %0d granted input %0d twice in a row (grant %0d)",
+                       OUTPUT_INDEX, winner, k));
+      if (k > 0 && cycle - previous_cycle != 2 * SLOT_CYCLES)
+        fail($sformatf("late credit fairness mismatch: grants of output %0d expected %0d cycles apart seen %0d",
+                       OUTPUT_INDEX, 2 * SLOT_CYCLES, cycle - previous_cycle));
+      previous       = winner;
+      previous_cycle = cycle;
+    end
+    credit_delay[OUTPUT_INDEX] = -1;
+  endtask
+
   task automatic run_random();
     int  cycles;
     bit  running;
@@ -855,6 +925,7 @@ module scheduler_tb;
     cycles  = 3000;
     running = 1;
     start_up();
+    check_late_credit_fairness();
     for (int j = 0; j < PORTS; j++) begin
       credit_delay[j] = 2 + random_below(40);
       order[j]        = j;
@@ -968,17 +1039,80 @@ module scheduler_tb;
   // ==========================================================================
   // Run burst
   // ==========================================================================
+  // Queue (4b+2, 4b) is filled to exactly 16,777,215, so a lost or stuck delta bit moves the cell that sets
+  // STATUS.SATURATED. Decrements of inputs 4b+1 to 4b+3 hold its increments back at s = 2 to 4, and blockers
+  // of input 4b+1 on the word written at s = 5 make them issue from entries 1 and 2 of the update queue.
+  // Entry 3 cannot issue, because no more than two queued counts share a word.
+  function automatic int saturation_input(int bank);
+    return BANK_INPUTS * bank + 2;
+  endfunction
+
+  function automatic int saturation_output(int bank);
+    return BANK_INPUTS * bank;
+  endfunction
+
+  task automatic fill_saturation_queues();
+    longint total;
+    int     mode;
+    int     next_mode;
+    for (int i = 0; i < PORTS; i++) begin
+      credit_delay[i] = 2;
+      if (i % BANK_INPUTS != 0)
+        send(i, i, 100);
+    end
+    wait_cycles(3 * SLOT_CYCLES);
+    total     = 0;
+    next_mode = 0;
+    while (total < COUNT_MAX) begin
+      int increment;
+      increment = 'h3FFFF & ~(1 << random_below(18));
+      if (COUNT_MAX - total <= 'h3FFFF)
+        increment = COUNT_MAX - total;
+      total += increment;
+      mode      = next_mode;
+      next_mode = (mode == 0) ? 2 : (mode == 2) ? 1 : 0;
+
+      // Entry 0 alone, entry 1 behind one blocker, or entry 2 behind the blockers of s = 15 and s = 2
+      next_slot_cycle(0);
+      for (int b = 0; b < BANKS; b++) begin
+        if (mode == 1)
+          send(BANK_INPUTS * b + 1, BANK_INPUTS * b + 1, 1);
+        if (mode != 2)
+          send(saturation_input(b), saturation_output(b), increment);
+      end
+      if (mode == 2) begin
+        next_slot_cycle(2);
+        for (int b = 0; b < BANKS; b++) begin
+          send(BANK_INPUTS * b + 1, saturation_output(b), 1);
+          send(saturation_input(b), saturation_output(b), increment);
+        end
+      end
+      if (next_mode == 2) begin
+        next_slot_cycle(15);
+        for (int b = 0; b < BANKS; b++) begin
+          send(BANK_INPUTS * b, saturation_output(b), 0);
+          send(BANK_INPUTS * b + 1, BANK_INPUTS * b + 1, 1);
+        end
+      end
+    end
+  endtask
+
   task automatic run_burst();
-    int waited;
+    int        waited;
+    int        granted[BANKS];
+    bit [31:0] saturation_outputs;
     start_up();
     for (int j = 8; j < 16; j++) begin
       credit_delay[j] = 6;
       apb_write(ADDRESS_CAPACITY + 4 * j, 4);
     end
 
-    // Saturation on a queue whose output has no capacity, beside the bursts
-    for (int k = 0; k < 66; k++)
-      send(28, 30, 262143);
+    // Capacity for the other outputs while bank 1 takes its bursts
+    fork
+      for (int j = 0; j < PORTS; j++)
+        if (j < 8 || j >= 16)
+          apb_write(ADDRESS_CAPACITY + 4 * j, 2);
+    join_none
 
     // Slot-boundary bursts on bank 1 while its inputs take iteration-1 grants
     for (int round = 0; round < 12; round++) begin
@@ -1016,12 +1150,48 @@ module scheduler_tb;
     wait_cycles(32);
     check_conservation(4, 7);
     $display("INFO bank 1 drained after the bursts, and count conservation holds");
-    while (sources[28].size() > 0)
-      wait_cycles(16);
-    wait_cycles(32);
-    if (models[0].count[28][30] != COUNT_MAX)
-      fail("bench: queue (28,30) did not saturate in the model");
-    expect_register(ADDRESS_STATUS, 32'h3F, 32'h08, "STATUS.SATURATED");
+
+    // Every saturation queue at 16,777,215 without saturating
+    saturation_outputs = 0;
+    for (int b = 0; b < BANKS; b++)
+      saturation_outputs[saturation_output(b)] = 1;
+    apb_write(ADDRESS_OUTPUT_ENABLE, ~saturation_outputs);
+    wait_apb_idle();
+    fill_saturation_queues();
+    for (int b = 0; b < BANKS; b++) begin
+      wait_input_idle(BANK_INPUTS * b + 1);
+      wait_input_idle(saturation_input(b));
+      if (models[0].count[saturation_input(b)][saturation_output(b)] != COUNT_MAX)
+        fail($sformatf("bench: queue (%0d,%0d) not at 16,777,215 in the model", saturation_input(b), saturation_output(b)));
+    end
+    for (int b = 0; b < BANKS; b++)
+      for (int k = 0; k < 3; k++)
+        if (models[0].entry_issues[b][k] == 0)
+          fail($sformatf("bench: no delta of 32,768 or more issued from entry %0d of bank %0d", k, b));
+    expect_register(ADDRESS_STATUS, 32'h3F, 32'h00, "STATUS with one queue per bank at 16,777,215");
+
+    // One more increment saturates each bank in turn
+    for (int b = 0; b < BANKS; b++) begin
+      send(saturation_input(b), saturation_output(b), 1 + random_below('h3FFFF));
+      wait_input_idle(saturation_input(b));
+      expect_register(ADDRESS_STATUS, 32'h3F, 32'h08, $sformatf("STATUS.SATURATED after a saturating increment in bank %0d", b));
+      apb_write(ADDRESS_STATUS, 32'h08);
+    end
+
+    // Saturated queues still request once their outputs are enabled
+    for (int b = 0; b < BANKS; b++)
+      granted[b] = granted_cells[saturation_input(b)][saturation_output(b)];
+    apb_write(ADDRESS_OUTPUT_ENABLE, 32'hFFFF_FFFF);
+    waited = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      while (granted_cells[saturation_input(b)][saturation_output(b)] < granted[b] + 2) begin
+        @(cycle_done);
+        if (++waited > 8 * SLOT_CYCLES)
+          fail($sformatf("saturated queue mismatch: queue (%0d,%0d) expected two grants within %0d cycles of its output's enable",
+                         saturation_input(b), saturation_output(b), 8 * SLOT_CYCLES));
+      end
+    end
+    expect_register(ADDRESS_STATUS, 32'h3F, 32'h00, "STATUS after grants of saturated queues");
     finish_run();
   endtask
 
@@ -1079,6 +1249,12 @@ module scheduler_tb;
     end
   endtask
 
+  task automatic wait_input_idle(int input_index);
+    while (sources[input_index].size() > 0 || models[0].port_valid[input_index])
+      @(cycle_done);
+    wait_bank_idle(input_index / BANK_INPUTS);
+  endtask
+
   task automatic release_grant(int input_index, int output_index);
     int previous;
     int waited;
@@ -1092,8 +1268,33 @@ module scheduler_tb;
     end
   endtask
 
+  // Output 24+b has no capacity in this run, so queue (4b+2, 24+b) changes only by its own messages. The
+  // first is written with the injected error and the zero increment after it reads the corrupted word.
+  task automatic count_error(int bank, bit double_error);
+    int input_index;
+    input_index = BANK_INPUTS * bank + 2;
+    while (models[0].ecc_inject[ECC_ARM])
+      @(cycle_done);
+    wait_input_idle(input_index);
+    apb_write(ADDRESS_ECC_INJECT, 32'h0000_0100 | double_error << ECC_DOUBLE | bank);
+    send(input_index, 24 + bank, 1 + random_below('h3FFFF));
+    send(input_index, 24 + bank, 0);
+  endtask
+
+  task automatic expect_counters(int parity, int corrected[BANKS], int uncorrectable[BANKS], string what);
+    expect_register(ADDRESS_PARITY_ERRORS, 32'hFFFF_FFFF, parity, {"PARITY_ERRORS ", what});
+    for (int b = 0; b < BANKS; b++) begin
+      expect_register(ADDRESS_ECC_CORRECTED + 4 * b, 32'hFFFF_FFFF, corrected[b], $sformatf("ECC_CORRECTED[%0d] %s", b, what));
+      expect_register(ADDRESS_ECC_UNCORRECTABLE + 4 * b, 32'hFFFF_FFFF, uncorrectable[b],
+                      $sformatf("ECC_UNCORRECTABLE[%0d] %s", b, what));
+    end
+  endtask
+
   task automatic run_ecc();
     bit [31:0] data;
+    int        parity;
+    int        corrected[BANKS];
+    int        uncorrectable[BANKS];
     start_up();
     credit_delay[7] = 6;
     apb_write(ADDRESS_CAPACITY + 4 * 6, 1);
@@ -1198,6 +1399,46 @@ module scheduler_tb;
     expect_register(ADDRESS_ECC_CORRECTED, 32'hFFFF_FFFF, 0, "ECC_CORRECTED[0] cleared");
     expect_register(ADDRESS_ECC_UNCORRECTABLE + 4 * 4, 32'hFFFF_FFFF, 0, "ECC_UNCORRECTABLE[4] cleared");
     expect_register(ADDRESS_STATUS, 32'h3F, 32'h10, "STATUS after clearing CORRECTED and UNCORRECTABLE");
+
+    // A corrected and an uncorrectable read in every bank, and a parity error
+    for (int b = 0; b < BANKS; b++) begin
+      corrected[b]     = models[0].corrected_low[b] + 1;
+      uncorrectable[b] = models[0].uncorrectable_low[b] + 1;
+    end
+    parity = 1;
+    send(30, 0, 1, 1);
+    for (int pass = 0; pass < 2; pass++)
+      for (int b = 0; b < BANKS; b++)
+        count_error(b, pass);
+    for (int b = 0; b < BANKS; b++)
+      wait_input_idle(BANK_INPUTS * b + 2);
+
+    // Writes elsewhere leave every counter alone
+    apb_write(ADDRESS_INPUT_ENABLE, 32'hFFFF_FFFF);
+    apb_write(ADDRESS_OUTPUT_ENABLE, 32'hFFFF_FFFF);
+    apb_write(ADDRESS_STATUS, 0);
+    apb_write(ADDRESS_ECC_INJECT, 32'h0000_0017);
+    for (int j = 0; j < 8; j++)
+      apb_write(ADDRESS_CAPACITY + 4 * j, models[0].capacity[j]);
+    expect_counters(parity, corrected, uncorrectable, "after writes to other registers");
+
+    // A write clears only its own counter
+    apb_write(ADDRESS_PARITY_ERRORS, 32'hFFFF_FFFF);
+    parity = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      apb_write(ADDRESS_ECC_CORRECTED + 4 * ((3 * b + 1) % BANKS), 0);
+      corrected[(3 * b + 1) % BANKS] = 0;
+    end
+    expect_counters(parity, corrected, uncorrectable, "after clears of PARITY_ERRORS and ECC_CORRECTED");
+    for (int half = 0; half < 2; half++) begin
+      for (int b = half; b < BANKS; b += 2) begin
+        apb_write(ADDRESS_ECC_UNCORRECTABLE + 4 * b, 32'h0000_FFFF);
+        uncorrectable[b] = 0;
+      end
+      for (int b = 0; b < BANKS; b++)
+        expect_register(ADDRESS_ECC_UNCORRECTABLE + 4 * b, 32'hFFFF_FFFF, uncorrectable[b],
+                        $sformatf("ECC_UNCORRECTABLE[%0d] after clears of %0s banks", b, half ? "every" : "even"));
+    end
     finish_run();
   endtask
 
@@ -1272,6 +1513,115 @@ module scheduler_tb;
   // ==========================================================================
   // Run apb
   // ==========================================================================
+  // Each owner input alone requests a group of evenly spaced outputs, so every accept step has offers behind
+  // runs of empty positions. With pairs 16 apart every input meets every position and every pointer.
+  task automatic sweep_offers(int group, int cells, int rounds);
+    int spacing;
+    int saved_delay[PORTS];
+    spacing     = PORTS / group;
+    saved_delay = credit_delay;
+    for (int j = 0; j < PORTS; j++)
+      credit_delay[j] = 2;
+    for (int round = 0; round < rounds; round++) begin
+      int owner_set;
+      int waited;
+      bit busy;
+      owner_set = round % group;
+
+      // First loads visible after the last grant step and before the next slot
+      while (models[0].slot_cycle < 1 || models[0].slot_cycle > 6)
+        @(cycle_done);
+      for (int k = 0; k < spacing; k++) begin
+        int outputs[$];
+        int first;
+        first = (k + round / group) % spacing;
+        for (int t = 0; t < group; t++)
+          outputs.push_back(first + spacing * t);
+        for (int t = group - 1; t > 0; t--) begin
+          int other;
+          int swap;
+          other          = random_below(t + 1);
+          swap           = outputs[t];
+          outputs[t]     = outputs[other];
+          outputs[other] = swap;
+        end
+        foreach (outputs[t])
+          send(group * k + owner_set, outputs[t], cells);
+      end
+
+      // Next round once every owner queue is empty
+      waited = 0;
+      busy   = 1;
+      while (busy) begin
+        @(cycle_done);
+        busy = 0;
+        for (int k = 0; k < spacing; k++) begin
+          int i;
+          i = group * k + owner_set;
+          if (sources[i].size() > 0 || models[0].port_valid[i] || !drained(i, i))
+            busy = 1;
+        end
+        if (++waited > 64 * SLOT_CYCLES)
+          fail($sformatf("time-out: owner queues of offer sweep round %0d (groups of %0d) did not drain", round, group));
+      end
+    end
+    credit_delay = saved_delay;
+  endtask
+
+  task automatic expect_no_grants(int output_index, int cycles, string what);
+    int previous;
+    previous = output_grants[output_index];
+    wait_cycles(cycles);
+    if (output_grants[output_index] != previous)
+      fail($sformatf("%s mismatch: expected no grant on output %0d in %0d cycles, seen %0d", what, output_index, cycles,
+                     output_grants[output_index] - previous));
+  endtask
+
+  task automatic wait_cells_on_way(int output_index, int cells, int limit, string what);
+    int waited;
+    waited = 0;
+    while (cells_on_way[output_index] != cells) begin
+      @(cycle_done);
+      if (++waited > limit)
+        fail($sformatf("time-out: %s, output %0d has %0d cells on the way after %0d cycles, expected %0d", what, output_index,
+                       cells_on_way[output_index], limit, cells));
+    end
+  endtask
+
+  // Output 12 returns credits only when told, so grants minus returns at the ports counts its cells on the way
+  task automatic check_capacity_rewrite();
+    localparam int OUTPUT_INDEX = 12;
+    cells_on_way[OUTPUT_INDEX]  = 0;
+    cells_allowed[OUTPUT_INDEX] = 6;
+    apb_write(ADDRESS_CAPACITY + 4 * OUTPUT_INDEX, 6);
+    send(3, OUTPUT_INDEX, 5);
+    send(7, OUTPUT_INDEX, 5);
+    wait_cells_on_way(OUTPUT_INDEX, 6, 12 * SLOT_CYCLES, "capacity of 6 filled");
+
+    // Same value, then a lower one, with 6 cells on the way
+    apb_write(ADDRESS_CAPACITY + 4 * OUTPUT_INDEX, 6);
+    expect_no_grants(OUTPUT_INDEX, 3 * SLOT_CYCLES, "CAPACITY rewritten to 6 with 6 cells on the way");
+    apb_write(ADDRESS_CAPACITY + 4 * OUTPUT_INDEX, 3);
+    expect_no_grants(OUTPUT_INDEX, 3 * SLOT_CYCLES, "CAPACITY lowered to 3 with 6 cells on the way");
+    credit_extra[OUTPUT_INDEX] += 2;
+    expect_no_grants(OUTPUT_INDEX, 3 * SLOT_CYCLES, "CAPACITY 3 with 4 cells on the way");
+
+    // Below the new capacity the output refills to it and no further
+    cells_allowed[OUTPUT_INDEX] = 3;
+    credit_extra[OUTPUT_INDEX] += 2;
+    wait_cells_on_way(OUTPUT_INDEX, 3, 4 * SLOT_CYCLES, "capacity of 3 refilled");
+    expect_no_grants(OUTPUT_INDEX, 3 * SLOT_CYCLES, "CAPACITY 3 with 3 cells on the way");
+
+    // Remaining cells
+    cells_allowed[OUTPUT_INDEX] = 8;
+    apb_write(ADDRESS_CAPACITY + 4 * OUTPUT_INDEX, 8);
+    credit_delay[OUTPUT_INDEX] = 4;
+    credit_extra[OUTPUT_INDEX] += 3;
+    wait_grants(7, 5, 8 * SLOT_CYCLES, "the remaining cells of output 12");
+    cells_allowed[OUTPUT_INDEX] = -1;
+    credit_delay[OUTPUT_INDEX]  = -1;
+  endtask
+
   task automatic run_apb();
     bit [31:0] data;
     bit        error;
@@ -1365,16 +1715,38 @@ module scheduler_tb;
     expect_register(ADDRESS_CAPACITY + 4, '1, 48, "CAPACITY[1] after unmapped writes");
     expect_register(ADDRESS_INPUT_ENABLE, '1, 32'hFFFF_FFFF, "INPUT_ENABLE after unmapped writes");
     expect_register(ADDRESS_STATUS, '1, 32'h0000_0100, "STATUS after unmapped writes");
+
+    // CAPACITY written while cells are outstanding
+    check_capacity_rewrite();
+
+    // Accept steps with offers at every position, then dense offers
+    sweep_offers(2, 2, PORTS);
+    sweep_offers(8, 2, 8);
+    if (models[0].fewest_accept_pointers() < PORTS)
+      fail($sformatf("bench: an input met only %0d accept pointers with several offers", models[0].fewest_accept_pointers()));
+    wait_cycles(SLOT_CYCLES);
+    check_conservation(0, PORTS - 1);
     finish_run();
   endtask
 
   // ==========================================================================
   // Run resets
   // ==========================================================================
+  // A message that waits through a core reset is taken in the first cycle of req_ready, s = 0 of slot 4
+  task automatic check_first_request(int input_index);
+    wait_ready();
+    wait_cycles(2);
+    if (handshake_cycle[input_index] != ready_rise_cycle[input_index] || handshake_slot_cycle[input_index] != INIT_CYCLES)
+      fail($sformatf("first request mismatch: input %0d expected a handshake as req_ready rises (slot 4, s=0), seen slot %0d s=%0d, %0d cycles after the rise",
+                     input_index, handshake_slot_cycle[input_index] / SLOT_CYCLES, handshake_slot_cycle[input_index] % SLOT_CYCLES,
+                     handshake_cycle[input_index] - ready_rise_cycle[input_index]));
+  endtask
+
   task automatic run_resets();
     bit [31:0] data;
     bit        error;
     bit        abandoned;
+    realtime   reset_end;
     bit        feeding;
     int        contenders[5];
     feeding    = 1;
@@ -1417,7 +1789,27 @@ module scheduler_tb;
           apb_access(0, ADDRESS_CAPACITY, 0, error, data, abandoned);
         end
       join
-      wait_apb_idle();
+
+      // Request in the first cycle of req_ready, and a write in the first cycle after the core reset or a
+      // read three apb_clk cycles after it
+      // The write may end with apb_pslverr and no effect while the reset status crosses its synchronizer, and
+      // the model then leaves CAPACITY[2] at 0. Two stages and one period later the status has crossed.
+      send(13, 2, 1);
+      while (models[0].in_reset())
+        @(cycle_done);
+      reset_end = $realtime;
+      if (target % 2 == 0) begin
+        apb_access(1, ADDRESS_CAPACITY + 4 * 2, target + 1, error, data, abandoned);
+        apb_read(ADDRESS_CAPACITY + 4 * 2, data);
+      end
+      else begin
+        while ($realtime < reset_end + 3 * APB_PERIOD)
+          @(apb_cycle_done);
+        apb_access(0, ADDRESS_CAPACITY + 4 * 2, 0, error, data, abandoned);
+        if (error)
+          fail("APB read three apb_clk cycles after a core reset: apb_pslverr mismatch, expected 0 seen 1");
+      end
+      check_first_request(13);
       apb_access(0, ADDRESS_STATUS, 0, error, data, abandoned);
     end
 
@@ -1432,8 +1824,11 @@ module scheduler_tb;
           apb_reset(4);
         end
       join
+
+      // Set up in the cycle of the release, the next, or the first cycle out of reset
+      repeat (k % 3) @(apb_cycle_done);
       apb_access(0, ADDRESS_ECC_INJECT, 0, error, data, abandoned);
-      $display("INFO read in the first cycle after an APB reset: apb_pslverr %0d", error);
+      $display("INFO read %0d cycles after an APB reset is released: apb_pslverr %0d", k % 3, error);
       apb_read(ADDRESS_ECC_INJECT, data);
       wait_cycles(random_below(40));
     end
@@ -1441,6 +1836,10 @@ module scheduler_tb;
     // Both resets together, APB released first, accesses from its first cycle
     fork
       core_reset(96);
+      begin
+        wait_cycles(8);
+        send(13, 3, 1);
+      end
       begin
         apb_reset(4);
         apb_access(0, ADDRESS_INPUT_ENABLE, 0, error, data, abandoned);
@@ -1452,7 +1851,7 @@ module scheduler_tb;
     join
     apb_access(0, ADDRESS_STATUS, 0, error, data, abandoned);
     apb_read(ADDRESS_INPUT_ENABLE, data);
-    wait_ready();
+    check_first_request(13);
     apb_write(ADDRESS_CAPACITY, 2);
     wait_cycles(100);
 
@@ -1462,7 +1861,8 @@ module scheduler_tb;
       apb_reset(12);
     join
     apb_access(0, ADDRESS_STATUS, 0, error, data, abandoned);
-    $display("INFO read in the first cycle after both resets: apb_pslverr %0d", error);
+    if (error)
+      fail("APB read in the first cycle after both resets: apb_pslverr mismatch, expected 0 seen 1");
     apb_read(ADDRESS_STATUS, data);
     wait_ready();
     apb_write(ADDRESS_CAPACITY, 2);
@@ -1560,7 +1960,8 @@ module scheduler_tb;
       send(4, 0, 1);
       fork
         apb_access(0, ADDRESS_STATUS, 0, error, data, abandoned);
-        wait_ready();
+        if (round != 1)
+          check_first_request(4);
       join
       apb_write(ADDRESS_CAPACITY, 4);
       wait_cycles(80);
