@@ -268,8 +268,9 @@ registered at the port.
 ========
 
 The RTL is split into the units below, one module per file. The estimates
-are synthesized cells. The last column is filled in from the first
-synthesis.
+are synthesized cells. The last column gives the cells of each unit at
+QUEUE_DEPTH 4, from a synthesis run that keeps the units apart (the flat
+synthesis of the whole block gives 57,494 cells, with 9,776 registers).
 
 .. list-table::
    :header-rows: 1
@@ -286,68 +287,68 @@ synthesis.
      - 32
      - Port register, parity check, one-per-slot throttle
      - 2,500
-     - To be measured
+     - 3,488
    * - Counter bank
      - counter_bank
      - 8
      - SRAM wrapper, update queue, read-modify-write pipeline, SEC-DED
        codec
      - 21,000
-     - To be measured
+     - 15,261
    * - Request matrix
      - request_matrix
      - 1
      - Request and last flags, row update
      - 6,000
-     - To be measured
+     - 11,237
    * - Matcher
      - matcher
      - 1
      - 32 grant and 32 accept round-robin arbiters, pointers
      - 13,000
-     - To be measured
+     - 20,094
    * - Egress credits
      - egress_credit
      - 1
      - Outstanding counts, eligibility
      - 2,500
-     - To be measured
+     - 2,293
    * - Grant egress
      - grant_egress
      - 1
      - Grant registers, parity
      - 1,000
-     - To be measured
+     - 1,449
    * - Cell bus
      - cell_bus_stage
      - 2
      - One register stage each
      - 2,300
-     - To be measured
+     - 3,487
    * - Control
      - apb_bridge, control_registers
      - 1 each
      - APB bridge, register file, handshake
      - 2,500
-     - To be measured
+     - 3,062
    * - Slot counter
      - slot_timer
      - 1
      - Slot cycle and slot number
      - 30
-     - To be measured
+     - 32
    * - Top
      - scheduler
      - 1
      - Reset and status synchronizers
      - 10
-     - To be measured
+     - 79
    * - Total
      -
      -
      -
      - 50,840
-     - To be measured
+     - 60,488
 
 The estimates count all copies of a unit. The cell bus grows to about 4,600
 placed cells with its port buffers and repeaters. counter_bank contains the
@@ -361,10 +362,15 @@ driven by scan_en. synchronizer is a plain chain of flops with a parameter
 for the number of stages and the reset value.
 
 The size parameter QUEUE_DEPTH is the depth of each bank's update queue. It
-is planned at 8 and accepted from 4 to 16, and each step changes the size
-by about 800 cells over the eight banks. Throughput does not depend on it
-(section 6.4). It is set within that range at the first synthesis, to come
-nearest the specification's 50,000 placed instances.
+is planned at 8 and accepted from 4 to 16. Throughput does not depend on it
+(section 6.4). At the first synthesis each step changed the size by about
+1,600 cells over the eight banks, twice the plan's figure, and the block
+came to 65,656 cells at depth 8. The matcher (20,094 cells against 13,000)
+and the request matrix (11,237 against 6,000) are the main excess. The depth
+is therefore set to 4, the value that comes nearest the specification's
+50,000 placed instances. The block then places at about 74,000 instances,
+taps and repair buffers included, which is within the specification's
+ceiling of 100,000 but above the plan.
 
 5. Slot schedule and matching
 =============================
@@ -792,7 +798,9 @@ sign-off counts it.
    * - First estimate
      - 200 by 100 um
    * - Die width and height
-     - Fixed at the first synthesis
+     - 210.06 by 106.11 um (22,290 um2), fixed at the first synthesis
+   * - Core area
+     - 207.90 by 103.95 um
 
 12.2 Regions
 ------------

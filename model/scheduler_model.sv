@@ -65,6 +65,15 @@ package scheduler_model_pkg;
     int delta;
   } entry_t;
 
+  // A counter bank event, timed in cycles since slot 0 (16 * slot + s)
+  typedef struct {
+    int slot_time;
+    int input_index;
+    int output_index;
+    bit decrement;
+    int entries;
+  } bank_event_t;
+
   // A register value as a range of counts and a mask of bits that may be either
   typedef struct {
     bit [31:0] low;
@@ -182,6 +191,14 @@ package scheduler_model_pkg;
     bit                    trace;
     int                    cycle;
 
+    // Last bank events and count writes, for the directed cases
+    bank_event_t           last_passover[BANKS];
+    bank_event_t           last_bubble[BANKS];
+    bank_event_t           last_take_stall[BANKS];
+    bank_event_t           last_forward_into_s1[BANKS];
+    bank_event_t           last_forward_into_s2[BANKS];
+    int                    write_time[PORTS][PORTS];
+
     // Coverage counts
     int                    handshakes;
     int                    grants;
@@ -252,6 +269,7 @@ package scheduler_model_pkg;
           count[i][j]        = 0;
           latest[i][j]       = 0;
           stored_error[i][j] = 0;
+          write_time[i][j]   = -1;
         end
       end
       for (int b = 0; b < BANKS; b++) begin
@@ -264,6 +282,11 @@ package scheduler_model_pkg;
           stage[b][k] = '{default: 0};
         for (int k = 0; k < QUEUE_DEPTH; k++)
           entries[b][k] = '{default: 0};
+        last_passover[b]        = '{slot_time: -1, default: 0};
+        last_bubble[b]          = '{slot_time: -1, default: 0};
+        last_take_stall[b]      = '{slot_time: -1, default: 0};
+        last_forward_into_s1[b] = '{slot_time: -1, default: 0};
+        last_forward_into_s2[b] = '{slot_time: -1, default: 0};
       end
       grant_valid   = 0;
       cell_stage[0] = 0;
@@ -309,6 +332,10 @@ package scheduler_model_pkg;
       for (int i = 0; i < PORTS; i++)
         bus[12*i +: 12] = grant_data[i];
       return bus;
+    endfunction
+
+    function int slot_time();
+      return SLOT_CYCLES * slot_number + slot_cycle;
     endfunction
 
     function bit init_done();
@@ -524,6 +551,8 @@ package scheduler_model_pkg;
           continue;
         if (word_busy(writing, i, decrement_output[i])) begin
           passovers++;
+          last_passover[b] = '{slot_time: slot_time(), input_index: i, output_index: decrement_output[i], decrement: 1,
+                               entries: entry_count[b]};
           continue;
         end
         issued.valid        = 1;
@@ -535,6 +564,8 @@ package scheduler_model_pkg;
       for (int k = 0; k < entry_count[b] && !issued.valid; k++) begin
         if (word_busy(writing, entries[b][k].input_index, entries[b][k].output_index)) begin
           passovers++;
+          last_passover[b] = '{slot_time: slot_time(), input_index: entries[b][k].input_index,
+                               output_index: entries[b][k].output_index, decrement: 0, entries: entry_count[b]};
           continue;
         end
         issued.valid        = 1;
@@ -547,6 +578,8 @@ package scheduler_model_pkg;
       end
       if (issued.valid)
         issued = compute_result(b, issued);
+      else if (last_passover[b].slot_time == slot_time())
+        last_bubble[b] = last_passover[b];
       if (issued_entry >= 0) begin
         for (int k = issued_entry; k < entry_count[b] - 1; k++)
           entries[b][k] = entries[b][k+1];
@@ -580,6 +613,8 @@ package scheduler_model_pkg;
           end
           else begin
             take_stalls++;
+            last_take_stall[b] = '{slot_time: slot_time(), input_index: i, output_index: destination, decrement: 0,
+                                   entries: entry_count[b]};
             break;
           end
         end
@@ -617,6 +652,14 @@ package scheduler_model_pkg;
         model_error($sformatf("count (%0d,%0d) read from the SRAM while in flight", i, j));
       if (operation.forwarded)
         forwarded_reads++;
+
+      // S1 of this operation meets S3 of the one issued two cycles earlier, and S2 meets that of the previous one
+      if (stage[b][1].valid && stage[b][1].input_index == i && stage[b][1].output_index == j)
+        last_forward_into_s1[b] = '{slot_time: slot_time() + 1, input_index: i, output_index: j,
+                                    decrement: operation.decrement, entries: entry_count[b]};
+      if (stage[b][0].valid && stage[b][0].input_index == i && stage[b][0].output_index == j)
+        last_forward_into_s2[b] = '{slot_time: slot_time() + 2, input_index: i, output_index: j,
+                                    decrement: operation.decrement, entries: entry_count[b]};
       error = operation.forwarded ? 0 : stored_error[i][j];
       value = latest[i][j];
       if (error >= 2) begin
@@ -646,9 +689,10 @@ package scheduler_model_pkg;
     function void write_back(int b, operation_t operation);
       int i;
       int j;
-      i           = operation.input_index;
-      j           = operation.output_index;
-      count[i][j] = operation.result;
+      i                = operation.input_index;
+      j                = operation.output_index;
+      count[i][j]      = operation.result;
+      write_time[i][j] = slot_time();
       if (apb_active && apb_write && apb_address == ADDRESS_ECC_INJECT)
         window_bank_writes[b] = 1;
       if (ecc_inject[ECC_ARM] && ecc_inject[2:0] == b) begin

@@ -160,6 +160,7 @@ module scheduler_tb;
   bit              core_reset_open  = 0;
   bit              apb_reset_open   = 0;
   int              largest_models   = 1;
+  string           case_deviation   = "";
 
   // APB master
   apb_command_t    apb_queue[$];
@@ -798,6 +799,44 @@ module scheduler_tb;
                          i, j, sent_cells[i][j], granted_cells[i][j]));
   endtask
 
+  // Output granted to an input at s = 9 of the current slot, or -1, read from s = 10 on
+  function automatic int granted_output(int input_index);
+    if (models[0].slot_cycle < 10 || grant_count[input_index] == 0 ||
+        grant_cycle[input_index] != cycle - models[0].slot_cycle + 9)
+      return -1;
+    return grant_seen[input_index][4:0];
+  endfunction
+
+  function automatic string time_text(int slot_time);
+    return (slot_time < 0) ? "never" : $sformatf("slot %0d s=%0d", slot_time / SLOT_CYCLES, slot_time % SLOT_CYCLES);
+  endfunction
+
+  function automatic bit event_is(bank_event_t record, int slot_time, int input_index, int output_index, bit decrement);
+    return record.slot_time == slot_time && record.input_index == input_index && record.output_index == output_index &&
+           record.decrement == decrement;
+  endfunction
+
+  function automatic string event_text(bank_event_t record);
+    if (record.slot_time < 0)
+      return "none";
+    return $sformatf("%s of (%0d,%0d) at %s with %0d entries queued", record.decrement ? "decrement" : "increment",
+                     record.input_index, record.output_index, time_text(record.slot_time), record.entries);
+  endfunction
+
+  // A directed case keeps the first of its steps that did not happen as planned
+  function automatic void expect_step(bit held, string text);
+    if (!held && case_deviation == "")
+      case_deviation = text;
+  endfunction
+
+  function automatic void close_case(string name);
+    if (case_deviation != "")
+      fail($sformatf("bench: %s did not occur as planned: %s", name, case_deviation));
+    else
+      $display("INFO %s occurred as planned", name);
+    case_deviation = "";
+  endfunction
+
   // ==========================================================================
   // Run workload
   // ==========================================================================
@@ -840,6 +879,58 @@ module scheduler_tb;
   // ==========================================================================
   // Run latency
   // ==========================================================================
+  // Inputs 8 and 9 send at s = 15, and the take serves input 8 first. Queue (8,4) is matched in iteration 1 of the next
+  // slot, so its decrement issues at s = 2 ahead of the increment of input 9 for the empty queue (9,4). That increment
+  // issues at s = 3 and is written at the end of s = 6, one cycle after the last grant step, so its grant leaves at s = 9
+  // of the slot after, 26 cycles after the handshake.
+  task automatic check_two_input_latency();
+    localparam int BANK         = 2;
+    localparam int FIRST_INPUT  = BANK_INPUTS * BANK;
+    localparam int SECOND_INPUT = BANK_INPUTS * BANK + 1;
+    localparam int OUTPUT_INDEX = 4;
+    int base;
+    int grants_before;
+    int latency;
+    for (int j = OUTPUT_INDEX; j <= OUTPUT_INDEX + 1; j++) begin
+      credit_delay[j] = 10;
+      apb_write(ADDRESS_CAPACITY + 4 * j, 4);
+    end
+
+    // Two cells, granted in the two slots before and after the messages of s = 15
+    next_slot_cycle(3);
+    send(FIRST_INPUT, OUTPUT_INDEX, 2);
+    next_slot_cycle(15);
+    next_slot_cycle(15);
+    base          = models[0].slot_time() + 1;
+    grants_before = grant_count[SECOND_INPUT];
+    send(FIRST_INPUT, OUTPUT_INDEX + 1, 1);
+    send(SECOND_INPUT, OUTPUT_INDEX, 1);
+
+    // Decrement first, increment written after the last grant step
+    next_slot_cycle(8);
+    expect_step(handshake_slot_cycle[FIRST_INPUT] == base - 1 && handshake_slot_cycle[SECOND_INPUT] == base - 1,
+                $sformatf("handshakes at %s and %s, expected %s", time_text(handshake_slot_cycle[FIRST_INPUT]),
+                          time_text(handshake_slot_cycle[SECOND_INPUT]), time_text(base - 1)));
+    expect_step(models[0].in_matched[FIRST_INPUT] && models[0].match_iteration[FIRST_INPUT] == 1 &&
+                models[0].match_output[FIRST_INPUT] == OUTPUT_INDEX,
+                $sformatf("queue (%0d,%0d) not matched in iteration 1 of %s", FIRST_INPUT, OUTPUT_INDEX, time_text(base)));
+    expect_step(models[0].write_time[FIRST_INPUT][OUTPUT_INDEX] == base + 5 &&
+                models[0].write_time[SECOND_INPUT][OUTPUT_INDEX] == base + 6,
+                $sformatf("decrement written at %s and increment at %s, expected %s and %s",
+                          time_text(models[0].write_time[FIRST_INPUT][OUTPUT_INDEX]),
+                          time_text(models[0].write_time[SECOND_INPUT][OUTPUT_INDEX]), time_text(base + 5),
+                          time_text(base + 6)));
+
+    // Grant one slot later
+    wait_grants(SECOND_INPUT, grants_before + 1, 64, "the two-input latency case");
+    latency = grant_cycle[SECOND_INPUT] - handshake_cycle[SECOND_INPUT];
+    $display("INFO uncontended latency behind a decrement of iteration 1 from s=15: %0d cycles", latency);
+    expect_step(latency == 26 && grant_seen[SECOND_INPUT][4:0] == OUTPUT_INDEX,
+                $sformatf("grant of output %0d %0d cycles after the handshake, expected output %0d after 26",
+                          grant_seen[SECOND_INPUT][4:0], latency, OUTPUT_INDEX));
+    close_case("the two-input latency case");
+  endtask
+
   task automatic run_latency();
     int longest;
     longest = 0;
@@ -882,6 +973,7 @@ module scheduler_tb;
     $display("FIGURE uncontended_latency_cycles %0d", longest);
     if (longest > 30)
       fail($sformatf("uncontended latency mismatch: expected at most 30 cycles seen %0d", longest));
+    check_two_input_latency();
     finish_run();
   endtask
 
@@ -1097,6 +1189,146 @@ module scheduler_tb;
     end
   endtask
 
+  // Input 9 sends at s = 13, and its increment issues at s = 15 and is written at the end of s = 2. Its message of s = 0,
+  // first for the other half of the word and then for the same count, is queued from s = 2 and must be passed over
+  // there, which leaves a bubble.
+  task automatic check_word_skip();
+    localparam int BANK         = 2;
+    localparam int INPUT_INDEX  = BANK_INPUTS * BANK + 1;
+    localparam int OUTPUT_INDEX = 16;
+    credit_delay[OUTPUT_INDEX]     = 2;
+    credit_delay[OUTPUT_INDEX + 1] = 2;
+    for (int round = 0; round < 2; round++) begin
+      int base;
+      int second_output;
+      int waited;
+      second_output = (round == 0) ? OUTPUT_INDEX + 1 : OUTPUT_INDEX;
+
+      // Messages of s = 13 and s = 0
+      next_slot_cycle(13);
+      send(INPUT_INDEX, OUTPUT_INDEX, 1);
+      next_slot_cycle(0);
+      base = models[0].slot_time();
+      expect_step(handshake_slot_cycle[INPUT_INDEX] == base - 3,
+                  $sformatf("first message at %s, expected %s", time_text(handshake_slot_cycle[INPUT_INDEX]),
+                            time_text(base - 3)));
+      send(INPUT_INDEX, second_output, 1);
+
+      // Passed over at s = 2 while the first is written
+      next_slot_cycle(3);
+      expect_step(handshake_slot_cycle[INPUT_INDEX] == base,
+                  $sformatf("second message at %s, expected %s", time_text(handshake_slot_cycle[INPUT_INDEX]),
+                            time_text(base)));
+      expect_step(models[0].write_time[INPUT_INDEX][OUTPUT_INDEX] == base + 2,
+                  $sformatf("first increment written at %s, expected %s",
+                            time_text(models[0].write_time[INPUT_INDEX][OUTPUT_INDEX]), time_text(base + 2)));
+      expect_step(event_is(models[0].last_passover[BANK], base + 2, INPUT_INDEX, second_output, 0) &&
+                  models[0].last_bubble[BANK].slot_time == base + 2,
+                  $sformatf("last pass-over %s, last bubble at %s, expected the increment of (%0d,%0d) and a bubble at %s",
+                            event_text(models[0].last_passover[BANK]), time_text(models[0].last_bubble[BANK].slot_time),
+                            INPUT_INDEX, second_output, time_text(base + 2)));
+      waited = 0;
+      while (!drained(INPUT_INDEX, INPUT_INDEX)) begin
+        wait_cycles(SLOT_CYCLES);
+        waited += SLOT_CYCLES;
+        if (waited > 16 * SLOT_CYCLES)
+          fail($sformatf("time-out: queues of input %0d did not drain after the word skip", INPUT_INDEX));
+      end
+    end
+    close_case($sformatf("the issue skip of bank %0d", BANK));
+  endtask
+
+  // Input 12 sends for (12,18) at s = 14 and again at s = 0. The increments issue at s = 0 and s = 2, and at s = 3 the
+  // second in S1 takes the count from the first in S3.
+  task automatic check_forward_into_s1();
+    localparam int BANK         = 3;
+    localparam int INPUT_INDEX  = BANK_INPUTS * BANK;
+    localparam int OUTPUT_INDEX = 18;
+    int base;
+    credit_delay[OUTPUT_INDEX] = 2;
+
+    // Messages of s = 14 and s = 0
+    next_slot_cycle(14);
+    send(INPUT_INDEX, OUTPUT_INDEX, 1);
+    next_slot_cycle(0);
+    base = models[0].slot_time();
+    expect_step(handshake_slot_cycle[INPUT_INDEX] == base - 2,
+                $sformatf("first message at %s, expected %s", time_text(handshake_slot_cycle[INPUT_INDEX]), time_text(base - 2)));
+    send(INPUT_INDEX, OUTPUT_INDEX, 1);
+
+    // Forward at s = 3
+    next_slot_cycle(4);
+    expect_step(handshake_slot_cycle[INPUT_INDEX] == base,
+                $sformatf("second message at %s, expected %s", time_text(handshake_slot_cycle[INPUT_INDEX]), time_text(base)));
+    expect_step(event_is(models[0].last_forward_into_s1[BANK], base + 3, INPUT_INDEX, OUTPUT_INDEX, 0),
+                $sformatf("last forward into S1 %s, expected the increment of (%0d,%0d) at %s",
+                          event_text(models[0].last_forward_into_s1[BANK]), INPUT_INDEX, OUTPUT_INDEX, time_text(base + 3)));
+    close_case($sformatf("the forward from S3 into S1 in bank %0d", BANK));
+  endtask
+
+  // Inputs 16 to 19 hold one cell each for outputs 20, 22, 24 and 26 and are matched in iteration 1, so their
+  // decrements take s = 2 to 5 while their messages of s = 15 and of the slot fill the update queue. At s = 5 the queue
+  // is full, and the message of input 19 must wait in its port register. At s = 6 the oldest entry, (17,23), is passed
+  // over because the decrement of (17,22) writes its word, (16,31) issues instead, and the take serves input 18 ahead
+  // of input 19. Input 19 is taken at s = 7, so its next message is taken at s = 8.
+  task automatic check_full_queue_take();
+    localparam int BANK  = 4;
+    localparam int FIRST = BANK_INPUTS * BANK;
+    int matched_output[BANK_INPUTS]   = '{20, 22, 24, 26};
+    int first_output[BANK_INPUTS]     = '{28, 23, 27, 28};
+    int second_output[BANK_INPUTS]    = '{31, 30, 29, 25};
+    int second_handshake[BANK_INPUTS] = '{1, 2, 5, 8};
+    int base;
+    int waited;
+    for (int j = 20; j < PORTS; j++)
+      credit_delay[j] = 2;
+
+    // Two cells each, granted in the two slots around the messages of s = 15
+    next_slot_cycle(3);
+    for (int k = 0; k < BANK_INPUTS; k++)
+      send(FIRST + k, matched_output[k], 2);
+    next_slot_cycle(15);
+    next_slot_cycle(15);
+    base = models[0].slot_time() + 1;
+    for (int k = 0; k < BANK_INPUTS; k++) begin
+      send(FIRST + k, first_output[k], 1);
+      send(FIRST + k, second_output[k], 1);
+    end
+
+    // Stall at s = 5, pass-over of a full queue at s = 6
+    next_slot_cycle(9);
+    for (int k = 0; k < BANK_INPUTS; k++) begin
+      expect_step(models[0].in_matched[FIRST + k] && models[0].match_iteration[FIRST + k] == 1 &&
+                  models[0].match_output[FIRST + k] == matched_output[k],
+                  $sformatf("queue (%0d,%0d) not matched in iteration 1 of %s", FIRST + k, matched_output[k], time_text(base)));
+      expect_step(handshake_slot_cycle[FIRST + k] == base + second_handshake[k],
+                  $sformatf("second message of input %0d at %s, expected %s", FIRST + k,
+                            time_text(handshake_slot_cycle[FIRST + k]), time_text(base + second_handshake[k])));
+    end
+    expect_step(event_is(models[0].last_take_stall[BANK], base + 5, FIRST + 3, first_output[3], 0) &&
+                models[0].last_take_stall[BANK].entries == QUEUE_DEPTH,
+                $sformatf("last take stall %s, expected (%0d,%0d) at %s with %0d entries queued",
+                          event_text(models[0].last_take_stall[BANK]), FIRST + 3, first_output[3], time_text(base + 5),
+                          QUEUE_DEPTH));
+    expect_step(event_is(models[0].last_passover[BANK], base + 6, FIRST + 1, first_output[1], 0) &&
+                models[0].last_passover[BANK].entries == QUEUE_DEPTH,
+                $sformatf("last pass-over %s, expected (%0d,%0d) at %s with %0d entries queued",
+                          event_text(models[0].last_passover[BANK]), FIRST + 1, first_output[1], time_text(base + 6),
+                          QUEUE_DEPTH));
+
+    // Every cell granted
+    waited = 0;
+    while (!drained(FIRST, FIRST + 3) || models[0].entry_count[BANK] != 0) begin
+      wait_cycles(SLOT_CYCLES);
+      waited += SLOT_CYCLES;
+      if (waited > 32 * SLOT_CYCLES)
+        fail($sformatf("time-out: bank %0d queues did not drain after the full-queue take", BANK));
+    end
+    wait_cycles(SLOT_CYCLES);
+    check_conservation(FIRST, FIRST + 3);
+    close_case($sformatf("the take into a full queue of bank %0d", BANK));
+  endtask
+
   task automatic run_burst();
     int        waited;
     int        granted[BANKS];
@@ -1151,6 +1383,12 @@ module scheduler_tb;
     check_conservation(4, 7);
     $display("INFO bank 1 drained after the bursts, and count conservation holds");
 
+    // Issue skip, forward into S1 and a take into a full queue
+    wait_apb_idle();
+    check_word_skip();
+    check_forward_into_s1();
+    check_full_queue_take();
+
     // Every saturation queue at 16,777,215 without saturating
     saturation_outputs = 0;
     for (int b = 0; b < BANKS; b++)
@@ -1198,6 +1436,163 @@ module scheduler_tb;
   // ==========================================================================
   // Run last_flag
   // ==========================================================================
+  // Outputs 28 and 29 have capacity 1 and return each credit at s = 10, ahead of the eligibility sample. Queue (21,29) is
+  // passed over by its output, which grants input 20 from pointer 0, and in the next slot by its input, which takes
+  // output 28 from accept pointer 0 while output 29 also grants it. It is granted in the third slot.
+  task automatic check_passed_over_twice();
+    localparam int OTHER_INPUT     = 20;
+    localparam int OBSERVED_INPUT  = 21;
+    localparam int OTHER_OUTPUT    = 28;
+    localparam int OBSERVED_OUTPUT = 29;
+    int base;
+    credit_delay[OTHER_OUTPUT]    = 0;
+    credit_delay[OBSERVED_OUTPUT] = 0;
+    apb_write(ADDRESS_CAPACITY + 4 * OTHER_OUTPUT, 1);
+    apb_write(ADDRESS_CAPACITY + 4 * OBSERVED_OUTPUT, 1);
+
+    // Both inputs request the observed output after the grant steps
+    next_slot_cycle(3);
+    send(OTHER_INPUT, OBSERVED_OUTPUT, 1);
+    send(OBSERVED_INPUT, OBSERVED_OUTPUT, 1);
+
+    // Passed over by its output
+    next_slot_cycle(0);
+    base = models[0].slot_time();
+    expect_step(models[0].count[OTHER_INPUT][OBSERVED_OUTPUT] == 1 && models[0].count[OBSERVED_INPUT][OBSERVED_OUTPUT] == 1 &&
+                models[0].out_eligible[OBSERVED_OUTPUT],
+                $sformatf("queues (%0d,%0d) and (%0d,%0d) not both requesting an eligible output at %s", OTHER_INPUT,
+                          OBSERVED_OUTPUT, OBSERVED_INPUT, OBSERVED_OUTPUT, time_text(base)));
+    next_slot_cycle(9);
+    send(OBSERVED_INPUT, OTHER_OUTPUT, 1);
+    next_slot_cycle(10);
+    expect_step(granted_output(OTHER_INPUT) == OBSERVED_OUTPUT && granted_output(OBSERVED_INPUT) < 0,
+                $sformatf("grants of inputs %0d and %0d to outputs %0d and %0d at %s, expected %0d and none", OTHER_INPUT,
+                          OBSERVED_INPUT, granted_output(OTHER_INPUT), granted_output(OBSERVED_INPUT), time_text(base + 9),
+                          OBSERVED_OUTPUT));
+    expect_step(handshake_slot_cycle[OBSERVED_INPUT] == base + 9,
+                $sformatf("request for output %0d at %s, expected %s", OTHER_OUTPUT,
+                          time_text(handshake_slot_cycle[OBSERVED_INPUT]), time_text(base + 9)));
+
+    // Passed over by its input while its output is eligible
+    next_slot_cycle(1);
+    expect_step(models[0].out_eligible[OBSERVED_OUTPUT] && models[0].grant_choice[OTHER_OUTPUT] == OBSERVED_INPUT &&
+                models[0].grant_choice[OBSERVED_OUTPUT] == OBSERVED_INPUT,
+                $sformatf("outputs %0d and %0d granted inputs %0d and %0d at %s, output %0d eligible %0d", OTHER_OUTPUT,
+                          OBSERVED_OUTPUT, models[0].grant_choice[OTHER_OUTPUT], models[0].grant_choice[OBSERVED_OUTPUT],
+                          time_text(base + 16), OBSERVED_OUTPUT, models[0].out_eligible[OBSERVED_OUTPUT]));
+    next_slot_cycle(10);
+    expect_step(granted_output(OBSERVED_INPUT) == OTHER_OUTPUT,
+                $sformatf("grant of input %0d to output %0d at %s, expected %0d", OBSERVED_INPUT,
+                          granted_output(OBSERVED_INPUT), time_text(base + 25), OTHER_OUTPUT));
+
+    // Granted in the third slot
+    next_slot_cycle(10);
+    expect_step(granted_output(OBSERVED_INPUT) == OBSERVED_OUTPUT,
+                $sformatf("grant of input %0d to output %0d at %s, expected %0d", OBSERVED_INPUT,
+                          granted_output(OBSERVED_INPUT), time_text(base + 41), OBSERVED_OUTPUT));
+    close_case($sformatf("queue (%0d,%0d) passed over twice", OBSERVED_INPUT, OBSERVED_OUTPUT));
+  endtask
+
+  // Inputs 12 and 13 send at s = 15, their counts are first seen by the grant step of s = 6, and both are matched in
+  // iteration 4. The decrement of input 12 issues at s = 8. That of input 13 is passed over at s = 9, because the
+  // increment of (13,11) issued at s = 6 writes the word of (13,10), and with nothing else pending the cycle is a bubble.
+  // It issues at s = 10 and is written at the end of s = 13. Accept pointer 0 of input 13 would then take output 10
+  // ahead of output 11 if (13,10) still requested.
+  task automatic check_latest_decrement();
+    localparam int BANK          = 3;
+    localparam int FIRST_INPUT   = BANK_INPUTS * BANK;
+    localparam int SECOND_INPUT  = BANK_INPUTS * BANK + 1;
+    localparam int FIRST_OUTPUT  = 8;
+    localparam int SECOND_OUTPUT = 10;
+    localparam int WORD_OUTPUT   = 11;
+    int base;
+    credit_delay[FIRST_OUTPUT]  = 0;
+    credit_delay[SECOND_OUTPUT] = 0;
+    credit_delay[WORD_OUTPUT]   = 0;
+    apb_write(ADDRESS_CAPACITY + 4 * FIRST_OUTPUT, 1);
+    apb_write(ADDRESS_CAPACITY + 4 * SECOND_OUTPUT, 1);
+    apb_write(ADDRESS_CAPACITY + 4 * WORD_OUTPUT, 1);
+
+    // One cell each, then the increment of the other half of the word at s = 4
+    next_slot_cycle(15);
+    send(FIRST_INPUT, FIRST_OUTPUT, 1);
+    send(SECOND_INPUT, SECOND_OUTPUT, 1);
+    next_slot_cycle(4);
+    base = models[0].slot_time() - 4;
+    send(SECOND_INPUT, WORD_OUTPUT, 1);
+
+    // Matched in iteration 4, pass-over bubble at s = 9, decrements written by s = 13
+    next_slot_cycle(14);
+    expect_step(handshake_slot_cycle[FIRST_INPUT] == base - 1 && handshake_slot_cycle[SECOND_INPUT] == base + 4,
+                $sformatf("handshakes at %s and %s, expected %s and %s", time_text(handshake_slot_cycle[FIRST_INPUT]),
+                          time_text(handshake_slot_cycle[SECOND_INPUT]), time_text(base - 1), time_text(base + 4)));
+    expect_step(models[0].match_iteration[FIRST_INPUT] == 4 && models[0].match_iteration[SECOND_INPUT] == 4 &&
+                granted_output(FIRST_INPUT) == FIRST_OUTPUT && granted_output(SECOND_INPUT) == SECOND_OUTPUT,
+                $sformatf("grants to outputs %0d and %0d in iterations %0d and %0d, expected %0d and %0d in iteration 4",
+                          granted_output(FIRST_INPUT), granted_output(SECOND_INPUT), models[0].match_iteration[FIRST_INPUT],
+                          models[0].match_iteration[SECOND_INPUT], FIRST_OUTPUT, SECOND_OUTPUT));
+    expect_step(event_is(models[0].last_passover[BANK], base + 9, SECOND_INPUT, SECOND_OUTPUT, 1) &&
+                models[0].last_bubble[BANK].slot_time == base + 9,
+                $sformatf("last pass-over %s, last bubble at %s, expected the decrement of (%0d,%0d) and a bubble at %s",
+                          event_text(models[0].last_passover[BANK]), time_text(models[0].last_bubble[BANK].slot_time),
+                          SECOND_INPUT, SECOND_OUTPUT, time_text(base + 9)));
+    expect_step(models[0].write_time[FIRST_INPUT][FIRST_OUTPUT] == base + 11 &&
+                models[0].write_time[SECOND_INPUT][SECOND_OUTPUT] == base + 13,
+                $sformatf("decrements written at %s and %s, expected %s and %s",
+                          time_text(models[0].write_time[FIRST_INPUT][FIRST_OUTPUT]),
+                          time_text(models[0].write_time[SECOND_INPUT][SECOND_OUTPUT]), time_text(base + 11),
+                          time_text(base + 13)));
+
+    // Next slot grants the other half only, and nothing follows
+    next_slot_cycle(10);
+    expect_step(granted_output(FIRST_INPUT) < 0 && granted_output(SECOND_INPUT) == WORD_OUTPUT,
+                $sformatf("grants of inputs %0d and %0d to outputs %0d and %0d at %s, expected none and %0d", FIRST_INPUT,
+                          SECOND_INPUT, granted_output(FIRST_INPUT), granted_output(SECOND_INPUT), time_text(base + 25),
+                          WORD_OUTPUT));
+    next_slot_cycle(10);
+    expect_step(granted_output(FIRST_INPUT) < 0 && granted_output(SECOND_INPUT) < 0,
+                $sformatf("grants of inputs %0d and %0d to outputs %0d and %0d at %s, expected none", FIRST_INPUT,
+                          SECOND_INPUT, granted_output(FIRST_INPUT), granted_output(SECOND_INPUT), time_text(base + 41)));
+    close_case($sformatf("the latest decrement write of bank %0d", BANK));
+  endtask
+
+  // Queue (25,14) holds one cell and is matched in iteration 1, so its decrement issues at s = 2. Input 25 sends for the
+  // same queue at s = 1, and its increment issues at s = 3, right behind. At s = 5 the increment in S2 takes the count
+  // from the decrement in S3, and the next slot grants the queue again with the last flag.
+  task automatic check_forward_into_s2();
+    localparam int BANK         = 6;
+    localparam int INPUT_INDEX  = BANK_INPUTS * BANK + 1;
+    localparam int OUTPUT_INDEX = 14;
+    int base;
+    credit_delay[OUTPUT_INDEX] = 0;
+    apb_write(ADDRESS_CAPACITY + 4 * OUTPUT_INDEX, 1);
+
+    // One cell after the grant steps, then the increment at s = 1
+    next_slot_cycle(3);
+    send(INPUT_INDEX, OUTPUT_INDEX, 1);
+    next_slot_cycle(1);
+    base = models[0].slot_time() - 1;
+    send(INPUT_INDEX, OUTPUT_INDEX, 1);
+
+    // Forward at s = 5
+    next_slot_cycle(10);
+    expect_step(handshake_slot_cycle[INPUT_INDEX] == base + 1,
+                $sformatf("increment at %s, expected %s", time_text(handshake_slot_cycle[INPUT_INDEX]), time_text(base + 1)));
+    expect_step(models[0].match_iteration[INPUT_INDEX] == 1 && granted_output(INPUT_INDEX) == OUTPUT_INDEX,
+                $sformatf("grant to output %0d in iteration %0d, expected %0d in iteration 1", granted_output(INPUT_INDEX),
+                          models[0].match_iteration[INPUT_INDEX], OUTPUT_INDEX));
+    expect_step(event_is(models[0].last_forward_into_s2[BANK], base + 5, INPUT_INDEX, OUTPUT_INDEX, 0),
+                $sformatf("last forward into S2 %s, expected the increment of (%0d,%0d) at %s",
+                          event_text(models[0].last_forward_into_s2[BANK]), INPUT_INDEX, OUTPUT_INDEX, time_text(base + 5)));
+
+    // Granted again with the last flag
+    next_slot_cycle(10);
+    expect_step(granted_output(INPUT_INDEX) == OUTPUT_INDEX && grant_seen[INPUT_INDEX][5],
+                $sformatf("grant to output %0d with last flag %0d at %s, expected %0d with 1", granted_output(INPUT_INDEX),
+                          grant_seen[INPUT_INDEX][5], time_text(base + 25), OUTPUT_INDEX));
+    close_case($sformatf("the forward from S3 into S2 in bank %0d", BANK));
+  endtask
+
   task automatic run_last_flag();
     localparam int INPUT_INDEX  = 9;
     localparam int OUTPUT_INDEX = 20;
@@ -1230,6 +1625,9 @@ module scheduler_tb;
         wait_grants(INPUT_INDEX, grants_before + 1, 64, "the remaining cell");
       end
     end
+    check_passed_over_twice();
+    check_latest_decrement();
+    check_forward_into_s2();
     check_conservation(0, PORTS - 1);
     finish_run();
   endtask
