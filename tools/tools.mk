@@ -21,7 +21,9 @@ SYNTH_RUN      = $(GATESYN) $(SYNTH_SCRIPT)
 # The flow's stages run in the place-and-route tool, which takes OpenROAD's
 # commands and writes databases that only it reads.
 FLOW_TOOL_HOOKS = $(PROJECT_DIR)/tools/place_options.tcl
-FLOW_TOOLS     = OPENROAD_EXE=$(LAYPNR) PRE_GLOBAL_PLACE_TCL=$(FLOW_TOOL_HOOKS)
+FLOW_CTS_HOOKS  = $(PROJECT_DIR)/tools/cts_options.tcl
+FLOW_TOOLS     = OPENROAD_EXE=$(LAYPNR) PRE_GLOBAL_PLACE_TCL=$(FLOW_TOOL_HOOKS) \
+                 CTS_TOOL_TCL=$(FLOW_CTS_HOOKS)
 PNR_RUN        = $(LAYPNR) -exit
 
 # ----------------------------------------------------------------------------
