@@ -53,3 +53,37 @@ early: ci-flow
 
 .PHONY: ci
 ci: bench ci-flow equivalence early
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_JOBS   ?= 4
+SIGNOFF_OUT     = build/signoff/scheduler
+PROJECT_CHECKS  = xcheck scan-shift layout-figures
+
+# The project's checks read the routed design: its netlist, its database, and
+# its DEF with the parasitics that sign-off extracted. They run on the flow's
+# cores.
+FINAL_CHECKS    = CHECK_CPUS=$(FLOW_CPUS) \
+                  XCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_DB=$(FLOW_RESULTS)/6_final.odb \
+                  FIGURES_DEF=$(FLOW_RESULTS)/6_final.def \
+                  FIGURES_SPEF_SS=$(PROJECT_DIR)/$(SIGNOFF_OUT)/parasitics/SS.spef \
+                  FIGURES_SPEF_FF=$(PROJECT_DIR)/$(SIGNOFF_OUT)/parasitics/FF.spef
+
+.PHONY: signoff clean-flow
+clean-flow:
+	rm -rf $(SYNTH_DIR) $(addprefix $(FLOW_WORK)/,results logs reports objects)
+
+# A clean build from synthesis to GDS, the whole sign-off run with its figures
+# recorded in runs/signoff.csv, then the project's checks. A failed run still
+# lets the checks run, and fails the target at the end.
+signoff: clean-flow
+	tclsh $(PROJECT_DIR)/scripts/longlife_setup.tcl
+	$(MAKE) place
+	$(MAKE) gds pictures
+	status=0; \
+	$(PIN_CPUS) $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) $(PROJECT_CHECKS) $(FINAL_CHECKS) || status=1; \
+	exit $$status
+

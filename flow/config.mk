@@ -23,6 +23,7 @@ export SDC_FILE              ?= $(PROJECT_DIR)/constraints/scheduler_func.sdc
 export CONSTRAINTS_DIR        = $(PROJECT_DIR)/constraints
 export LONGLIFE_CORNER        = SS FF
 export SCHEDULER_SDC          = $(SDC_FILE)
+export SCHEDULER_SHIFT_SDC    = $(PROJECT_DIR)/constraints/scheduler_shift.sdc
 
 # Counter-bank SRAM
 export ADDITIONAL_LEFS        = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
@@ -66,6 +67,8 @@ export DONT_BUFFER_PORTS      = 1
 
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
+export LONGLIFE_LAYERS        = $(PROJECT_DIR)/build/longlife/longlife_layers.tcl
+export FASTROUTE_TCL          = $(FLOW_DIR)fastroute.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -82,3 +85,43 @@ export GPL_KEEP_OVERFLOW      = 0
 
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)scan_stitch.tcl
 export PRE_RESIZE_TCL         = $(FLOW_DIR)port_buffers.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree builder works from both clock ports. CLOCK_SPINE = 1 builds the
+# designed core_clk spine to one tap per bank slice first, which missed the
+# skew target.
+export PRE_CTS_TCL            = $(FLOW_DIR)clock_tree.tcl
+export CLOCK_SPINE           ?= 0
+
+# Repair after the tree reads the constraints again, so that the port budgets
+# follow the tree, and repairs both modes at both corners.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)cts_repair.tcl
+
+# Setup and hold are repaired 10 ps past their limits, which covers the
+# difference between the flow's estimates and sign-off's extraction.
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 10
+export SKIP_REPORT_METRICS    = 1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Global routing reads the layers again and repairs both modes.
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)global_route.tcl
+
+# Decap goes in before detailed routing, where it cannot break spacing to
+# wires. Filler cells alone fill the rows after routing.
+export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)decap.tcl
+export FILL_CELLS             = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+# The final report's drop analysis needs the grid layers' resistance.
+export PRE_FINAL_REPORT_TCL   = $(LONGLIFE_LAYERS)

@@ -46,7 +46,7 @@ include $(PROJECT_DIR)/tools/tools.mk
 
 FLOW_SETTINGS  = $(PROJECT_DIR)/flow/config.mk
 FLOORPLAN_TCL  = $(addprefix $(PROJECT_DIR)/flow/,floorplan.tcl scan_insert.tcl pins.tcl macro_place.tcl \
-                   regions.tcl pdn.tcl)
+                   regions.tcl pdn.tcl fastroute.tcl)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -112,6 +112,47 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(PROJECT_DIR)/flo
 	$(FLOW_MAKE) RUN_SCRIPT=$(PROJECT_DIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report run
 
 # ----------------------------------------------------------------------------
+# Clock tree: spine, tree below the taps, repair at both corners
+# ----------------------------------------------------------------------------
+
+CTS_TCL        = $(addprefix $(PROJECT_DIR)/flow/,clock_tree.tcl clock_spine.tcl cts_repair.tcl modes.tcl)
+REPORT_STAGE   = $(FLOW_MAKE) RUN_SCRIPT=$(PROJECT_DIR)/flow/report_stage.tcl
+
+.PHONY: cts
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_TCL) $(FLOW_CTS_HOOKS)
+	$(FLOW_MAKE) do-4_1_cts do-4_cts
+	$(REPORT_STAGE) REPORT_STAGE=4_cts REPORT_PARASITICS=placement RUN_LOG_NAME_STEM=4_report run
+
+# ----------------------------------------------------------------------------
+# Routing: global route with repair, decap, detailed route, filler cells
+# ----------------------------------------------------------------------------
+
+.PHONY: global-route route
+global-route: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(addprefix $(PROJECT_DIR)/flow/,fastroute.tcl global_route.tcl modes.tcl)
+	$(FLOW_MAKE) do-5_1_grt
+	$(REPORT_STAGE) REPORT_STAGE=5_1_grt REPORT_PARASITICS=global_routing RUN_LOG_NAME_STEM=5_1_report run
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(PROJECT_DIR)/flow/decap.tcl
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ----------------------------------------------------------------------------
+# Final: fill, final database and DEF ahead of extraction, GDS
+# ----------------------------------------------------------------------------
+
+.PHONY: gds
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_MAKE) do-finish
+	$(FLOW_MAKE) do-gds
+	$(REPORT_STAGE) REPORT_STAGE=6_final REPORT_PARASITICS=extraction RUN_LOG_NAME_STEM=6_report_stage run
+
+# ----------------------------------------------------------------------------
 # Checks after global placement
 # ----------------------------------------------------------------------------
 
@@ -141,6 +182,20 @@ check-floorplan: $(FLOW_RESULTS)/3_place.odb
 
 $(FLOW_WORK)/scheduler_place.png: $(FLOW_RESULTS)/3_place.odb $(PROJECT_DIR)/flow/picture.tcl
 	$(FLOW_MAKE) 3_place.odb.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/3_place.odb.def PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/3_place.odb.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.12 \
 	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash $(PROJECT_DIR)/flow/picture.tcl \
 	  > $(FLOW_LOGS)/3_picture.log 2>&1
+
+# The routed design in full, and about 600 pixels wide for the README
+.PHONY: pictures
+pictures: $(FLOW_WORK)/scheduler_final.png $(FLOW_WORK)/scheduler_final_small.png
+
+$(FLOW_WORK)/scheduler_final.png: $(FLOW_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.12 \
+	  FLOW_HOME=$(FLOW_HOME) $(PIN_CPUS) openroad -exit -no_splash $(PROJECT_DIR)/flow/picture.tcl \
+	  > $(FLOW_LOGS)/6_picture.log 2>&1
+
+$(FLOW_WORK)/scheduler_final_small.png: $(FLOW_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.35 \
+	  FLOW_HOME=$(FLOW_HOME) $(PIN_CPUS) openroad -exit -no_splash $(PROJECT_DIR)/flow/picture.tcl \
+	  > $(FLOW_LOGS)/6_picture_small.log 2>&1

@@ -49,7 +49,10 @@ set slice_width [expr {($core_right - $core_left - 2 * $column_width) / 8.0}]
 set master       [[lindex $macros 0 1] getMaster]
 set macro_width  [ord::dbu_to_microns [$master getWidth]]
 set macro_height [ord::dbu_to_microns [$master getHeight]]
-set macro_pitch  [expr {ceil($macro_width / $grid_x - 1e-6) * $grid_x}]
+# The two macros of a pair stand one M4 pitch or more apart, as the router
+# holds the obstructions along their backs to the spacing rules.
+set macro_gap    0.048
+set macro_pitch  [expr {ceil(($macro_width + $macro_gap) / $grid_x - 1e-6) * $grid_x}]
 set macro_bottom [expr {floor(($core_top - $north_band - $macro_height) / $grid_y) * $grid_y}]
 
 foreach entry $macros {

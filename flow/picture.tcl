@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : picture of the placed design
+# picture.tcl : picture of the placed or routed design
 # ============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -9,8 +9,9 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros and fences, without the supply straps above them. Display
-# settings act only inside the viewer, which draws off screen here.
+# Cells, macros, fences and signal wires, without the supply straps above
+# them. Display settings act only inside the viewer, which draws off screen
+# here. The resolution is in microns per pixel.
 proc save_picture {} {
   foreach layer {M8 M9 V8 V9} {
     gui::set_display_controls "Layers/$layer" visible false
@@ -18,6 +19,6 @@ proc save_picture {} {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::fit
-  save_image -resolution 0.12 $::env(PICTURE_PNG)
+  save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
 }
 gui::show save_picture false

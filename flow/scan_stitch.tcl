@@ -84,6 +84,29 @@ proc port_net {name} {
   return $net
 }
 
+# The RTL leaves scan_in unread, so its ports got no buffer at the floorplan.
+# Each gets one here, beside its pin, ahead of the first flop of its chain.
+proc buffered_port_net {name} {
+  set net [port_net $name]
+  set bterm [$::block findBTerm $name]
+  if {$net ne [$bterm getNet]} {
+    return $net
+  }
+  set stem   [regsub -all {[][]} $name _]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $::block $master "${stem}buffer"]
+  set output [odb::dbNet_create $::block "${stem}buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set pin  [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$::block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops by clock, synchronizer stages kept together
 # ----------------------------------------------------------------------------
@@ -146,7 +169,7 @@ for {set chain 0} {$chain <= $apb_chain} {incr chain} {
   if {![info exists members($chain)] || [llength $members($chain)] == 0} {
     error "Scan chain $chain has no flops"
   }
-  set previous [port_net "scan_in\[$chain\]"]
+  set previous [buffered_port_net "scan_in\[$chain\]"]
   foreach inst $members($chain) {
     set shift_in [$inst findITerm SI]
     $shift_in disconnect

@@ -190,7 +190,9 @@ proc layer_lengths {net} {
       if {$last ne ""} {
         set length [expr {(abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])) \
                           / double($::dbu)}]
-        dict incr lengths $layer 0
+        if {![dict exists $lengths $layer]} {
+          dict set lengths $layer 0.0
+        }
         dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
       }
       set last $point
@@ -218,7 +220,9 @@ proc physical_figures {} {
       incr unrouted
     }
     dict for {layer length} $lengths {
-      dict incr by_layer $layer 0
+      if {![dict exists $by_layer $layer]} {
+        dict set by_layer $layer 0.0
+      }
       dict set by_layer $layer [expr {[dict get $by_layer $layer] + $length}]
       set total [expr {$total + $length}]
       if {$layer in $trunk_layers} {

@@ -108,11 +108,33 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Power
 # ============================================================================
 
-# Bumps on a 54 um pitch in two rows, VDD and VSS in alternate columns, each
-# centred on an M9 strap of its net (straps every 5.4 um, VDD at 5.78 um and
-# VSS at 3.08 um from the die's west edge)
+# Bumps of 16 um on a 26.25 um pitch in two rows 53.1 um apart, eight to a
+# row, with VDD and VSS staggered. Each bump feeds the M9 straps of its net
+# under its pad, at four points a strap. The straps repeat every 6 um, VSS
+# centred 3.08 um and VDD 6.08 um from the die's west edge.
 [power]
-sources.VDD = [["M9",  27.38, 28.0], ["M9",  81.38, 28.0], ["M9", 135.38, 28.0], ["M9", 189.38, 28.0],
-               ["M9",  27.38, 84.0], ["M9",  81.38, 84.0], ["M9", 135.38, 84.0], ["M9", 189.38, 84.0]]
-sources.VSS = [["M9",  57.08, 28.0], ["M9", 111.08, 28.0], ["M9", 165.08, 28.0],
-               ["M9",  57.08, 84.0], ["M9", 111.08, 84.0], ["M9", 165.08, 84.0]]
+sources.VDD = [["M9", 6.08, 20.50], ["M9", 6.08, 24.50], ["M9", 6.08, 28.50], ["M9", 6.08, 32.50], ["M9", 12.08, 20.50], ["M9", 12.08, 24.50], ["M9", 12.08, 28.50], ["M9", 12.08, 32.50], ["M9", 18.08, 20.50], ["M9", 18.08, 24.50], ["M9", 18.08, 28.50], ["M9", 18.08, 32.50],
+               ["M9", 60.08, 20.50], ["M9", 60.08, 24.50], ["M9", 60.08, 28.50], ["M9", 60.08, 32.50], ["M9", 66.08, 20.50], ["M9", 66.08, 24.50], ["M9", 66.08, 28.50], ["M9", 66.08, 32.50], ["M9", 72.08, 20.50], ["M9", 72.08, 24.50], ["M9", 72.08, 28.50], ["M9", 72.08, 32.50],
+               ["M9", 114.08, 20.50], ["M9", 114.08, 24.50], ["M9", 114.08, 28.50], ["M9", 114.08, 32.50], ["M9", 120.08, 20.50], ["M9", 120.08, 24.50], ["M9", 120.08, 28.50], ["M9", 120.08, 32.50], ["M9", 126.08, 20.50], ["M9", 126.08, 24.50], ["M9", 126.08, 28.50], ["M9", 126.08, 32.50],
+               ["M9", 168.08, 20.50], ["M9", 168.08, 24.50], ["M9", 168.08, 28.50], ["M9", 168.08, 32.50], ["M9", 174.08, 20.50], ["M9", 174.08, 24.50], ["M9", 174.08, 28.50], ["M9", 174.08, 32.50],
+               ["M9", 36.08, 73.60], ["M9", 36.08, 77.60], ["M9", 36.08, 81.60], ["M9", 36.08, 85.60], ["M9", 42.08, 73.60], ["M9", 42.08, 77.60], ["M9", 42.08, 81.60], ["M9", 42.08, 85.60],
+               ["M9", 84.08, 73.60], ["M9", 84.08, 77.60], ["M9", 84.08, 81.60], ["M9", 84.08, 85.60], ["M9", 90.08, 73.60], ["M9", 90.08, 77.60], ["M9", 90.08, 81.60], ["M9", 90.08, 85.60], ["M9", 96.08, 73.60], ["M9", 96.08, 77.60], ["M9", 96.08, 81.60], ["M9", 96.08, 85.60],
+               ["M9", 138.08, 73.60], ["M9", 138.08, 77.60], ["M9", 138.08, 81.60], ["M9", 138.08, 85.60], ["M9", 144.08, 73.60], ["M9", 144.08, 77.60], ["M9", 144.08, 81.60], ["M9", 144.08, 85.60], ["M9", 150.08, 73.60], ["M9", 150.08, 77.60], ["M9", 150.08, 81.60], ["M9", 150.08, 85.60],
+               ["M9", 192.08, 73.60], ["M9", 192.08, 77.60], ["M9", 192.08, 81.60], ["M9", 192.08, 85.60], ["M9", 198.08, 73.60], ["M9", 198.08, 77.60], ["M9", 198.08, 81.60], ["M9", 198.08, 85.60], ["M9", 204.08, 73.60], ["M9", 204.08, 77.60], ["M9", 204.08, 81.60], ["M9", 204.08, 85.60]]
+sources.VSS = [["M9", 33.08, 20.50], ["M9", 33.08, 24.50], ["M9", 33.08, 28.50], ["M9", 33.08, 32.50], ["M9", 39.08, 20.50], ["M9", 39.08, 24.50], ["M9", 39.08, 28.50], ["M9", 39.08, 32.50], ["M9", 45.08, 20.50], ["M9", 45.08, 24.50], ["M9", 45.08, 28.50], ["M9", 45.08, 32.50],
+               ["M9", 87.08, 20.50], ["M9", 87.08, 24.50], ["M9", 87.08, 28.50], ["M9", 87.08, 32.50], ["M9", 93.08, 20.50], ["M9", 93.08, 24.50], ["M9", 93.08, 28.50], ["M9", 93.08, 32.50], ["M9", 99.08, 20.50], ["M9", 99.08, 24.50], ["M9", 99.08, 28.50], ["M9", 99.08, 32.50],
+               ["M9", 141.08, 20.50], ["M9", 141.08, 24.50], ["M9", 141.08, 28.50], ["M9", 141.08, 32.50], ["M9", 147.08, 20.50], ["M9", 147.08, 24.50], ["M9", 147.08, 28.50], ["M9", 147.08, 32.50],
+               ["M9", 189.08, 20.50], ["M9", 189.08, 24.50], ["M9", 189.08, 28.50], ["M9", 189.08, 32.50], ["M9", 195.08, 20.50], ["M9", 195.08, 24.50], ["M9", 195.08, 28.50], ["M9", 195.08, 32.50], ["M9", 201.08, 20.50], ["M9", 201.08, 24.50], ["M9", 201.08, 28.50], ["M9", 201.08, 32.50],
+               ["M9", 9.08, 73.60], ["M9", 9.08, 77.60], ["M9", 9.08, 81.60], ["M9", 9.08, 85.60], ["M9", 15.08, 73.60], ["M9", 15.08, 77.60], ["M9", 15.08, 81.60], ["M9", 15.08, 85.60], ["M9", 21.08, 73.60], ["M9", 21.08, 77.60], ["M9", 21.08, 81.60], ["M9", 21.08, 85.60],
+               ["M9", 63.08, 73.60], ["M9", 63.08, 77.60], ["M9", 63.08, 81.60], ["M9", 63.08, 85.60], ["M9", 69.08, 73.60], ["M9", 69.08, 77.60], ["M9", 69.08, 81.60], ["M9", 69.08, 85.60],
+               ["M9", 111.08, 73.60], ["M9", 111.08, 77.60], ["M9", 111.08, 81.60], ["M9", 111.08, 85.60], ["M9", 117.08, 73.60], ["M9", 117.08, 77.60], ["M9", 117.08, 81.60], ["M9", 117.08, 85.60], ["M9", 123.08, 73.60], ["M9", 123.08, 77.60], ["M9", 123.08, 81.60], ["M9", 123.08, 85.60],
+               ["M9", 165.08, 73.60], ["M9", 165.08, 77.60], ["M9", 165.08, 81.60], ["M9", 165.08, 85.60], ["M9", 171.08, 73.60], ["M9", 171.08, 77.60], ["M9", 171.08, 81.60], ["M9", 171.08, 85.60], ["M9", 177.08, 73.60], ["M9", 177.08, 77.60], ["M9", 177.08, 81.60], ["M9", 177.08, 85.60]]
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word, so the byte address bits 1:0 are ignored"

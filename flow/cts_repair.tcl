@@ -1,0 +1,178 @@
+# ============================================================================
+# cts_repair.tcl : SRAM clocks, trunk rule and repair after the tree
+# ============================================================================
+
+# Hooks run inside a procedure, so what the procedures share is global.
+set ::block [ord::get_db_block]
+set block   $::block
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Clock pin of a register, a clock gate or an SRAM
+proc is_clock_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  expr {[$master isBlock] || [[$iterm getMTerm] getSigType] eq "CLOCK"}
+}
+
+# Nets of a clock below a net, through buffers, inverters and, if asked, clock gates
+proc clock_nets_below {net through_gates} {
+  set found [list $net]
+  for {set index 0} {$index < [llength $found]} {incr index} {
+    foreach iterm [[lindex $found $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $name]} {
+        set output [[$inst findITerm Y] getNet]
+      } elseif {$through_gates && [regexp {^ICG} $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      if {$output ne "NULL" && $output ni $found} {
+        lappend found $output
+      }
+    }
+  }
+  return $found
+}
+
+proc has_register_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_clock_sink $iterm] && ![regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clocks on the register tree
+# ----------------------------------------------------------------------------
+
+# Each SRAM clock pin gets a buffer of its own beside the leaf buffer that
+# stands nearest the pins, fed from the same net, so that the SRAM is clocked
+# with the registers that drive and take its data. Each pin loads 25 fF, which
+# a leaf net could not take within the clock transition limit. Leaves
+# behind clock gates are left out, as the SRAMs run every cycle.
+set clock_root [[$block findBTerm core_clk] getNet]
+set leaves {}
+foreach net [clock_nets_below $clock_root 0] {
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && [has_register_load $net]} {
+    lappend leaves [list [$driver getInst] {*}[center [$driver getInst]]]
+  }
+}
+if {[llength $leaves] == 0} {
+  error "core_clk has no ungated leaf net"
+}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [[$inst findITerm rclk] getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf leaf_buffer leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf_buffer
+      set best_distance $distance
+    }
+  }
+
+  regexp {\[([0-9]+)\\?\]} [$inst getName] -> bank
+  set feed [[$best findITerm A] getNet]
+  lassign [center $best] leaf_x leaf_y
+  foreach name {rclk wclk} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] sram_${name}_buffer_$bank]
+    set output [odb::dbNet_create $block sram_${name}_$bank]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    [$inst findITerm $name] connect $output
+    $buffer setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts [format "Clock: %s fed beside %s, %.1f um from its clock pins" [$inst getName] [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Trunks
+# ----------------------------------------------------------------------------
+
+# A trunk is every clock net above the last buffer level, of both clocks. The
+# routing layers keep such nets on M5 to M7, and the rule doubles their
+# spacing against crosstalk. The width stays single, because M6 and M7 allow
+# only the widths of their width table.
+create_ndr -name clock_trunk -spacing *2 -width *1
+set trunk_count 0
+foreach port {core_clk apb_clk} {
+  foreach net [clock_nets_below [[$block findBTerm $port] getNet] 1] {
+    if {![has_register_load $net]} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      incr trunk_count
+    }
+  }
+}
+puts "Clock: $trunk_count trunk nets on the trunk rule"
+
+# ----------------------------------------------------------------------------
+# Constraints behind the tree
+# ----------------------------------------------------------------------------
+
+# The project's constraints are read again with the tree built, so that port
+# budgets count from the mean clock arrival and the scan exceptions, which
+# match only once the chains are stitched, take effect.
+source [file join [file dirname [info script]] modes.tcl]
+
+# ----------------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing_helper -setup
+
+# Hold repair may take the delay cells, which the list of cells not to use bars
+# with the other weak cells. One of them stands for two to four buffers, so
+# the inputs of the SRAMs and the port registers get room enough.
+set delay_cells [get_lib_cells */HB*_ASAP7_75t_L]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
