@@ -802,6 +802,11 @@ sign-off counts it.
    * - Core area
      - 207.90 by 103.95 um
 
+The RTL is frozen with this outline. The die of 210.06 by 106.11 um
+(22,289 um2) holds the frozen RTL at 47.0% starting utilization, and it is
+not changed again. A later RTL change needs a reason from a report, a
+review or a failing test.
+
 12.2 Regions
 ------------
 

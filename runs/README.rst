@@ -1,0 +1,167 @@
+===========================
+Pontarlier-SCH: run records
+===========================
+
+1. Run table
+============
+
+Each run of the layout flow that decided something is listed below, with a
+record of its own where the run changed the design or its settings. Slack is
+setup at the slow corner (SS, 0.63 V, 100 C) with the long-life derates and
+uncertainty, in ps, as the flow reported it at the stage reached. Hold is
+before hold repair where the stage is placement. Overflow counts global
+routing cells over their adjusted capacity, as estimated at placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 9 9 8 10 12 8 10 10
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - Cells
+     - DRC
+     - Cell area um2
+     - Record
+   * - P1
+     - detailed placement
+     - +69.8
+     - 0
+     - -9.2
+     - 3,739
+     - 97,230
+     - n/a
+     - 11,713
+     - place-01
+   * - P2
+     - detailed placement
+     - +55.7
+     - 0
+     - -10.7
+     - 1,844
+     - 95,547
+     - n/a
+     - 11,583
+     - place-01
+   * - P3
+     - detailed placement
+     - +81.1
+     - 0
+     - -19.1
+     - 1,811
+     - 95,974
+     - n/a
+     - 11,567
+     - place-03
+   * - P4
+     - detailed placement
+     - +61.7
+     - 0
+     - -9.3
+     - 1,755
+     - 95,161
+     - n/a
+     - 11,532
+     - place-03
+   * - P5a
+     - detailed placement
+     - +72.6
+     - 0
+     - -11.3
+     - 2,501
+     - 85,018
+     - n/a
+     - 10,286
+     - place-05
+   * - P5b
+     - detailed placement
+     - +99.6
+     - 0
+     - -16.9
+     - 2,787
+     - 74,291
+     - n/a
+     - 9,275
+     - place-05
+   * - P5c
+     - detailed placement
+     - +77.1
+     - 0
+     - -17.5
+     - 2,954
+     - 74,776
+     - n/a
+     - 9,316
+     - place-05
+
+Runs P1 to P4 used the RTL at QUEUE_DEPTH 8 (65,656 synthesized cells). From
+P5a on, QUEUE_DEPTH is 4 (57,494 synthesized cells). DRC is not counted
+before detailed routing.
+
+2. Routed runs
+==============
+
+The runs to GDS are listed below, each with its whole sign-off run. Slack
+and the other figures are sign-off's, at the worst corner of the main mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 9 9 9 10 10 12 15
+
+   * - Run
+     - Stage reached
+     - WNS ps
+     - TNS ps
+     - Hold ps
+     - Overflow
+     - DRC
+     - Cell area um2
+     - Record
+   * - R1
+     - GDS, sign-off stopped
+     - +32.8 (flow)
+     - 0
+     - -63.2 (shift)
+     - not recorded
+     - not run
+     - n/a
+     - route-r1
+   * - R2
+     - GDS, SIGNOFF FAIL
+     - +48.2
+     - 0
+     - +9.8
+     - not recorded
+     - 55
+     - 10,480
+     - route-r2
+   * - R3
+     - GDS, SIGNOFF PASS
+     - +39.9
+     - 0
+     - +9.9
+     - 0
+     - not recorded
+     - 0
+     - 10,454
+     - route-r3
+   * - R4
+     - GDS, SIGNOFF PASS
+     - +39.9
+     - 0
+     - +9.9
+     - 734
+     - 0
+     - 10,454
+     - route-r3
+
+R4 is the clean rebuild of make signoff, from synthesis to GDS, followed by
+the whole sign-off run and the project's checks, which all passed. Its
+figures equal those of R3. Overflow is global routing's, in tracks over the
+adjusted capacity with no gcell edge short of tracks; the detailed router
+then left no violation. It was not recorded for R1 to R3. DRC counts markers in rules that
+stock blocks do not break. R1's whole sign-off run was stopped before its
+deck and function groups, so its DRC was not run.
