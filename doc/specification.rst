@@ -883,10 +883,13 @@ Power pins are on M9 (section 14).
 13. Clocking
 ============
 
-core_clk enters at the centre of the south edge. A designed spine runs
-from the pin to one tap per bank slice, eight taps in all, and the tree
-builder makes the levels from each tap to the leaf buffers, about 1,250
-sinks per slice. The SRAM clock pins are on the register tree. apb_clk also
+core_clk enters at the centre of the south edge. The plan's designed spine
+from the pin to one tap per bank slice was built and rejected: the tree
+builder then built each tap net and each gated net alone, and the 1,024-sink
+grant gate's own tree gave 237 ps of skew (run C1 in the run records). The
+tree builder now builds the whole core_clk tree from the pin, which gave
+31.5 ps. The spine stays in the flow as an option for comparison. Each SRAM
+clock pin has its own buffer on the register tree. apb_clk also
 enters at the south centre and drives a small tree over the APB bridge in
 the south band.
 

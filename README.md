@@ -46,8 +46,9 @@ their typical-only timing and power views and are estimates.
 
 The whole sign-off runs R3 and R4 end in SIGNOFF PASS, and the project's own
 checks (four-state reset run, scan shift through all 16 chains, layout
-figures) pass on the same routed design. No item is pending, so the project
-keeps no signoff/pending file. The RTL
+figures) pass on the same routed design. No item is pending, so signoff/pending holds no
+row. The clock tree is the tree builder's from the pin, not the plan's
+spine, which gave 237 ps of skew (see the specification's clocking section). The RTL
 is frozen from this release on, with the outline fixed at 210.06 by
 106.11 um (22,289 um2) for 47% starting utilization. Later RTL changes need
 a reason from a report, a review or a failing test.
@@ -91,4 +92,5 @@ The project needs these installed tools:
 | [doc/interface.rst](doc/interface.rst) | ports and registers |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the tests that cover them |
+| [signoff/pending](signoff/pending) | open sign-off items (none) |
 | [runs/README.rst](runs/README.rst) | run table and run records |
