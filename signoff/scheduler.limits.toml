@@ -94,5 +94,11 @@ figure = "bench_updates_per_slot"
 min = 32
 
 [[goal]]
-figure = "bench_max_uncontended_latency_cycles"
+figure = "bench_uncontended_latency_cycles"
 max = 30
+
+# Outline fixed at RTL freeze: 210.06 x 106.11 um for 47% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 22285
+max = 22295
