@@ -28,6 +28,7 @@ help:
 	@echo "make layout-figures  trunk share, clocks, Vt share, utilization, slews, slack"
 	@echo "make ci          what continuous integration runs"
 	@echo "make signoff     every level from a clean build to GDS, then the sign-off"
+	@echo "make record      as make signoff, and record its figures in runs/signoff.csv"
 
 # ----------------------------------------------------------------------------
 # Function
@@ -59,6 +60,7 @@ ci: bench ci-flow equivalence early
 # ----------------------------------------------------------------------------
 
 SIGNOFF_JOBS   ?= 4
+SIGNOFF_FLAGS  ?=
 SIGNOFF_OUT     = build/signoff/scheduler
 PROJECT_CHECKS  = xcheck scan-shift layout-figures
 
@@ -75,15 +77,21 @@ FINAL_CHECKS    = CHECK_CPUS=$(FLOW_CPUS) \
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(addprefix $(FLOW_WORK)/,results logs reports objects)
 
-# A clean build from synthesis to GDS, the whole sign-off run with its figures
-# recorded in runs/signoff.csv, then the project's checks. A failed run still
-# lets the checks run, and fails the target at the end.
+# A clean build from synthesis to GDS, the whole sign-off run, whose figures
+# are compared with runs/signoff.csv, then the project's checks. A failed run
+# still lets the checks run, and fails the target at the end.
 signoff: clean-flow
 	tclsh $(PROJECT_DIR)/scripts/longlife_setup.tcl
 	$(MAKE) place
 	$(MAKE) gds pictures
 	status=0; \
-	$(PIN_CPUS) $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(PIN_CPUS) $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) $(PROJECT_CHECKS) $(FINAL_CHECKS) || status=1; \
 	exit $$status
+
+# The same, with the run's figures written to runs/signoff.csv in place of the
+# comparison. The file is committed after a change that moves the figures.
+.PHONY: record
+record:
+	$(MAKE) signoff SIGNOFF_FLAGS=--record
 

@@ -125,7 +125,7 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - +32.8 (flow)
      - 0
      - -63.2 (shift)
-     - not recorded
+     - log lost
      - not run
      - n/a
      - route-r1
@@ -134,7 +134,7 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - +48.2
      - 0
      - +9.8
-     - not recorded
+     - 623
      - 55
      - 10,480
      - route-r2
@@ -143,8 +143,7 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - +39.9
      - 0
      - +9.9
-     - 0
-     - not recorded
+     - 734
      - 0
      - 10,454
      - route-r3
@@ -161,7 +160,9 @@ and the other figures are sign-off's, at the worst corner of the main mode.
 R4 is the clean rebuild of make signoff, from synthesis to GDS, followed by
 the whole sign-off run and the project's checks, which all passed. Its
 figures equal those of R3. Overflow is global routing's, in tracks over the
-adjusted capacity with no gcell edge short of tracks; the detailed router
-then left no violation. It was not recorded for R1 to R3. DRC counts markers in rules that
+adjusted capacity after the last rerouting pass, read from each run's
+global routing log. R2 and R3 left no gcell edge short of tracks, and the
+detailed router then left no violation. R1's log was overwritten by a later
+run and its overflow cannot be read again. DRC counts markers in rules that
 stock blocks do not break. R1's whole sign-off run was stopped before its
 deck and function groups, so its DRC was not run.
