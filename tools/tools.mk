@@ -38,6 +38,11 @@ SIM_THREADS   ?= 4
 SIM_CHECK      = $(SIM_RUN) --threads $(SIM_THREADS)
 SIM_NETLIST    = $(SIM_CHECK) -nospecify
 
+# Options of a run's top modules and of a parameter of the tops (NAME=VALUE).
+# An unknown parameter name stops the run.
+SIM_TOP        = --top
+SIM_PARAMETER  = -G
+
 # ----------------------------------------------------------------------------
 # Netlist of a layout database, for simulation
 # ----------------------------------------------------------------------------
