@@ -8,15 +8,16 @@ package scheduler_model_pkg;
   // ==========================================================================
   // Sizes
   // ==========================================================================
-  localparam int PORTS       = 32;
-  localparam int BANKS       = 8;
-  localparam int BANK_INPUTS = 4;
-  localparam int QUEUE_DEPTH = 4;
-  localparam int SLOT_CYCLES = 16;
-  localparam int INIT_CYCLES = 64;
-  localparam int COUNT_MAX   = 32'h00FF_FFFF;
-  localparam int COUNTER_MAX = 32'h0000_FFFF;
-  localparam int CELL_WIDTH  = 576;
+  localparam int PORTS           = 32;
+  localparam int BANKS           = 8;
+  localparam int BANK_INPUTS     = 4;
+  localparam int QUEUE_DEPTH_MIN = 4;
+  localparam int QUEUE_DEPTH_MAX = 16;
+  localparam int SLOT_CYCLES     = 16;
+  localparam int INIT_CYCLES     = 64;
+  localparam int COUNT_MAX       = 32'h00FF_FFFF;
+  localparam int COUNTER_MAX     = 32'h0000_FFFF;
+  localparam int CELL_WIDTH      = 576;
 
   // ==========================================================================
   // Register map
@@ -129,7 +130,8 @@ package scheduler_model_pkg;
     bit                    port_sent[PORTS];
 
     // Counter banks
-    entry_t                entries[BANKS][QUEUE_DEPTH];
+    int                    queue_depth;
+    entry_t                entries[BANKS][QUEUE_DEPTH_MAX];
     int                    entry_count[BANKS];
     bit                    decrement_valid[PORTS];
     int                    decrement_output[PORTS];
@@ -216,12 +218,13 @@ package scheduler_model_pkg;
     int                    credit_errors;
     int                    largest_queue;
     int                    iteration_matches[5];
-    int                    entry_issues[BANKS][QUEUE_DEPTH];
+    int                    entry_issues[BANKS][QUEUE_DEPTH_MAX];
     int                    accept_offers[PORTS];
     bit [31:0]             accept_pointers[PORTS];
     bit [31:0]             accept_distances[PORTS];
 
-    function new();
+    function new(int depth);
+      queue_depth = depth;
       reset_sync  = 0;
       reset_known = 0;
       known       = 0;
@@ -229,6 +232,10 @@ package scheduler_model_pkg;
       trace       = 0;
       cycle       = 0;
       apb_active  = 0;
+      if (depth < QUEUE_DEPTH_MIN || depth > QUEUE_DEPTH_MAX) begin
+        queue_depth = QUEUE_DEPTH_MIN;
+        model_error($sformatf("queue depth %0d outside %0d to %0d", depth, QUEUE_DEPTH_MIN, QUEUE_DEPTH_MAX));
+      end
       reset_state();
     endfunction
 
@@ -280,7 +287,7 @@ package scheduler_model_pkg;
         uncorrectable_high[b] = 0;
         for (int k = 0; k < 3; k++)
           stage[b][k] = '{default: 0};
-        for (int k = 0; k < QUEUE_DEPTH; k++)
+        for (int k = 0; k < QUEUE_DEPTH_MAX; k++)
           entries[b][k] = '{default: 0};
         last_passover[b]        = '{slot_time: -1, default: 0};
         last_bubble[b]          = '{slot_time: -1, default: 0};
@@ -607,7 +614,7 @@ package scheduler_model_pkg;
           end
         end
         if (!merged) begin
-          if (entry_count[b] < QUEUE_DEPTH) begin
+          if (entry_count[b] < queue_depth) begin
             entries[b][entry_count[b]] = '{input_index: i, output_index: destination, delta: increment};
             entry_count[b]++;
           end
@@ -991,7 +998,7 @@ package scheduler_model_pkg;
       text = {text, $sformatf(" injections %0d corrected %0d uncorrectable %0d saturations %0d underflows %0d credit errors %0d",
                               injections, corrections, uncorrectables, saturations, underflows, credit_errors)};
       text = {text, " deltas of 32,768 or more by queue entry in every bank"};
-      for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      for (int k = 0; k < queue_depth; k++) begin
         int fewest;
         fewest = entry_issues[0][k];
         for (int b = 1; b < BANKS; b++)

@@ -3,7 +3,9 @@
 // ============================================================================
 `timescale 1ns/1ps
 
-module scheduler_tb;
+module scheduler_tb #(
+  parameter int QUEUE_DEPTH = 4
+);
   import scheduler_model_pkg::*;
 
   // ==========================================================================
@@ -57,6 +59,8 @@ module scheduler_tb;
   wire                       apb_pslverr;
   wire  [15:0]               scan_out;
 
+  // The design keeps its own parameters. A run at another queue depth sets the design's QUEUE_DEPTH from outside the
+  // bench, together with the bench's own.
   scheduler dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
@@ -2373,7 +2377,7 @@ module scheduler_tb;
   // ==========================================================================
   initial begin
     scheduler_model first;
-    first = new();
+    first = new(QUEUE_DEPTH);
     models.push_back(first);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2382,7 +2386,7 @@ module scheduler_tb;
     for (int k = 0; k < 8; k++)
       void'(random32());
     models[0].trace = trace;
-    $display("INFO run %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period);
+    $display("INFO run %s, seed %0d, queue depth %0d, core_clk period %0.3f ns", test_name, seed, QUEUE_DEPTH, core_period);
     case (test_name)
       "workload":       run_workload();
       "latency":        run_latency();
