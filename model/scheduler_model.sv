@@ -75,6 +75,14 @@ package scheduler_model_pkg;
     int entries;
   } bank_event_t;
 
+  // A grant edge that also applies a credit return to the granted output
+  typedef struct {
+    int slot_time;
+    int outstanding;
+    int returned;
+    int result;
+  } credit_event_t;
+
   // A register value as a range of counts and a mask of bits that may be either
   typedef struct {
     bit [31:0] low;
@@ -200,6 +208,7 @@ package scheduler_model_pkg;
     bank_event_t           last_forward_into_s1[BANKS];
     bank_event_t           last_forward_into_s2[BANKS];
     int                    write_time[PORTS][PORTS];
+    credit_event_t         last_credit_meet[PORTS];
 
     // Coverage counts
     int                    handshakes;
@@ -272,6 +281,7 @@ package scheduler_model_pkg;
         credit_register[i]  = 0;
         grant_data[i]       = 0;
         capacity[i]         = 0;
+        last_credit_meet[i] = '{slot_time: -1, default: 0};
         for (int j = 0; j < PORTS; j++) begin
           count[i][j]        = 0;
           latest[i][j]       = 0;
@@ -436,6 +446,9 @@ package scheduler_model_pkg;
           credit_errors++;
           event_status(STATUS_CREDIT);
         end
+        if (s == 8 && out_matched[j] && credit_register[j] != 0)
+          last_credit_meet[j] = '{slot_time: slot_time(), outstanding: outstanding[j], returned: credit_register[j],
+                                  result: next};
         outstanding[j]     = next;
         credit_register[j] = credit_return[4*j +: 4];
       end

@@ -141,6 +141,8 @@ module scheduler_tb #(
   int              credit_delay[PORTS];
   int              credit_due[PORTS][$];
   int              credit_extra[PORTS];
+  int              credit_meet[PORTS];
+  int              credit_meet_cycle[PORTS];
 
   // Observations
   int              grant_count[PORTS];
@@ -190,6 +192,8 @@ module scheduler_tb #(
     for (int i = 0; i < PORTS; i++) begin
       credit_delay[i]         = -1;
       credit_extra[i]         = 0;
+      credit_meet[i]          = 0;
+      credit_meet_cycle[i]    = -1;
       output_grants[i]        = 0;
       output_winner[i]        = -1;
       cells_on_way[i]         = 0;
@@ -310,6 +314,7 @@ module scheduler_tb #(
       for (int j = 0; j < PORTS; j++) begin
         credit_due[j].delete();
         credit_extra[j]     = 0;
+        credit_meet[j]      = 0;
         cells_on_way[j]     = 0;
         ready_rise_cycle[j] = -1;
       end
@@ -343,7 +348,7 @@ module scheduler_tb #(
 
     // Credit returns
     // A return that would meet the grant edge is held while it exceeds outstanding, so that no clamp
-    // depends on the order of the two.
+    // depends on the order of the two. Only the directed returns of check_credit_meet pass there.
     for (int j = 0; j < PORTS; j++) begin
       int returns;
       returns = credit_extra[j];
@@ -362,6 +367,11 @@ module scheduler_tb #(
         end
         else begin
           credit_extra[j] = 0;
+        end
+        if (credit_meet[j] > 0) begin
+          returns              += credit_meet[j];
+          credit_meet_cycle[j]  = cycle;
+          credit_meet[j]        = 0;
         end
       end
       else begin
@@ -1014,6 +1024,86 @@ module scheduler_tb #(
     credit_delay[OUTPUT_INDEX] = -1;
   endtask
 
+  // A return presented at s = 7 of a slot in which the output is matched is registered at the end of s = 7 and meets
+  // the grant at the end of s = 8. Grants count first, so outstanding becomes the larger of 0 and outstanding + 1 -
+  // return, and STATUS.CREDIT is set only when the return exceeds outstanding + 1. The output then takes one grant per
+  // slot until the count reaches its capacity again.
+  task automatic check_credit_meet(int input_index, int output_index, int capacity, int outstanding, int returned);
+    int    base;
+    int    waited;
+    int    result;
+    bit    excess;
+    int    grants_after;
+    string name;
+    name   = $sformatf("a return of %0d on the grant edge of output %0d at outstanding %0d of capacity %0d", returned,
+                       output_index, outstanding, capacity);
+    result = (outstanding + 1 > returned) ? outstanding + 1 - returned : 0;
+    excess = returned > outstanding + 1;
+    credit_delay[output_index] = -1;
+    apb_write(ADDRESS_CAPACITY + 4 * output_index, capacity);
+    send(input_index, output_index, outstanding + 1 + capacity - result + 1);
+
+    // s = 7 of the slot whose grant edge finds the planned count
+    waited = 0;
+    next_slot_cycle(7);
+    while (!models[0].out_matched[output_index] || models[0].outstanding[output_index] != outstanding) begin
+      if (++waited > 16)
+        fail($sformatf("time-out: output %0d not matched at outstanding %0d for %s", output_index, outstanding, name));
+      next_slot_cycle(7);
+    end
+    base = models[0].slot_time() - 7;
+    expect_step(models[0].credit_register[output_index] == 0 && credit_extra[output_index] == 0 &&
+                credit_due[output_index].size() == 0,
+                $sformatf("other returns of output %0d pending at %s", output_index, time_text(base + 7)));
+    credit_meet[output_index] = returned;
+
+    // Return registered with the grant of s = 9
+    next_slot_cycle(10);
+    expect_step(credit_meet_cycle[output_index] >= 0 && granted_output(input_index) == output_index &&
+                grant_cycle[input_index] == credit_meet_cycle[output_index] + 2,
+                $sformatf("return presented in cycle %0d, grant of input %0d to output %0d in cycle %0d",
+                          credit_meet_cycle[output_index], input_index, granted_output(input_index),
+                          grant_cycle[input_index]));
+    expect_step(models[0].last_credit_meet[output_index].slot_time == base + 8 &&
+                models[0].last_credit_meet[output_index].outstanding == outstanding &&
+                models[0].last_credit_meet[output_index].returned == returned,
+                $sformatf("last grant edge with a return at %s with outstanding %0d and return %0d, expected %s",
+                          time_text(models[0].last_credit_meet[output_index].slot_time),
+                          models[0].last_credit_meet[output_index].outstanding,
+                          models[0].last_credit_meet[output_index].returned, time_text(base + 8)));
+    close_case(name);
+
+    // Outcome: count, further grants and STATUS.CREDIT
+    if (models[0].last_credit_meet[output_index].result != result)
+      fail($sformatf("credit meet mismatch: %s expected outstanding %0d seen %0d in the model", name, result,
+                     models[0].last_credit_meet[output_index].result));
+    grants_after = output_grants[output_index];
+    repeat (capacity - result + 1)
+      next_slot_cycle(10);
+    grants_after = output_grants[output_index] - grants_after;
+    if (grants_after != capacity - result)
+      fail($sformatf("credit meet mismatch: after %s expected %0d grants of output %0d before it stalls, seen %0d", name,
+                     capacity - result, output_index, grants_after));
+    expect_register(ADDRESS_STATUS, 32'h20, 32'(excess) << STATUS_CREDIT, {"STATUS.CREDIT after ", name});
+    $display("INFO after %s: outstanding %0d, %0d grants before the output stalls, STATUS.CREDIT %0d", name, result,
+             grants_after, excess);
+    if (excess)
+      apb_write(ADDRESS_STATUS, 32'h20);
+
+    // Drain the queue with prompt returns
+    credit_delay[output_index]  = 2;
+    credit_extra[output_index] += capacity;
+    waited = 0;
+    while (!drained(input_index, input_index) || models[0].outstanding[output_index] != 0) begin
+      @(cycle_done);
+      if (++waited > 32 * SLOT_CYCLES)
+        fail($sformatf("time-out: queue (%0d,%0d) did not drain after %s", input_index, output_index, name));
+    end
+    wait_cycles(SLOT_CYCLES);
+    credit_delay[output_index] = -1;
+    check_conservation(input_index, input_index);
+  endtask
+
   task automatic run_random();
     int  cycles;
     bit  running;
@@ -1022,6 +1112,12 @@ module scheduler_tb #(
     running = 1;
     start_up();
     check_late_credit_fairness();
+
+    // Returns on the grant edge at outstanding 0, and where the grant fills the capacity
+    check_credit_meet(10, 21, 1, 0, 1);
+    check_credit_meet(10, 21, 1, 0, 2);
+    check_credit_meet(10, 21, 3, 2, 3);
+
     for (int j = 0; j < PORTS; j++) begin
       credit_delay[j] = 2 + random_below(40);
       order[j]        = j;

@@ -60,3 +60,29 @@ depths-case: depths
 	  sed -i -f $(TEST_CASES_DIR)/depth_figures.sed $(TESTS_DIR)/depths_case/*_depth$$depth.log; \
 	done
 	$(DEPTH_COMPARE) --work $(TESTS_DIR)/depths_case
+
+# ----------------------------------------------------------------------------
+# Credit return on the grant edge
+# ----------------------------------------------------------------------------
+
+# The random run on a copy of the bench's sources with one patch: the RTL
+# applies a return before the grants (also with the case at the capacity
+# alone), the model does, or the directed return comes one cycle late. Each
+# target fails.
+BENCH_FILES       = $(shell grep -v '^//' $(PROJECT_DIR)/tb/bench.f)
+CREDIT_CASES      = credit-rtl-return-first credit-rtl-return-first-capacity credit-model-return-first \
+                    credit-return-late
+
+.PHONY: $(CREDIT_CASES)
+credit-rtl-return-first:           CREDIT_PATCH = egress_credit_return_first
+credit-rtl-return-first-capacity:  CREDIT_PATCH = egress_credit_return_first_at_capacity
+credit-model-return-first:         CREDIT_PATCH = scheduler_model_return_first
+credit-return-late:                CREDIT_PATCH = scheduler_tb_return_late
+
+$(CREDIT_CASES):
+	rm -rf $(TESTS_DIR)/$@
+	mkdir -p $(TESTS_DIR)/$@
+	cd $(PROJECT_DIR) && cp --parents $(BENCH_FILES) $(TESTS_DIR)/$@
+	patch -s -d $(TESTS_DIR)/$@ -p1 < $(TEST_CASES_DIR)/$(CREDIT_PATCH).patch
+	cd $(TESTS_DIR)/$@ && $(TEST_PIN) $(SIM_CHECK) $(BENCH_FILES) $(SIM_TOP) scheduler_tb +test=random > random.log 2>&1; \
+	  grep -E '^(BENCH|INFO (a return|after a return))' random.log; tail -1 random.log | grep -qx 'BENCH PASS'
