@@ -148,8 +148,9 @@ def main():
         failed += 1
 
     if missed:
-        print(f"unit: {missed} listed {'miss' if missed == 1 else 'misses'}"
-              + (", which fail the target" if options.strict else ""))
+        counted = "miss, which fails" if missed == 1 else "misses, which fail"
+        print(f"unit: {missed} listed {counted} the target" if options.strict else
+              f"unit: {missed} listed {'miss' if missed == 1 else 'misses'}")
     print(f"unit: {passed} passed, {failed + (missed if options.strict else 0)} failed")
     sys.exit(1 if failed or (options.strict and missed) else 0)
 
