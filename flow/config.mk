@@ -52,7 +52,11 @@ export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)macro_place.tcl
 export POST_MACRO_PLACE_TCL   = $(FLOW_DIR)regions.tcl
 export PDN_TCL                = $(FLOW_DIR)pdn.tcl
 
-# Starting utilization as sign-off counts it, and width over height
+# Outline frozen with the RTL, sized for 47% starting utilization at an
+# aspect of 2 to 1: 385 rows by 3,850 sites with a margin of four rows and
+# twenty sites. The utilization is reported against its target.
+export DIE_AREA               = 0 0 210.060 106.110
+export CORE_AREA              = 1.080 1.080 208.980 105.030
 export FLOORPLAN_UTILIZATION  = 0.47
 export FLOORPLAN_ASPECT       = 2.0
 

@@ -1,9 +1,11 @@
 # ============================================================================
-# floorplan.tcl : die and core sized from the netlist
+# floorplan.tcl : starting utilization of the frozen outline
 # ============================================================================
 
-# The outline is sized for the starting utilization as sign-off counts it:
-# cells after the scan swap, port buffers, taps and macros over the core area.
+# The die and core are frozen in config.mk (DIE_AREA, CORE_AREA). The
+# starting utilization as sign-off counts it (cells after the scan swap, port
+# buffers, taps and macros over the core area) is estimated here and reported
+# against FLOORPLAN_UTILIZATION, so that a change of the netlist shows.
 
 set block       [ord::get_db_block]
 set db          [ord::get_db]
@@ -53,41 +55,25 @@ foreach bterm [$block getBTerms] {
 set cell_area [expr {$cell_area + $port_count * $buffer_area}]
 
 # ----------------------------------------------------------------------------
-# Outline
+# Utilization of the frozen core
 # ----------------------------------------------------------------------------
 
-set utilization $::env(FLOORPLAN_UTILIZATION)
-set aspect      $::env(FLOORPLAN_ASPECT)
-set tap_area    [master_area [$db findMaster $::env(TAP_CELL_NAME)]]
+lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
+lassign $::env(DIE_AREA) die_left die_bottom die_right die_top
+set core_width  [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set rows        [expr {int(round($core_height / $row_height))}]
+set sites       [expr {int(round($core_width / $site_width))}]
 
 # Taps stand every 50 um along each row, with one at each end.
 set tap_pitch   50.0
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-for {set pass 0} {$pass < 4} {incr pass} {
-  set core_height [expr {sqrt($core_area / $aspect)}]
-  set core_width  [expr {$core_height * $aspect}]
-  set tap_count   [expr {$core_height / $row_height * (2 + $core_width / $tap_pitch)}]
-  set core_area   [expr {($cell_area + $macro_area + $tap_count * $tap_area) / $utilization}]
-}
-
-set rows  [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
-set sites [expr {int(ceil($rows * $row_height * $aspect / $site_width))}]
-
-# A margin of four rows and twenty sites keeps the edge cells clear of the pins.
-set margin_rows  4
-set margin_sites 20
-set core_left    [expr {$margin_sites * $site_width}]
-set core_bottom  [expr {$margin_rows * $row_height}]
-set core_right   [expr {$core_left + $sites * $site_width}]
-set core_top     [expr {$core_bottom + $rows * $row_height}]
-set die_width    [expr {$core_right + $margin_sites * $site_width}]
-set die_height   [expr {$core_top + $margin_rows * $row_height}]
-
-set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_left $core_bottom $core_right $core_top]
+set tap_area    [master_area [$db findMaster $::env(TAP_CELL_NAME)]]
+set tap_count   [expr {$rows * (2 + $core_width / $tap_pitch)}]
+set utilization [expr {($cell_area + $macro_area + $tap_count * $tap_area) / ($core_width * $core_height)}]
 
 puts [format "Floorplan: %d flops, cells %.1f um2 after the scan swap and with %d port buffers, macros %.1f um2, about %.0f taps" \
   $flop_count $cell_area $port_count $macro_area $tap_count]
-puts [format "Floorplan: core %d rows by %d sites (%.3f by %.3f um), die %.3f by %.3f um, utilization %.1f%%" \
-  $rows $sites [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $die_width $die_height \
-  [expr {100.0 * ($cell_area + $macro_area + $tap_count * $tap_area) / (($core_right - $core_left) * ($core_top - $core_bottom))}]]
+puts [format "Floorplan: frozen core %d rows by %d sites (%.3f by %.3f um), die %.3f by %.3f um" \
+  $rows $sites $core_width $core_height [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}]]
+puts [format "Floorplan: starting utilization %.1f%% (target %.0f%%)" \
+  [expr {100.0 * $utilization}] [expr {100.0 * $::env(FLOORPLAN_UTILIZATION)}]]

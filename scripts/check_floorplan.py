@@ -8,6 +8,7 @@ import re
 import sys
 
 UTILIZATION_BAND = 2.0
+OUTLINE_TOLERANCE = 0.001
 MIN_ROW_PIECE = 14.0
 CHAINS = 16
 CORE_CHAINS = 15
@@ -126,6 +127,20 @@ def utilization(design, masters, failures):
 
 # Starting utilization counts cells after the scan swap, taps and macros at the
 # start of placement. The placed figure, with the repairs, is only reported.
+def check_outline(design, settings, failures):
+    die = [float(value) for value in settings["DIE_AREA"].split()]
+    core = [float(value) for value in settings["CORE_AREA"].split()]
+    row_height = 0.27
+    rows = design["rows"]
+    placed_core = [min(row[0] for row in rows), min(row[1] for row in rows),
+                   max(row[2] for row in rows), max(row[1] for row in rows) + row_height]
+    print("die {:.3f} {:.3f} {:.3f} {:.3f}, core {:.3f} {:.3f} {:.3f} {:.3f} um".format(*design["die"], *placed_core))
+    if any(abs(a - b) > OUTLINE_TOLERANCE for a, b in zip(design["die"], die)):
+        failures.append("die {} differs from the frozen outline {}".format(design["die"], die))
+    if any(abs(a - b) > OUTLINE_TOLERANCE for a, b in zip(placed_core, core)):
+        failures.append("rows span {} and not the frozen core {}".format([round(v, 3) for v in placed_core], core))
+
+
 def check_utilization(start, design, settings, masters, failures):
     target = 100.0 * float(settings["FLOORPLAN_UTILIZATION"])
     figure, width, height = utilization(start, masters, failures)
@@ -363,6 +378,7 @@ def main():
     start = read_def(arguments.start)
 
     failures = []
+    check_outline(design, settings, failures)
     check_utilization(start, design, settings, masters, failures)
     check_keepouts(design, settings, masters, arguments.legal, failures)
     check_pins(design, failures)

@@ -2,6 +2,8 @@
 # floorplan_signal_m9.mk : settings that let signals onto the grid's M9
 # ============================================================================
 
+export DIE_AREA              = 0 0 210.060 106.110
+export CORE_AREA             = 1.080 1.080 208.980 105.030
 export FLOORPLAN_UTILIZATION = 0.47
 export FLOORPLAN_ASPECT      = 2.0
 export MACRO_ROWS_HALO_X     = 1.08

@@ -1,0 +1,12 @@
+# ============================================================================
+# floorplan_wider_die.mk : settings whose frozen die is 2.16 um wider
+# ============================================================================
+
+export DIE_AREA              = 0 0 212.220 106.110
+export CORE_AREA             = 1.080 1.080 208.980 105.030
+export FLOORPLAN_UTILIZATION = 0.47
+export FLOORPLAN_ASPECT      = 2.0
+export MACRO_ROWS_HALO_X     = 1.08
+export MACRO_ROWS_HALO_Y     = 1.08
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
