@@ -8,6 +8,7 @@ CONFIG        = signoff/scheduler.toml
 
 include $(PROJECT_DIR)/flow/flow.mk
 include $(PROJECT_DIR)/scripts/checks.mk
+include $(PROJECT_DIR)/tests/tests.mk
 
 .DEFAULT_GOAL := help
 
@@ -18,6 +19,8 @@ include $(PROJECT_DIR)/scripts/checks.mk
 .PHONY: help
 help:
 	@echo "make bench       testbench runs on the RTL (sign-off groups lock, design, bench)"
+	@echo "make unit        unit testbenches, at their own depth and at depth 4"
+	@echo "make depths      top-level runs at depths 4, 8 and 16, figures compared"
 	@echo "make model       ordering models of the counter bank and the messages"
 	@echo "make synth       synthesis"
 	@echo "make place       floorplan, scan and placement"
@@ -53,7 +56,7 @@ early: ci-flow
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb.def --out build/signoff/early
 
 .PHONY: ci
-ci: bench ci-flow equivalence early
+ci: bench unit depths ci-flow equivalence early
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -83,7 +86,7 @@ clean-flow:
 signoff: clean-flow
 	tclsh $(PROJECT_DIR)/scripts/longlife_setup.tcl
 	$(MAKE) place
-	$(MAKE) gds pictures
+	$(MAKE) gds pictures cell-classes
 	status=0; \
 	$(PIN_CPUS) $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) $(PROJECT_CHECKS) $(FINAL_CHECKS) || status=1; \
