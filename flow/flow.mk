@@ -19,7 +19,7 @@ SYNTH_DIR      = $(PROJECT_DIR)/build/synth
 SYNTH_NETLIST  = $(SYNTH_DIR)/scheduler.v
 SYNTH_STAGES   = $(SYNTH_DIR)/stages
 
-FLOW_WORK      = $(PROJECT_DIR)/build/flow
+FLOW_WORK     ?= $(PROJECT_DIR)/build/flow
 FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/scheduler/base
 FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/scheduler/base
 FLOW_REPORTS   = $(FLOW_WORK)/reports/asap7/scheduler/base
@@ -115,7 +115,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(PROJECT_DIR)/flo
 # Clock tree: spine, tree below the taps, repair at both corners
 # ----------------------------------------------------------------------------
 
-CTS_TCL        = $(addprefix $(PROJECT_DIR)/flow/,clock_tree.tcl clock_spine.tcl cts_repair.tcl modes.tcl)
+CTS_TCL        = $(addprefix $(PROJECT_DIR)/flow/,clock_tree.tcl clock_spine.tcl cts_repair.tcl scan_reorder.tcl modes.tcl)
 REPORT_STAGE   = $(FLOW_MAKE) RUN_SCRIPT=$(PROJECT_DIR)/flow/report_stage.tcl
 
 .PHONY: cts
@@ -175,6 +175,17 @@ ci-flow: $(FLOW_RESULTS)/3_3_place_gp.odb
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_MAKE) 2_floorplan.odb.def 3_place.odb.def
 	$(FLOORPLAN_CHECK) --def $(FLOW_RESULTS)/3_place.odb.def --legal
+
+# ----------------------------------------------------------------------------
+# Placed instances by class
+# ----------------------------------------------------------------------------
+
+CELL_CLASSES_RUN ?= $(notdir $(FLOW_WORK))
+
+.PHONY: cell-classes
+cell-classes: $(FLOW_RESULTS)/6_final.gds
+	python3 $(PROJECT_DIR)/scripts/cell_classes.py --synthesized $(FLOW_RESULTS)/1_synth.v \
+	  --def $(FLOW_RESULTS)/6_final.def --run $(CELL_CLASSES_RUN) | tee $(FLOW_REPORTS)/cell_classes.rpt
 
 # ----------------------------------------------------------------------------
 # Picture

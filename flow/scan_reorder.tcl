@@ -1,0 +1,187 @@
+# ============================================================================
+# scan_reorder.tcl : scan chains reordered by clock leaf
+# ============================================================================
+
+# The chains were stitched by location before the tree existed, so about a
+# quarter of their links joined flops on different leaf nets and met hold
+# only with a buffer. Each chain keeps its flops, its ports and the order in
+# which it meets the leaves, but takes all the flops of one leaf in a row, so
+# that a link leaves a leaf net only once per leaf.
+
+set block $::block
+set report_path $::env(REPORTS_DIR)/scan_chains.rpt
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# ----------------------------------------------------------------------------
+# Chains as stitched
+# ----------------------------------------------------------------------------
+
+set chains {}
+set stream [open $report_path r]
+while {[gets $stream line] >= 0} {
+  lassign $line chain name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![regexp {^SDFH} [[$inst getMaster] getName]]} {
+    error "Scan reorder: $name of chain $chain is not a scan flop"
+  }
+  if {$chain ni $chains} {
+    lappend chains $chain
+  }
+  lappend order($chain) $inst
+}
+close $stream
+
+# ----------------------------------------------------------------------------
+# Units in leaf order
+# ----------------------------------------------------------------------------
+
+# The stages of one synchronizer bit stay together and in shift order, so
+# that a chain never ends on a first stage.
+proc sync_key {inst} {
+  if {[regexp {^(.*sync[^.]*)\.stage\\?\[[0-9]+\\?\](.*?)\$} [$inst getName] -> path bit]} {
+    return $path$bit
+  }
+  return ""
+}
+
+set links_before 0
+set links_after  0
+foreach chain $chains {
+  set units {}
+  set previous_key ""
+  foreach inst $order($chain) {
+    set key [sync_key $inst]
+    if {$key ne "" && $key eq $previous_key} {
+      lset units end end [list {*}[lindex $units end end] $inst]
+    } else {
+      lappend units [list [[$inst findITerm CLK] getNet] [list $inst]]
+    }
+    set previous_key $key
+  }
+
+  set leaf_rank [dict create]
+  foreach unit $units {
+    set leaf [lindex $unit 0]
+    if {![dict exists $leaf_rank $leaf]} {
+      dict set leaf_rank $leaf [dict size $leaf_rank]
+    }
+  }
+  set ranked {}
+  foreach unit $units {
+    lappend ranked [list [dict get $leaf_rank [lindex $unit 0]] $unit]
+  }
+  set reordered {}
+  foreach entry [lsort -integer -index 0 $ranked] {
+    lappend reordered {*}[lindex $entry 1 1]
+  }
+
+  foreach list_name {before after} flops [list $order($chain) $reordered] {
+    set count 0
+    for {set index 1} {$index < [llength $flops]} {incr index} {
+      set launch  [[[lindex $flops [expr {$index - 1}]] findITerm CLK] getNet]
+      set capture [[[lindex $flops $index] findITerm CLK] getNet]
+      if {$launch ne $capture} {
+        incr count
+      }
+    }
+    incr links_$list_name $count
+  }
+  set new_order($chain) $reordered
+}
+
+# ----------------------------------------------------------------------------
+# Links
+# ----------------------------------------------------------------------------
+
+# The first flop keeps the net from its scan input port. The cell that took
+# the last flop's output towards scan_out takes the new last flop's output.
+set emptied {}
+foreach chain $chains {
+  set first_net [[[lindex $order($chain) 0] findITerm SI] getNet]
+  set old_last_net [[[lindex $order($chain) end] findITerm QN] getNet]
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set towards_out NULL
+  while {$out_net ne $old_last_net} {
+    set driver [driver_of $out_net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      error "Scan reorder: scan_out\[$chain\] is not reached from its last flop through buffers"
+    }
+    set towards_out [[$driver getInst] findITerm A]
+    set out_net [$towards_out getNet]
+  }
+
+  set previous $first_net
+  foreach inst $new_order($chain) {
+    set shift_in [$inst findITerm SI]
+    set old_net [$shift_in getNet]
+    if {$old_net ne $previous} {
+      $shift_in disconnect
+      $shift_in connect $previous
+      lappend emptied [$old_net getName]
+    }
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  if {$previous ne $old_last_net} {
+    if {$towards_out eq "NULL"} {
+      set bterm [$block findBTerm "scan_out\[$chain\]"]
+      $bterm disconnect
+      $bterm connect $previous
+    } else {
+      $towards_out disconnect
+      $towards_out connect $previous
+    }
+  }
+}
+
+# Buffers that were left driving nothing go, and the buffers before them.
+set removed 0
+while {[llength $emptied]} {
+  set net [$block findNet [lindex $emptied 0]]
+  set emptied [lrange $emptied 1 end]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  set driver [driver_of $net]
+  if {$loads > 0 || $driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+  if {$input_net ne "NULL"} {
+    lappend emptied [$input_net getName]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+set stream [open $report_path w]
+foreach chain $chains {
+  foreach inst $new_order($chain) {
+    puts $stream "$chain [$inst getName]"
+  }
+}
+close $stream
+puts "Scan: links between leaf nets $links_before before and $links_after after reordering, $removed idle buffers removed"
