@@ -27,6 +27,14 @@ if {$mode eq "shift"} {
     set_input_delay  {*}$apb_outside  -min    0 $apb_scan_in
     set_output_delay {*}$apb_outside  -max 4000 $apb_scan_out
     set_output_delay {*}$apb_outside  -min    0 $apb_scan_out
+
+    # scan_en switches between shift and capture at the tester's period, so its
+    # tree to every scan flop and clock gate is timed within the scan budget
+    # from both clocks, whose flops it reaches.
+    set_input_delay  {*}$core_outside -max 4000 [get_ports scan_en]
+    set_input_delay  {*}$core_outside -min    0 [get_ports scan_en]
+    set_input_delay  {*}$apb_outside  -max 4000 [get_ports scan_en] -add_delay
+    set_input_delay  {*}$apb_outside  -min    0 [get_ports scan_en] -add_delay
 }
 
 # ============================================================================

@@ -14,9 +14,8 @@ if {[info exists ::env(CONSTRAINTS_DIR)]} {
 
 source [file join $constraints_dir clocks.sdc]
 
-# Scan enable
-# Shift mode: every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed from its port in this mode (scan.sdc), so no case analysis
+# holds it. Shift and capture paths are both timed at the tester's period.
 
 source [file join $constraints_dir boundary.sdc]
 source [file join $constraints_dir request_grant.sdc]
