@@ -94,6 +94,14 @@ from   = ["core_rst_n", "apb_rst_n"]
 modes  = ["func"]
 reason = "raw resets, three stages on core_clk and two on apb_clk"
 
+# scan_en is free in the shift mode, so the capture paths between shifts are
+# searched there too. The tester holds both resets high while shifting.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_rst_n"]
+modes  = ["shift"]
+reason = "raw resets, held high by the tester, into the same synchronizers as in the func mode"
+
 # ============================================================================
 # Scan
 # ============================================================================
