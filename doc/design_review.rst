@@ -9,8 +9,9 @@ The plan of the scheduler was reviewed twice against the requirements,
 and more faults were found while it was turned into the specification.
 Each finding is listed below with its failing case, its severity, the fix
 as built and the bench run or flow run that covers it. DR-1 to DR-12 come
-from the first review, DR-13 to DR-16 from the second, and DR-17 to DR-21
-from the specification work. Section numbers refer to "Pontarlier-SCH
+from the first review, DR-13 to DR-16 from the second, DR-17 to DR-21
+from the specification work, and DR-22 to DR-30 from a reading of the
+signed-off design and its flow. Section numbers refer to "Pontarlier-SCH
 scheduler: specification".
 
 .. list-table::
@@ -204,3 +205,78 @@ scheduler: specification".
      - The rule names the exception, and the grant's decrement of 0 stays 0
        and sets STATUS.UNDERFLOW.
      - ecc
+   * - DR-22
+     - The eleven unit testbenches were run by no target, so a unit could
+       break without a failing run.
+     - Medium
+     - make unit runs each at the depth it is written for, and the two
+       benches with a QUEUE_DEPTH parameter again at depth 4. It is part of
+       make ci. A failing run stays in as a listed miss. None fails.
+     - make unit (13 runs), make unit-case for the bad inputs
+   * - DR-23
+     - The reference model fixed the queue depth at 4, so the top-level
+       testbench could not run any other accepted depth.
+     - Medium
+     - The model takes QUEUE_DEPTH from the testbench. Runs at 8 and 16
+       set the design's depth through a second top, and their figures must
+       equal those at 4 (32 grants and 32 updates per slot, 28 cycles of
+       uncontended latency, and the latency from each arrival cycle). The
+       burst run is written for depth 4 and is not run at 8 or 16, and no
+       depth run holds more than four increments in a queue.
+     - make depths (workload, latency and random at 4, 8 and 16), make
+       depths-case
+   * - DR-24
+     - scan_en was held by case analysis in both sign-off modes, so its
+       buffer tree to the scan flops and clock gates was timed only inside
+       the flow.
+     - Medium
+     - The shift mode times scan_en from its port against the 4 ns scan
+       budget of both clocks. The func mode still holds it at 0.
+     - Sign-off timing of the shift mode
+   * - DR-25
+     - The bench held credit returns back at s = 7, so a return on the
+       edge of a grant to the same output was never tested.
+     - Medium
+     - None needed in the RTL. The random run now meets a grant with a
+       return at outstanding count 0 (twice, once with an underflow) and at
+       capacity, and fails if the coincidence did not occur.
+     - random, and the patched cases of make credit-rtl-return-first and
+       its three companions
+   * - DR-26
+     - Five compare points of the register-by-register RTL check (the
+       parity error sum) rest on random cycles.
+     - Low
+     - Not closed. The check builds the 32-input sum as its own adder
+       tree, and no synthesis setting gives a netlist that it can prove
+       equal (section 18).
+     - Sign-off rtl check (random runs), and the equivalence proof of the
+       placed netlist through the counter and status bit that the sum feeds
+   * - DR-27
+     - The final run record showed no timing path.
+     - Low
+     - The record gives the worst setup path at SS of each mode and the
+       worst hold path at FF, from sign-off's reports.
+     - The run record of the signed-off run
+   * - DR-28
+     - The routed-run table had one cell too many in a row and no overflow
+       for R1 to R3.
+     - Low
+     - The table is corrected from the logs that remain. R1's log was
+       overwritten, which the table says.
+     - The run table
+   * - DR-29
+     - make signoff always recorded its figures, so the record check never
+       compared a run with the last one.
+     - Medium
+     - make record writes runs/signoff.csv, and make signoff compares with
+       it.
+     - The whole sign-off run of make signoff
+   * - DR-30
+     - Data transitions reached 67.6 of 70 ps and clock transitions 39.8 of
+       40 ps, with no stated repair target.
+     - Medium
+     - The repair after global routing keeps data 10% under the limit,
+       which buffers the full-adder carry nets that were nearest it. Clock
+       targets are unchanged (section 13), because a lower target for the
+       tree builder raised a gated trunk net to 45 ps.
+     - Layout figures of the signed-off run

@@ -44,7 +44,8 @@ derates on top of on-chip variation. Its main figures are listed below.
    * - Queues
      - 1,024 counts of 24 bits, SEC-DED protected
    * - Size
-     - About 50,000 placed standard cells and eight 64x64 SRAM macros
+     - About 57,500 synthesized and 78,400 placed standard cells, and eight
+       64x64 SRAM macros (section 4)
    * - Outline
      - Rectangle of about 2:1, wider east to west, 47% starting utilization
    * - Timing corners
@@ -367,10 +368,116 @@ is planned at 8 and accepted from 4 to 16. Throughput does not depend on it
 1,600 cells over the eight banks, twice the plan's figure, and the block
 came to 65,656 cells at depth 8. The matcher (20,094 cells against 13,000)
 and the request matrix (11,237 against 6,000) are the main excess. The depth
-is therefore set to 4, the value that comes nearest the specification's
-50,000 placed instances. The block then places at about 74,000 instances,
-taps and repair buffers included, which is within the specification's
-ceiling of 100,000 but above the plan.
+is therefore set to 4, the value that comes nearest the plan's 50,000
+placed instances. The block is neither padded nor cut, so the measured size
+replaces the plan's: about 57,500 synthesized and 78,400 placed cells,
+within the ceiling of 100,000.
+
+The matcher's excess comes from its arbiters and its pipeline. Each of the
+64 round-robin arbiters is a five-level parallel-prefix network, which a
+step within one 1.25 ns cycle needs, where the estimate assumed a ripple
+chain. The 1,024 grant bits are also registered between the grant and the
+accept steps. The request matrix holds 1,024 request and 1,024 last flags,
+each with its own row-update and clear logic, at about five cells a flag
+against the estimate's three. The counter banks came in under their
+estimate, and the request ingress and cell bus above it by their port
+registers' clear and parity gates.
+
+The placed instances of the signed-off run (R6 in the run records) are
+listed below by class, from ``make cell-classes``. Sign-off's count of
+placed cells leaves out the taps, row ends, decap and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 16 18
+
+   * - Class
+     - Run R4
+     - Run R6
+     - Share in R6
+   * - Synthesized logic
+     - 56,691
+     - 56,482
+     - 68.4%
+   * - SRAM macros
+     - 8
+     - 8
+     - 0.0%
+   * - Clock gates
+     - 46
+     - 46
+     - 0.1%
+   * - Tie cells
+     - 32
+     - 32
+     - 0.0%
+   * - Taps and row ends
+     - 2,942
+     - 2,942
+     - 3.6%
+   * - Port buffers
+     - 2,618
+     - 2,610
+     - 3.2%
+   * - scan_en buffer tree
+     - 327
+     - 327
+     - 0.4%
+   * - Clock buffers
+     - 477
+     - 477
+     - 0.6%
+   * - Slew and load repair buffers
+     - 12,436
+     - 12,048
+     - 14.6%
+   * - Setup repair cells
+     - 188
+     - 1,536
+     - 1.9%
+   * - Hold buffers on functional paths
+     - 3,971
+     - 4,163
+     - 5.0%
+   * - Hold buffers on scan links
+     - 3,204
+     - 637
+     - 0.8%
+   * - Decap
+     - 1,265
+     - 1,230
+     - 1.5%
+   * - Total
+     - 84,205
+     - 82,538
+     - 100%
+   * - Placed cells as sign-off counts them
+     - 79,990
+     - 78,358
+     -
+
+The largest class added by the layout is the slew and load repair at
+placement. Flops leave synthesis mostly at x1 drive, and an x1 scan flop
+reaches the 70 ps limit at the SS corner with about 5 fF of load, so most
+flop outputs with more than a few loads or over 20 um of wire get one
+buffer (6,953 of the buffers in run R4 were behind a flop). Functional hold
+buffers are mainly on the input port registers of the request ingress
+(1,617 in run R5a) and of the west cell bus stage (1,228), whose inputs
+have a minimum outside delay of 0 from the mean clock arrival, and on the
+SRAM write inputs (about 960), which need about 50 ps of hold.
+
+In run R4 the scan-link hold buffers were out of proportion. The chains were
+stitched by location before the tree, and 4,155 of their links joined flops
+on different leaf nets. With ideal clocks every link met hold with 9 ps or
+more, but with the tree built 2,423 links were under the flow's 10 ps
+margin. The chains are now reordered by leaf once the tree is built
+(section 17), which leaves 755 such links and cuts the scan-link hold
+buffers from 3,204 to 637. Synthesis to placement then adds 20,872
+instances (36%) instead of 22,504 (39%). The setup repair cells rose from
+188 to about 1,540 in run R5a, the first with the reorder. Its worst setup
+path before the repair after the tree, into u_matcher.granted[639], was
+-72.5 ps, against +62.4 ps in run R4. The cause of that change was not
+traced, and the repair closed it by resizing.
 
 5. Slot schedule and matching
 =============================
@@ -804,7 +911,9 @@ sign-off counts it.
 
 The RTL is frozen with this outline. The die of 210.06 by 106.11 um
 (22,289 um2) holds the frozen RTL at 47.0% starting utilization, and it is
-not changed again. A later RTL change needs a reason from a report, a
+not changed again. The flow takes the die and core as fixed values, and
+reports the starting utilization against 47%. The floorplan check fails on
+any other outline. A later RTL change needs a reason from a report, a
 review or a failing test.
 
 12.2 Regions
@@ -912,6 +1021,14 @@ and only the leaf nets use lower layers. The targets are listed below.
    * - Transition on clock nets
      - At most 40 ps
 
+The tree builder aims at 32 ps of clock transition and 50 ps of skew,
+which leaves 8 ps and 30 ps under the limits for the routed wires. The
+clock nets nearest the 40 ps limit after routing are trunk nets of 45 to
+110 um with 4 to 10 leaf buffers, mostly below the clock gates of the
+request matrix, whose routed transition came up to 7 ps over the builder's
+estimate. A target of 28 ps was tried (run R5b in the run records) and
+raised one such net to 45 ps, so the target stays at 32 ps.
+
 Clock gates are ICG cells behind clock_gate, with scan_en on their test
 enable. They gate the matcher pointers, the grant data registers and the
 matrix rows of each bank, and can gate the configuration registers. The
@@ -959,8 +1076,12 @@ every corner.
      - 1.10
      - 0.90 x 0.96 = 0.864
 
-Maximum transition is 70 ps on data and 40 ps on clocks. LVT is the base
-library, and SLVT cells are at most 32% of instances. A core_clk cycle
+Maximum transition is 70 ps on data and 40 ps on clocks. Repair at
+placement aims at the 70 ps limit itself, because its wires are still
+estimates, and the repair after global routing aims at 63 ps (a 10%
+margin), because its wires are those that sign-off extracts. The nets that
+came nearest the limit without that margin were short carry and sum nets of
+full adders, which the kit has only at x1. LVT is the base library, and SLVT cells are at most 32% of instances. A core_clk cycle
 leaves 1,212 ps after the setup uncertainty, less the setup time of the
 capturing flop. The longest planned paths are listed below.
 
@@ -1091,14 +1212,21 @@ arrangement, which goes through the design review again.
 The block has full scan with 16 chains. Chains 0 to 14 are on core_clk and
 balanced, and chain 15 is on apb_clk. Flops are swapped to scan flops after
 the floorplan and stitched by location after the first global placement.
+Once the clock tree is built, each chain is reordered so that it takes all
+its flops of one leaf net in a row, in the order in which it first met the
+leaves. A chain then leaves a leaf net once per leaf, and its links between
+flops of one leaf mostly need no hold buffer. The chains keep their flops and
+ports.
 The stages of a synchronizer stay consecutive in a chain, so that the scan
 path is the same short net as the functional one. No chain ends on a first
 stage, so that no scan output is driven by a flop that samples an
 asynchronous signal. Clock gates take scan_en on their test enable, so
 every gated flop shifts. scan_en is distributed by a buffer tree.
 
-In the shift mode both clocks run at 100 MHz with scan_en high and both
-resets held inactive. In the RTL scan_in is unread and scan_out is 0,
+In the shift mode both clocks run at 100 MHz with both resets held
+inactive. scan_en is timed there from its port with the 4 ns scan budget of
+each clock, because it switches between shift and capture at that rate. The
+func mode holds it at 0. In the RTL scan_in is unread and scan_out is 0,
 because the chains are inserted in the layout. A scan shift simulation of
 the final netlist passes a pattern through every chain.
 
@@ -1132,8 +1260,7 @@ run. Its runs are listed below.
        of one count in consecutive cycles
    * - burst
      - The slot-boundary burst on all four inputs of one bank with
-       iteration-1 decrements, at QUEUE_DEPTH 4 and at the chosen depth,
-       and the largest increments to one queue until it saturates
+       iteration-1 decrements at QUEUE_DEPTH 4, and the largest increments to one queue until it saturates
    * - last_flag
      - An increment for the matched queue accepted in each of the six
        cycles before its grant step
@@ -1153,6 +1280,13 @@ run. Its runs are listed below.
    * - random_start
      - Both resets at their minimum length, alone and together, from a
        random start state
+
+The reference model and the testbench take QUEUE_DEPTH as a parameter.
+workload, latency and random also run at depths 8 and 16, and their
+throughput and latency figures equal those at depth 4. The burst run is
+written for depth 4, whose full queue it fills, and does not run at the
+other depths. The unit testbenches run at the depth that each is written
+for and at depth 4.
 
 The sram_64x64 simulation model flags a read and a write of one word in the
 same cycle as an error. A short four-state simulation checks that no
@@ -1179,3 +1313,20 @@ sign-off does not: the clock trunk share on M5 to M7, insertion delay and
 skew of both clocks at every corner, the SLVT share, starting and final
 utilization, worst transition, derated slack per mode and corner, and the
 aging derates as seen in a timing report.
+
+The final netlist is compared with the RTL register by register at
+sign-off. Five compare points of that comparison, the low bits of the
+parity error sum (u_control_registers.parity_error_sum[0] to [4]), rest on
+64 random runs of 20,000 cycles. The comparison reads the RTL through its
+own front end, which merges the written pair, quad, octet and half adders
+into one 32-input sum and builds it as a full-adder tree of its own.
+Synthesis builds a full-adder tree with a different grouping, and the
+comparison's SAT limits cannot show two such trees of a 32-bit population
+count equal. A netlist that keeps the written tree exactly leaves the same
+five bits undecided, and four of them stay open at 100 times the conflict
+limit. Keeping the half sums, keeping the module intact, a provable mode,
+high effort, an area goal and other seeds were each tried in synthesis, and
+none closed a point. The gap is accepted with the RTL frozen. The
+equivalence proof of the placed netlist against the RTL, with registers
+free, covers the sum through the parity error counter and the status bit
+that it feeds, but not as a register of its own.
