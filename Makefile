@@ -8,6 +8,7 @@ CONFIG        = signoff/scheduler.toml
 
 include $(PROJECT_DIR)/flow/flow.mk
 include $(PROJECT_DIR)/scripts/checks.mk
+include $(PROJECT_DIR)/flow/handoff.mk
 include $(PROJECT_DIR)/tests/tests.mk
 
 .DEFAULT_GOAL := help
