@@ -146,3 +146,21 @@ sources.VSS = [["M9", 33.08, 20.50], ["M9", 33.08, 24.50], ["M9", 33.08, 28.50],
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "every register is a 32-bit word, so the byte address bits 1:0 are ignored"
+
+# ============================================================================
+# Handed-off views
+# ============================================================================
+
+# The committed abstract, models and constraints equal those that make
+# handoff writes from the routed layout.
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/handoff/*.sdc"
