@@ -101,22 +101,13 @@ foreach chain $chains {
 # Links
 # ----------------------------------------------------------------------------
 
-# The first flop keeps the net from its scan input port. The cell that took
-# the last flop's output towards scan_out takes the new last flop's output.
+# The first flop keeps the net from its scan input port. The port buffer of
+# scan_out takes the new last flop's output. A repair buffer between the old
+# last flop and the port may also drive functional loads, so it is left in
+# place, and only goes below if nothing else is left on it.
 set emptied {}
 foreach chain $chains {
   set first_net [[[lindex $order($chain) 0] findITerm SI] getNet]
-  set old_last_net [[[lindex $order($chain) end] findITerm QN] getNet]
-  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set towards_out NULL
-  while {$out_net ne $old_last_net} {
-    set driver [driver_of $out_net]
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
-      error "Scan reorder: scan_out\[$chain\] is not reached from its last flop through buffers"
-    }
-    set towards_out [[$driver getInst] findITerm A]
-    set out_net [$towards_out getNet]
-  }
 
   set previous $first_net
   foreach inst $new_order($chain) {
@@ -130,17 +121,41 @@ foreach chain $chains {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  if {$previous ne $old_last_net} {
-    if {$towards_out eq "NULL"} {
-      set bterm [$block findBTerm "scan_out\[$chain\]"]
-      $bterm disconnect
-      $bterm connect $previous
-    } else {
-      $towards_out disconnect
-      $towards_out connect $previous
-    }
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$bterm getNet]
+  set driver [driver_of $port_net]
+  if {$port_net eq $previous} {
+    continue
   }
+  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] \
+        && [llength [$port_net getITerms]] == 1} {
+    set port_input [[$driver getInst] findITerm A]
+    if {[$port_input getNet] ne $previous} {
+      lappend emptied [[$port_input getNet] getName]
+      $port_input disconnect
+      $port_input connect $previous
+    }
+    continue
+  }
+
+  # The port shares its net with functional loads: it gets a buffer of its
+  # own beside its pin.
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master "scan_out_${chain}_buffer"]
+  set output [odb::dbNet_create $block "scan_out_${chain}_buffered"]
+  $bterm disconnect
+  $bterm connect $output
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $output
+  set pin  [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend emptied [$port_net getName]
 }
+global_connect
 
 # Buffers that were left driving nothing go, and the buffers before them.
 set removed 0
