@@ -66,6 +66,7 @@ ci: bench unit depths ci-flow equivalence early
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_FLAGS  ?=
 SIGNOFF_OUT     = build/signoff/scheduler
+EXTRACT_OUT     = build/signoff/extract
 PROJECT_CHECKS  = xcheck scan-shift layout-figures
 
 # The project's checks read the routed design: its netlist, its database, and
@@ -81,16 +82,21 @@ FINAL_CHECKS    = CHECK_CPUS=$(FLOW_CPUS) \
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(addprefix $(FLOW_WORK)/,results logs reports objects)
 
-# A clean build from synthesis to GDS, the whole sign-off run, whose figures
-# are compared with runs/signoff.csv, then the project's checks. A failed run
-# still lets the checks run, and fails the target at the end.
+# A clean build from synthesis to GDS, the hand-off views from sign-off's own
+# extraction, the whole sign-off run, whose figures are compared with
+# runs/signoff.csv and whose rebuilt check compares the committed views, then
+# the project's checks and the read-back of the views. A failed run still lets
+# the checks run, and fails the target at the end.
 signoff: clean-flow
 	tclsh $(PROJECT_DIR)/scripts/longlife_setup.tcl
 	$(MAKE) place
 	$(MAKE) gds pictures cell-classes
+	$(PIN_CPUS) $(SIGNOFF) run $(CONFIG) --only parasitics --out $(EXTRACT_OUT)
+	$(MAKE) handoff HANDOFF_PARASITICS=$(PROJECT_DIR)/$(EXTRACT_OUT)/parasitics
 	status=0; \
 	$(PIN_CPUS) $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) $(PROJECT_CHECKS) $(FINAL_CHECKS) || status=1; \
+	$(MAKE) handoff-check HANDOFF_PARASITICS=$(PROJECT_DIR)/$(EXTRACT_OUT)/parasitics || status=1; \
 	exit $$status
 
 # The same, with the run's figures written to runs/signoff.csv in place of the
