@@ -11,7 +11,7 @@ from collections import Counter
 # Classes of instances that the layout adds, by the name that each step gives
 ADDED = [
     ("taps and row ends", r"^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_"),
-    ("port buffers", r"^(input\d+|output\d+|scan_in_\d+_buffer)$"),
+    ("port buffers", r"^(input\d+|output\d+|scan_(in|out)_\d+_buffer)$"),
     ("scan enable tree", r"^scan_enable_(leaf|middle)_"),
     ("clock buffers", r"^(clkbuf_|clkload|sram_[rw]clk_buffer_)"),
     ("slew and load repair buffers", r"^load_slew"),
