@@ -383,7 +383,7 @@ against the estimate's three. The counter banks came in under their
 estimate, and the request ingress and cell bus above it by their port
 registers' clear and parity gates.
 
-The placed instances of the signed-off run (R6 in the run records) are
+The placed instances of the signed-off run (R8 in the run records) are
 listed below by class, from ``make cell-classes``. Sign-off's count of
 placed cells leaves out the taps, row ends, decap and macros.
 
@@ -393,11 +393,11 @@ placed cells leaves out the taps, row ends, decap and macros.
 
    * - Class
      - Run R4
-     - Run R6
-     - Share in R6
+     - Run R8
+     - Share in R8
    * - Synthesized logic
      - 56,691
-     - 56,482
+     - 56,538
      - 68.4%
    * - SRAM macros
      - 8
@@ -417,7 +417,7 @@ placed cells leaves out the taps, row ends, decap and macros.
      - 3.6%
    * - Port buffers
      - 2,618
-     - 2,610
+     - 2,612
      - 3.2%
    * - scan_en buffer tree
      - 327
@@ -429,31 +429,31 @@ placed cells leaves out the taps, row ends, decap and macros.
      - 0.6%
    * - Slew and load repair buffers
      - 12,436
-     - 12,048
-     - 14.6%
+     - 11,981
+     - 14.5%
    * - Setup repair cells
      - 188
-     - 1,536
-     - 1.9%
+     - 1,506
+     - 1.8%
    * - Hold buffers on functional paths
      - 3,971
-     - 4,163
-     - 5.0%
+     - 4,275
+     - 5.2%
    * - Hold buffers on scan links
      - 3,204
-     - 637
+     - 641
      - 0.8%
    * - Decap
      - 1,265
-     - 1,230
+     - 1,253
      - 1.5%
    * - Total
      - 84,205
-     - 82,538
+     - 82,638
      - 100%
    * - Placed cells as sign-off counts them
      - 79,990
-     - 78,358
+     - 78,435
      -
 
 The largest class added by the layout is the slew and load repair at
@@ -472,7 +472,7 @@ on different leaf nets. With ideal clocks every link met hold with 9 ps or
 more, but with the tree built 2,423 links were under the flow's 10 ps
 margin. The chains are now reordered by leaf once the tree is built
 (section 17), which leaves 755 such links and cuts the scan-link hold
-buffers from 3,204 to 637. Synthesis to placement then adds 20,872
+buffers from 3,204 to 641. Synthesis to placement then adds 20,949
 instances (36%) instead of 22,504 (39%). The setup repair cells rose from
 188 to about 1,540 in run R5a, the first with the reorder. Its worst setup
 path before the repair after the tree, into u_matcher.granted[639], was
