@@ -157,6 +157,61 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - 10,454
      - route-r3
 
+   * - R5a
+     - GDS, sign-off checks alone
+     - +43.7
+     - 0
+     - +10.3
+     - 798
+     - not run
+     - n/a
+     - route-r5
+   * - R5b
+     - GDS, sign-off checks alone
+     - +47.5
+     - 0
+     - +10.3
+     - 665
+     - not run
+     - n/a
+     - route-r5
+   * - R6
+     - GDS, SIGNOFF stopped (equiv failed)
+     - n/a
+     - n/a
+     - n/a
+     - 668
+     - not run
+     - n/a
+     - route-r5
+   * - R7
+     - GDS, sign-off checks alone
+     - +43.8
+     - 0
+     - +10.1
+     - 668
+     - not run
+     - n/a
+     - route-r5
+   * - R8
+     - GDS, SIGNOFF FAIL (rebuilt only)
+     - +43.8
+     - 0
+     - +10.1
+     - 668
+     - 0
+     - 10,383
+     - route-r8
+   * - R9
+     - release run on R8's build
+     - see route-r8
+     - 
+     - 
+     - 668
+     - 
+     - 10,383
+     - route-r8
+
 R4 is the clean rebuild of make signoff, from synthesis to GDS, followed by
 the whole sign-off run and the project's checks, which all passed. Its
 figures equal those of R3. Overflow is global routing's, in tracks over the
