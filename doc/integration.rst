@@ -11,7 +11,9 @@ the cell crossbar to the east. Its behaviour at the ports is specified in
 "Pontarlier-SCH scheduler: ports and registers", and its structure in
 "Pontarlier-SCH scheduler: specification".
 
-The block is delivered with the views listed below.
+The block is delivered with the views listed below, built by ``make
+handoff``. "Pontarlier-SCH scheduler: hand-off note" gives their run and
+the measured figures.
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +59,23 @@ south edge.
 
 Both clocks must run while either reset is asserted. The insertion delay of
 each clock inside the block is at most 350 ps, with at most 80 ps of skew.
+The measured arrivals at the registers, with the derates, are listed below
+(layout figures of run R8). The chip clock tree is balanced to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Clock
+     - SS
+     - FF
+   * - core_clk
+     - 257.1 to 289.4 ps, 9,708 sinks
+     - 145.7 to 164.1 ps
+   * - apb_clk
+     - 107.1 to 108.9 ps, 84 sinks
+     - 59.8 to 62.1 ps
+
 The port budgets in section 4 count from the mean clock arrival at the
 block's port registers. The chip clock tree must therefore be balanced to
 the block's insertion delay, so that the neighbours' registers and the
@@ -200,9 +219,28 @@ M8 and M9.
 The block has one supply, VDD and VSS, with its power pins on the M9 straps
 of its grid. The grid uses M8 and M9 above the M1 and M2 rails. The block's
 static IR drop is at most 2% per rail, measured from its M9 pins with 3 mW
-taken for each of the eight SRAMs. The drop of the chip grid up to those
-pins adds to it, so the chip's own IR budget must leave room for the
-block's 2%.
+taken for each of the eight SRAMs. The analysis assumes the supply
+connection points below, and the chip grid must feed the block there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Assumed
+   * - Bumps
+     - 16 um pads on a 26.25 um pitch, in two rows whose pads span y = 18.5
+       to 34.5 um and y = 71.6 to 87.6 um, eight to a row, VDD and VSS
+       staggered
+   * - Feed points
+     - The M9 straps of the bump's net under its pad, four points a strap
+   * - Straps
+     - M9 every 6 um, VSS centred 3.08 um and VDD 6.08 um from the west
+       edge
+
+The drop of the chip grid up to those points adds to the block's own, and
+is not in the block's figure. The chip's IR budget must therefore hold its
+share outside the block's 2%.
 
 7. Cell bus
 ===========
@@ -266,7 +304,34 @@ listed below.
      - Held high
      - Shift in and out, 4 ns budgets
 
-Clock gates take scan_en on their test enable, so every flop shifts. A
+The chains and their lengths in the delivered netlist (run R8) are listed
+below. Each chain inverts at every flop, because the scan flop has only an
+inverted output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - Ports
+   * - 0 and 7
+     - core_clk
+     - 647
+     - scan_in[c], scan_out[c]
+   * - 1 to 6, 8 to 14
+     - core_clk
+     - 646
+     - scan_in[c], scan_out[c]
+   * - 15
+     - apb_clk
+     - 84
+     - scan_in[15], scan_out[15]
+
+scan_en is timed in the shift mode from its port with a 4 ns budget on
+each clock. Clock gates take scan_en on their test enable, so every flop
+shifts. A
 capture cycle with scan_en at 0 is covered by the func mode timing. In the
 delivered netlist scan_out carries the chain ends and toggles in the func
 mode, so it must not be used there.

@@ -1,0 +1,92 @@
+============================================
+Pontarlier-SCH scheduler: hand-off note
+============================================
+
+1. Block
+========
+
+``scheduler`` is one flat ASAP7 block of 210.06 by 106.11 um with eight
+64x64 SRAM macros, 57,486 synthesized and 78,435 placed cells. The views
+below are built by ``make handoff`` from the routed database of run R8
+(checkout 6961072), and the committed ones (views/) at 55f7633. Sign-off's
+release run R9 on that build holds them to the rebuilt ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Contents
+   * - GDS
+     - The routed block, with the SRAMs as references to the kit's macro
+   * - LEF
+     - Outline, signal pins on M4 to M7 at their edges, VDD and VSS on the
+       M9 straps, M1 to M8 obstructed over the die
+   * - Liberty
+     - Timing models at SS and FF from sign-off's extraction, with the
+       long-life derates
+   * - Netlist
+     - Final netlist, with and without power pins
+   * - SPEF
+     - Sign-off's extraction at SS and FF
+   * - SDC
+     - func and shift at SS and FF, with the derates of each corner
+   * - Long-life set-up
+     - The set-up script and the derates and limits that it writes from
+       the installed kit
+
+2. Measured figures
+===================
+
+The figures below come from the project's layout figures on run R8 and
+from sign-off's reports of run R9, on the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - func
+     - shift
+   * - Setup slack at SS, derated
+     - +43.8 ps
+     - +566.3 ps
+   * - Hold slack at SS, derated
+     - +30.1 ps
+     - +30.1 ps
+   * - Hold slack at FF, derated
+     - +10.1 ps
+     - +10.1 ps
+   * - Worst transition, data, at SS (limit 70 ps)
+     - 64.3 ps
+     - 64.3 ps
+   * - Worst transition, clock, at SS (limit 40 ps)
+     - 37.8 ps
+     - 37.8 ps
+   * - Clock trunk length on M5 to M7 (at least 90%)
+     - 95.9% of 4,617 um
+     -
+
+3. Outline, pins and supply
+===========================
+
+The die is 210.06 by 106.11 um with the core 1.08 um inside each edge. The
+request and grant pins are on the north edge, the credit, APB, scan, clock
+and reset pins on the south edge, cell_bus_in on the west edge and
+cell_bus_out on the east edge, as "Pontarlier-SCH scheduler: integration
+notes" gives them. VDD and VSS are the M9 straps, every 6 um. The drop
+analysis assumed 16 um bumps on a 26.25 um pitch in two rows, fed into the
+straps under each pad (integration notes, section 6).
+
+4. Estimates and open items
+===========================
+
+The SRAMs have only a typical view, so every path and power figure that
+touches them is an estimate, taken with 10% derates on both sides. The
+Liberty models' clock-to-output arcs are derated by script, because the
+model writer leaves the derates out. They agree with flat timing within
+1.8 ps on the compared paths. The models leave out the scan_out bounds that
+the SDC sets with exceptions. The DRC deck is sampled on 49 of 242 windows,
+and LVS traces the metal only, because the kit has no device extraction
+for the cells. Five compare points of sign-off's RTL comparison (the parity
+error sum) rest on random runs. The hold margin at FF is the flow's 10 ps.
