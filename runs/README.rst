@@ -203,8 +203,8 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - 10,383
      - route-r8
    * - R9
-     - release run on R8's build
-     - see route-r8
+     - SIGNOFF PASS, --release on R8's build
+     - +43.8
      - 
      - 
      - 668

@@ -66,6 +66,47 @@ the recorded figures.
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL scheduler (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
 
+2.1 Sign-off lines of R9
+------------------------
+
+R9 took 38 minutes with four cores::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 4 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 33 s
+   PASS  structure    7 of 7 items passed, 40 s
+   PASS  placement    4 of 4 items passed, 43 s
+   PASS  design       14 of 14 items passed, 52 s
+   PASS  grid         7 of 7 items passed, 59 s
+   PASS  crossings    11 of 11 items passed, 87 s
+   PASS  equiv        6 of 6 items passed, 94 s
+   PASS  macros       7 of 7 items passed, 128 s
+   PASS  lvs          7 of 7 items passed, 185 s
+   PASS  rtl          7 of 7 items passed, 436 s
+   PASS  bench        16 of 16 items passed, 503 s
+   PASS  coverage     3 of 3 items passed, 632 s
+   PASS  electrical   13 of 13 items passed, 649 s
+   PASS  parasitics   3 of 3 items passed, 650 s
+   PASS  slack        36 of 36 items passed, 651 s
+   PASS  corners      11 of 11 items passed, 651 s
+   PASS  routing      6 of 6 items passed, 894 s
+   PASS  power        4 of 4 items passed, 896 s
+   PASS  ir           2 of 2 items passed, 1088 s
+   PASS  gatesim      24 of 24 items passed, 1128 s
+   PASS  drc          3 of 3 items passed, 1282 s
+   PASS  mutants      2 of 2 items passed, 1378 s
+   PASS  exceptions   3 of 3 items passed, 2276 s
+   PASS  clocks       16 of 16 items passed, 2276 s
+   PASS  constrained  19 of 19 items passed, 2276 s
+   PASS  sdc          23 of 23 items passed, 2278 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS scheduler: 30 passed; not applicable: frozen, antenna, levels, faults
+
 3. Worst paths
 ==============
 

@@ -17,8 +17,9 @@ and status.
 Release 1.0 is the layout of run R8, a clean rebuild by `make record` at
 commit 6961072, with the hand-off views committed at 55f7633 and the whole
 sign-off run with `--release` on that build (run R9). R8's whole sign-off
-run passed every check but rebuilt, whose committed views were older; R9's
-verdict is given in [runs/route-r8.rst](runs/route-r8.rst). The hand-off
+run passed every check but rebuilt, whose committed views were older. R9
+ended in SIGNOFF PASS (30 passed, with the views and the recorded figures
+compared; see [runs/route-r8.rst](runs/route-r8.rst)). The hand-off
 views, the note that goes with them and the integration notes are in
 [doc/handoff.rst](doc/handoff.rst) and
 [doc/integration.rst](doc/integration.rst).
@@ -62,13 +63,14 @@ estimates.
 | Uncontended latency | <= 30 cycles | 28 cycles | bench latency |
 | Size | plan 50,000 placed cells, now 57,500 synthesized and 78,400 placed (specification, section 4) | 57,486 synthesized, 78,435 placed | sign-off size, make cell-classes |
 | DRC, LVS, routing | clean | 0 markers beyond stock, LVS clean, 0 router violations | sign-off drc, lvs, routing |
-| Coverage | 90% lines and branches | COVERAGE_FIGURE | sign-off coverage |
-| Mutants | 85% and 70% | MUTANT_FIGURE | sign-off mutants |
+| Coverage | 90% lines and branches | 100% lines, 98.8% branches | sign-off coverage |
+| Mutants | 85% and 70% | 30 of 30, 20 of 20 | sign-off mutants |
 
 ## Status
 
-Run R8, the clean rebuild of `make record`, passed every sign-off check but
-rebuilt, and the project's own checks (four-state reset run, scan shift
+Run R9, the whole sign-off run with `--release` on run R8's clean build,
+ends in SIGNOFF PASS. Run R8 passed every sign-off check but rebuilt, and
+the project's own checks (four-state reset run, scan shift
 through all 16 chains, layout figures) passed on the same routed design.
 No item is pending, so signoff/pending holds no row. The RTL is frozen with
 the outline of 210.06 by 106.11 um, which the flow now takes as fixed.
