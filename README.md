@@ -34,8 +34,20 @@ Open: the SRAM figures are estimates from typical-only views; five compare
 points of sign-off's RTL comparison rest on random runs (specification,
 section 18); the DRC deck is sampled and LVS traces metal only; hold at FF
 has 10.1 ps, the flow's margin; the burst run is written for depth 4 only.
-A clean `make signoff` with the record compared was not rerun after the
-views were committed, for lack of time in this session.
+Run R10, a clean-checkout `make signoff` of the release tag, ended in
+SIGNOFF PASS in 41 minutes: 30 checks passed, the recorded figures compared
+(18 of 18), the views rebuilt equal to the committed ones, and the project's
+checks and the read-back of the views passed, every figure as above.
+
+Each release is tagged (`v1.0`). A release is rebuilt from a clean clone
+with its tag checked out and an empty build folder:
+
+    git clone REPOSITORY pontarlier && cd pontarlier
+    git checkout v1.0
+    make signoff
+
+`make signoff` compares every figure with the runs/signoff.csv of that tag,
+and the rebuilt views with those committed in views/.
 
 ## Targets and results
 
