@@ -997,7 +997,8 @@ from the pin to one tap per bank slice was built and rejected: the tree
 builder then built each tap net and each gated net alone, and the 1,024-sink
 grant gate's own tree gave 237 ps of skew (run C1 in the run records). The
 tree builder now builds the whole core_clk tree from the pin, which gave
-31.5 ps. The spine stays in the flow as an option for comparison. Each SRAM
+31.5 ps. The spine's script was removed from the flow in release 1.1, and
+stays in the history of release 1.0. Each SRAM
 clock pin has its own buffer on the register tree. apb_clk also
 enters at the south centre and drives a small tree over the APB bridge in
 the south band.

@@ -37,14 +37,7 @@ set tree_args [list -root_buf BUFx12_ASAP7_75t_L \
 # Tree
 # ----------------------------------------------------------------------------
 
-# The designed spine (CLOCK_SPINE = 1) left the gated branches unbalanced
-# against the rest, so the tree builder alone, from both clock ports, builds
-# the tree by default.
-if {$::env(CLOCK_SPINE)} {
-  source [file join [file dirname [info script]] clock_spine.tcl]
-} else {
-  puts "Clock: the tree builder alone, from both clock ports"
-}
+puts "Clock: the tree builder alone, from both clock ports"
 
 set ::env(CTS_ARGS) $tree_args
 if {[info exists ::env(CTS_TOOL_TCL)]} {
