@@ -26,6 +26,7 @@ help:
 	@echo "make synth       synthesis"
 	@echo "make place       floorplan, scan and placement"
 	@echo "make equivalence placed netlist proved equal to the RTL"
+	@echo "make equiv-routed  sign-off's equivalence check of the routed netlist"
 	@echo "make early       early sign-off of the constraints and taps"
 	@echo "make xcheck      four-state run: no control output unknown after reset"
 	@echo "make scan-shift  shift simulation through every scan chain"
@@ -91,6 +92,7 @@ signoff: clean-flow
 	tclsh $(PROJECT_DIR)/scripts/longlife_setup.tcl
 	$(MAKE) place
 	$(MAKE) gds pictures cell-classes
+	$(MAKE) equiv-routed
 	$(PIN_CPUS) $(SIGNOFF) run $(CONFIG) --only parasitics --out $(EXTRACT_OUT)
 	$(MAKE) handoff HANDOFF_PARASITICS=$(PROJECT_DIR)/$(EXTRACT_OUT)/parasitics
 	status=0; \
@@ -98,6 +100,16 @@ signoff: clean-flow
 	$(MAKE) $(PROJECT_CHECKS) $(FINAL_CHECKS) || status=1; \
 	$(MAKE) handoff-check HANDOFF_PARASITICS=$(PROJECT_DIR)/$(EXTRACT_OUT)/parasitics || status=1; \
 	exit $$status
+
+# Sign-off's equivalence check alone, on the routed netlist. The proof in
+# make ci reads the netlist after global placement, ahead of the clock tree,
+# the scan reorder and the repairs, so every routed candidate is checked here
+# before its whole sign-off run.
+EQUIV_OUT       = build/signoff/equiv
+
+.PHONY: equiv-routed
+equiv-routed:
+	$(PIN_CPUS) $(SIGNOFF) run $(CONFIG) --only equiv --out $(EQUIV_OUT)
 
 # The same, with the run's figures written to runs/signoff.csv in place of the
 # comparison. The file is committed after a change that moves the figures.

@@ -10,8 +10,9 @@ and more faults were found while it was turned into the specification.
 Each finding is listed below with its failing case, its severity, the fix
 as built and the bench run or flow run that covers it. DR-1 to DR-12 come
 from the first review, DR-13 to DR-16 from the second, DR-17 to DR-21
-from the specification work, and DR-22 to DR-30 from a reading of the
-signed-off design and its flow. Section numbers refer to "Pontarlier-SCH
+from the specification work, DR-22 to DR-30 from a reading of the
+signed-off design and its flow, and DR-31 and DR-32 from a reading of
+release 1.0. Section numbers refer to "Pontarlier-SCH
 scheduler: specification".
 
 .. list-table::
@@ -280,3 +281,22 @@ scheduler: specification".
        targets are unchanged (section 13), because a lower target for the
        tree builder raised a gated trunk net to 45 ps.
      - Layout figures of the signed-off run
+   * - DR-31
+     - The equivalence proof of make ci reads the netlist after global
+       placement, ahead of the clock tree, the scan reorder and the
+       repairs. A fault made there, such as the rewired repair buffer of
+       the first scan reorder, is seen only by the whole sign-off run.
+     - Medium
+     - ``make equiv-routed`` runs sign-off's equivalence check alone on the
+       routed netlist, and ``make signoff`` runs it before the whole run,
+       so that no whole run starts on a netlist that is not proved. The
+       README says which netlist each equivalence run covers.
+     - make equiv-routed on every routed candidate of release 1.1 (run
+       records, release 1.1)
+   * - DR-32
+     - The designed clock spine (run C1, 237 ps of skew) stayed in the flow
+       behind an option that no run used.
+     - Low
+     - The spine's script and option were removed (section 13). Its last
+       result stays in the run records.
+     - Flow files of release 1.1

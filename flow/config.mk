@@ -88,17 +88,22 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_KEEP_OVERFLOW      = 0
 
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)scan_stitch.tcl
-export PRE_RESIZE_TCL         = $(FLOW_DIR)port_buffers.tcl
+export PRE_RESIZE_TCL         = $(FLOW_DIR)resize_setup.tcl
+
+# Drivers are sized to the data transition limit less this margin, in
+# percent, before the repair buffers what sizing cannot mend. The repair at
+# placement keeps the 10% margin of the repair after global routing, which
+# else buffered some 1,600 nets that placement had left between 63 and 70 ps.
+export DRIVER_SLEW_MARGIN     = 15
+export DRIVER_SIZING_PASSES   = 2
+export SLEW_MARGIN            = 10
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The tree builder works from both clock ports. CLOCK_SPINE = 1 builds the
-# designed core_clk spine to one tap per bank slice first, which missed the
-# skew target.
+# The tree builder works from both clock ports.
 export PRE_CTS_TCL            = $(FLOW_DIR)clock_tree.tcl
-export CLOCK_SPINE           ?= 0
 
 # Repair after the tree reads the constraints again, so that the port budgets
 # follow the tree, and repairs both modes at both corners.
@@ -109,6 +114,10 @@ export POST_CTS_TCL           = $(FLOW_DIR)cts_repair.tcl
 # difference between the flow's estimates and sign-off's extraction.
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 10
+
+# Options of the setup and hold repairs, which the tool's settings give
+export SETUP_REPAIR_OPTIONS  ?=
+export HOLD_REPAIR_OPTIONS   ?=
 export SKIP_REPORT_METRICS    = 1
 
 # ----------------------------------------------------------------------------

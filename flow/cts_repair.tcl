@@ -64,15 +64,29 @@ proc center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Net feeding the buffer that drives a net, levels up, through buffers only
+proc net_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
 # ----------------------------------------------------------------------------
 # SRAM clocks on the register tree
 # ----------------------------------------------------------------------------
 
 # Each SRAM clock pin gets a buffer of its own beside the leaf buffer that
-# stands nearest the pins, fed from the same net, so that the SRAM is clocked
-# with the registers that drive and take its data. Each pin loads 25 fF, which
-# a leaf net could not take within the clock transition limit. Leaves
-# behind clock gates are left out, as the SRAMs run every cycle.
+# stands nearest the pins. The write clock is fed two buffer levels above that
+# leaf and the read clock one level above, because the SRAM asks 50 ps of hold
+# on its write and read inputs against some 600 ps of setup slack. Fed from
+# the leaf's own net, its inputs took about 550 hold buffers. Each pin loads
+# 25 fF, which a leaf net could not take within the clock transition limit.
+# Leaves behind clock gates are left out, as the SRAMs run every cycle.
 set clock_root [[$block findBTerm core_clk] getNet]
 set leaves {}
 foreach net [clock_nets_below $clock_root 0] {
@@ -102,9 +116,9 @@ foreach inst [$block getInsts] {
   }
 
   regexp {\[([0-9]+)\\?\]} [$inst getName] -> bank
-  set feed [[$best findITerm A] getNet]
   lassign [center $best] leaf_x leaf_y
-  foreach name {rclk wclk} {
+  foreach {name levels} {rclk 1 wclk 2} {
+    set feed [net_above [[$best findITerm A] getNet] $levels]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] sram_${name}_buffer_$bank]
     set output [odb::dbNet_create $block sram_${name}_$bank]
     $output setSigType CLOCK
@@ -121,10 +135,60 @@ global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Input ports hold 0 ps from the mean clock arrival, which reaches the port
+# registers early-derated through the reference pin and late-derated through
+# their own branch, with no common path credited. The registers of each leaf
+# that take request, credit or cell bus inputs therefore get a buffer of
+# their own, fed one level above the leaf, which clocks them about one buffer
+# delay early. Their input setup slack stays above 250 ps.
+set port_registers {^g_input\\?\[[0-9]+\\?\]\.u_ingress\.port_|^u_cell_bus_west\.|^u_egress_credit\.credit_registered}
+set port_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp $port_registers [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    dict lappend port_leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+}
+
+set port_buffers 0
+dict for {leaf_name registers} $port_leaves {
+  set leaf_driver [net_driver [$block findNet $leaf_name]]
+  if {$leaf_driver eq "NULL" || ![regexp {^BUF} [[[$leaf_driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[$leaf_driver getInst] getMaster] port_clock_buffer_$port_buffers]
+  set output [odb::dbNet_create $block port_clock_$port_buffers]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [net_above [[[$leaf_driver getInst] findITerm A] getNet] 1]
+  [$buffer findITerm Y] connect $output
+  set sum_x 0
+  set sum_y 0
+  foreach register $registers {
+    [$register findITerm CLK] disconnect
+    [$register findITerm CLK] connect $output
+    lassign [center $register] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "Clock: [llength [join [dict values $port_leaves]]] port registers on $port_buffers buffers of their own"
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
+
+# The new links load the flops that drive them, so drivers are sized again.
+# What sizing cannot mend is buffered after global routing.
+source [file join [file dirname [info script]] driver_sizing.tcl]
 
 # ----------------------------------------------------------------------------
 # Trunks
@@ -164,14 +228,23 @@ report_clock_latency
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing_helper -setup
+# Setup repair changes a few cells at a time. Left to its defaults it reached
+# for slack beyond its margin, and added 1,000 to 14,300 buffers in runs
+# whose worst path missed the margin by 40 ps or less, where ten resized cells
+# met it. The place-and-route tool's option for this comes with its other
+# settings (SETUP_REPAIR_OPTIONS).
+repair_timing_helper -setup {*}$::env(SETUP_REPAIR_OPTIONS)
 
 # Hold repair may take the delay cells, which the list of cells not to use bars
 # with the other weak cells. One of them stands for two to four buffers, so
 # the inputs of the SRAMs and the port registers get room enough.
 set delay_cells [get_lib_cells */HB*_ASAP7_75t_L]
 unset_dont_use $delay_cells
-repair_timing_helper -hold
+# Hold repair mends the ends under the margin alone. Left to pad the ends
+# that met it narrowly as well, it added about 900 more buffers after global
+# routing, where the margin was still met without them.
+source [file join [file dirname [info script]] port_hold.tcl]
+repair_timing_helper -hold {*}$::env(HOLD_REPAIR_OPTIONS)
 set_dont_use $delay_cells
 
 detailed_placement

@@ -24,9 +24,11 @@ FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/scheduler/base
 FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/scheduler/base
 FLOW_REPORTS   = $(FLOW_WORK)/reports/asap7/scheduler/base
 
-# Eight threads on fixed cores, so that runs of others keep theirs
-FLOW_THREADS  ?= 8
-FLOW_CPUS     ?= 7-14
+# Seven threads on fixed cores, so that runs of others keep theirs. A run
+# repeats exactly only at the same thread count, and the runs of release 1.1
+# were made at seven.
+FLOW_THREADS  ?= 7
+FLOW_CPUS     ?= 8-14
 PIN_CPUS       = taskset -c $(FLOW_CPUS)
 
 # The platform sets its own list of cells not to use, so the flow's list is
@@ -107,15 +109,17 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PROJECT_DIR)
                                   $(FLOW_TOOL_HOOKS)
 	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(PROJECT_DIR)/flow/port_buffers.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(addprefix $(PROJECT_DIR)/flow/,resize_setup.tcl \
+                              port_buffers.tcl driver_sizing.tcl)
 	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(FLOW_MAKE) RUN_SCRIPT=$(PROJECT_DIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report run
 
 # ----------------------------------------------------------------------------
-# Clock tree: spine, tree below the taps, repair at both corners
+# Clock tree: tree from the ports, repair at both corners
 # ----------------------------------------------------------------------------
 
-CTS_TCL        = $(addprefix $(PROJECT_DIR)/flow/,clock_tree.tcl clock_spine.tcl cts_repair.tcl scan_reorder.tcl modes.tcl)
+CTS_TCL        = $(addprefix $(PROJECT_DIR)/flow/,clock_tree.tcl cts_repair.tcl scan_reorder.tcl \
+                   driver_sizing.tcl port_hold.tcl modes.tcl)
 REPORT_STAGE   = $(FLOW_MAKE) RUN_SCRIPT=$(PROJECT_DIR)/flow/report_stage.tcl
 
 .PHONY: cts
@@ -133,7 +137,8 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_TCL) $(FLOW_CTS_HOO
 global-route: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(addprefix $(PROJECT_DIR)/flow/,fastroute.tcl global_route.tcl modes.tcl)
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(addprefix $(PROJECT_DIR)/flow/,fastroute.tcl global_route.tcl modes.tcl \
+                                driver_sizing.tcl port_hold.tcl)
 	$(FLOW_MAKE) do-5_1_grt
 	$(REPORT_STAGE) REPORT_STAGE=5_1_grt REPORT_PARASITICS=global_routing RUN_LOG_NAME_STEM=5_1_report run
 

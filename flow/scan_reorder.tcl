@@ -20,6 +20,48 @@ proc driver_of {net} {
   return NULL
 }
 
+proc distance {first second} {
+  expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+}
+
+# A flop's output net and the nets of the buffers that repeat it
+proc output_tree {net} {
+  set found [list $net]
+  for {set index 0} {$index < [llength $found]} {incr index} {
+    foreach iterm [[lindex $found $index] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getBTerms]] == 0 && $output ni $found} {
+        lappend found $output
+      }
+    }
+  }
+  return $found
+}
+
+# The net of that tree with a pin nearest a point
+proc nearest_net {net point} {
+  set best $net
+  set best_distance -1
+  foreach candidate [output_tree $net] {
+    foreach iterm [$candidate getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        continue
+      }
+      set distance [distance $point [list $x $y]]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
 # ----------------------------------------------------------------------------
 # Chains as stitched
 # ----------------------------------------------------------------------------
@@ -78,9 +120,29 @@ foreach chain $chains {
   foreach unit $units {
     lappend ranked [list [dict get $leaf_rank [lindex $unit 0]] $unit]
   }
+  # Within a leaf, each unit is followed by the nearest one left.
   set reordered {}
-  foreach entry [lsort -integer -index 0 $ranked] {
-    lappend reordered {*}[lindex $entry 1 1]
+  set last_point {}
+  foreach rank [lsort -integer -unique [lmap entry $ranked {lindex $entry 0}]] {
+    set left [lmap entry $ranked {expr {[lindex $entry 0] == $rank ? [lindex $entry 1 1] : [continue]}}]
+    if {$last_point eq ""} {
+      set last_point [center [lindex $left 0 0]]
+    }
+    while {[llength $left]} {
+      set best 0
+      set best_distance -1
+      for {set index 0} {$index < [llength $left]} {incr index} {
+        set distance [distance $last_point [center [lindex $left $index 0]]]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      set unit [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend reordered {*}$unit
+      set last_point [center [lindex $unit end]]
+    }
   }
 
   foreach list_name {before after} flops [list $order($chain) $reordered] {
@@ -111,11 +173,14 @@ foreach chain $chains {
 
   set previous $first_net
   foreach inst $new_order($chain) {
+    # A link joins the previous flop's output where its buffered net passes
+    # nearest, so that a far link loads neither the flop nor its wire.
     set shift_in [$inst findITerm SI]
     set old_net [$shift_in getNet]
-    if {$old_net ne $previous} {
+    if {$old_net ni [output_tree $previous]} {
+      lassign [$shift_in getAvgXY] found x y
       $shift_in disconnect
-      $shift_in connect $previous
+      $shift_in connect [nearest_net $previous [list $x $y]]
       lappend emptied [$old_net getName]
     }
     set previous [[$inst findITerm QN] getNet]

@@ -13,15 +13,15 @@ ADDED = [
     ("taps and row ends", r"^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_"),
     ("port buffers", r"^(input\d+|output\d+|scan_(in|out)_\d+_buffer)$"),
     ("scan enable tree", r"^scan_enable_(leaf|middle)_"),
-    ("clock buffers", r"^(clkbuf_|clkload|sram_[rw]clk_buffer_)"),
-    ("slew and load repair buffers", r"^load_slew"),
+    ("clock buffers", r"^(clkbuf_|clkload|sram_[rw]clk_buffer_|port_clock_buffer_)"),
+    ("slew and load repair buffers", r"^(load_slew|max_cap)"),
     ("setup repair cells", r"^(remap|rebuffer|split|clone|gate_clone)"),
     ("hold buffers", r"^hold"),
     ("decap", r"^DECAP_"),
 ]
 FILLER = r"^FILLER_"
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
-BUFFER_CHAIN = r"^(hold|load_slew)"
+BUFFER_CHAIN = r"^(hold|load_slew|max_cap)"
 
 
 def read_synthesized(path):
