@@ -71,7 +71,9 @@ read_sdc -read_dir /opt/signoff -read_dir [file dirname $::env(LONGLIFE_TCL)] $s
 # Build and write
 # ----------------------------------------------------------------------------
 
-synthesize -effort medium -stages $out/stages
+# High effort builds at medium too and keeps the better netlist. It gave
+# 1,000 fewer cells (56,494) and 1% less area than medium at the same clock.
+synthesize -effort high -stages $out/stages
 
 write_netlist $out/$top.v
 report_cell_usage > $out/cells.rpt

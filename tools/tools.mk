@@ -22,8 +22,14 @@ SYNTH_RUN      = $(GATESYN) $(SYNTH_SCRIPT)
 # commands and writes databases that only it reads.
 FLOW_TOOL_HOOKS = $(PROJECT_DIR)/tools/place_options.tcl
 FLOW_CTS_HOOKS  = $(PROJECT_DIR)/tools/cts_options.tcl
+# Setup repair after the tree and after global routing changes a few cells
+# at a time, each timed, rather than buffering for slack beyond its margin.
+# Hold repair mends the ends under the margin and pads no end that meets it.
+FLOW_SETUP_REPAIR = -few_cells
+FLOW_HOLD_REPAIR  = -hold_missed_only
 FLOW_TOOLS     = OPENROAD_EXE=$(LAYPNR) PRE_GLOBAL_PLACE_TCL=$(FLOW_TOOL_HOOKS) \
-                 CTS_TOOL_TCL=$(FLOW_CTS_HOOKS)
+                 CTS_TOOL_TCL=$(FLOW_CTS_HOOKS) SETUP_REPAIR_OPTIONS="$(FLOW_SETUP_REPAIR)" \
+                 HOLD_REPAIR_OPTIONS="$(FLOW_HOLD_REPAIR)"
 PNR_RUN        = $(LAYPNR) -exit
 
 # ----------------------------------------------------------------------------
