@@ -108,6 +108,10 @@ export PRE_CTS_TCL            = $(FLOW_DIR)clock_tree.tcl
 # Repair after the tree reads the constraints again, so that the port budgets
 # follow the tree, and repairs both modes at both corners.
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# New branches that one clock net may take after the tree is built, for the
+# port registers and the SRAMs
+export CLOCK_BRANCH_LIMIT     = 10
 export POST_CTS_TCL           = $(FLOW_DIR)cts_repair.tcl
 
 # Setup and hold are repaired 10 ps past their limits, which covers the

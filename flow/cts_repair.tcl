@@ -64,13 +64,16 @@ proc center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Net feeding the buffer that drives a net, levels up, through buffers only
+# Net feeding the buffer that drives a net, levels up, through buffers only.
+# The last buffer passed is kept, as a new branch is placed beside it so that
+# the feeding net gains no wire.
 proc net_above {net levels} {
   for {set level 0} {$level < $levels} {incr level} {
     set driver [net_driver $net]
     if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
       break
     }
+    set ::branch_point [$driver getInst]
     set net [[[$driver getInst] findITerm A] getNet]
   }
   return $net
@@ -99,6 +102,7 @@ if {[llength $leaves] == 0} {
   error "core_clk has no ungated leaf net"
 }
 
+set ::branches [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -119,13 +123,14 @@ foreach inst [$block getInsts] {
   lassign [center $best] leaf_x leaf_y
   foreach {name levels} {rclk 1 wclk 2} {
     set feed [net_above [[$best findITerm A] getNet] $levels]
+    dict incr ::branches [$feed getName]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] sram_${name}_buffer_$bank]
     set output [odb::dbNet_create $block sram_${name}_$bank]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $output
     [$inst findITerm $name] connect $output
-    $buffer setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
+    $buffer setLocation {*}[center $::branch_point]
     $buffer setPlacementStatus PLACED
   }
   puts [format "Clock: %s fed beside %s, %.1f um from its clock pins" [$inst getName] [$best getName] \
@@ -152,31 +157,42 @@ foreach inst [$block getInsts] {
   }
 }
 
-set port_buffers 0
+# A feeding net takes at most CLOCK_BRANCH_LIMIT new branches, SRAM buffers
+# included, so that it keeps within the clock transition limit. The leaves with the most
+# port registers go first, and the others keep their registers.
+set ranked_leaves {}
 dict for {leaf_name registers} $port_leaves {
+  lappend ranked_leaves [list $leaf_name [llength $registers]]
+}
+set port_buffers 0
+set moved 0
+foreach entry [lsort -integer -decreasing -index 1 $ranked_leaves] {
+  set leaf_name [lindex $entry 0]
+  set registers [dict get $port_leaves $leaf_name]
   set leaf_driver [net_driver [$block findNet $leaf_name]]
   if {$leaf_driver eq "NULL" || ![regexp {^BUF} [[[$leaf_driver getInst] getMaster] getName]]} {
     continue
   }
+  set feed [net_above [[[$leaf_driver getInst] findITerm A] getNet] 1]
+  if {[dict exists $::branches [$feed getName]] && [dict get $::branches [$feed getName]] >= $::env(CLOCK_BRANCH_LIMIT)} {
+    continue
+  }
+  dict incr ::branches [$feed getName]
   set buffer [odb::dbInst_create $block [[$leaf_driver getInst] getMaster] port_clock_buffer_$port_buffers]
   set output [odb::dbNet_create $block port_clock_$port_buffers]
   $output setSigType CLOCK
-  [$buffer findITerm A] connect [net_above [[[$leaf_driver getInst] findITerm A] getNet] 1]
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $output
-  set sum_x 0
-  set sum_y 0
   foreach register $registers {
     [$register findITerm CLK] disconnect
     [$register findITerm CLK] connect $output
-    lassign [center $register] x y
-    incr sum_x $x
-    incr sum_y $y
   }
-  $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+  $buffer setLocation {*}[center $::branch_point]
   $buffer setPlacementStatus PLACED
   incr port_buffers
+  incr moved [llength $registers]
 }
-puts "Clock: [llength [join [dict values $port_leaves]]] port registers on $port_buffers buffers of their own"
+puts "Clock: $moved of [llength [join [dict values $port_leaves]]] port registers on $port_buffers buffers of their own"
 global_connect
 detailed_placement
 

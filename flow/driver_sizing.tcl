@@ -33,6 +33,16 @@ proc larger_masters {master} {
   return $found
 }
 
+# Worst transition on a driver's net, at the driver or at a load, as a long
+# wire slows the far loads
+proc net_slew {pin} {
+  set worst [get_property $pin slew_max]
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  return $worst
+}
+
 # A gate whose inputs are already too slow is left to the repair, which
 # buffers the slow net before it. A register's output follows its clock alone.
 proc inherits_slew {inst} {
@@ -74,12 +84,12 @@ for {set pass 1} {$pass <= $::env(DRIVER_SIZING_PASSES)} {incr pass} {
         continue
       }
       set pin [get_pins [string map {\\ \\\\} [$inst getName]]/[[$iterm getMTerm] getName]]
-      if {[get_property $pin slew_max] <= $::slew_target} {
+      if {[net_slew $pin] <= $::slew_target} {
         continue
       }
       foreach larger [larger_masters $master] {
         $inst swapMaster $larger
-        if {[get_property $pin slew_max] <= $::slew_target} {
+        if {[net_slew $pin] <= $::slew_target} {
           break
         }
       }
