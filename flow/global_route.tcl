@@ -20,8 +20,11 @@ set ::driver_sizing_script [file join [file dirname [info script]] driver_sizing
 if {[info commands ::repair_design_buffers] eq ""} {
   rename ::repair_design_helper ::repair_design_buffers
 }
+# Sizing here keeps a 25% margin, as sign-off's extraction read the far ends
+# of 60 um wires up to 18 ps slower than the global routes did.
 proc ::repair_design_helper {} {
   set ::env(SIZING_WIRES) global_routing
+  set ::env(DRIVER_SLEW_MARGIN) 25
   source $::driver_sizing_script
   ::repair_design_buffers
 }
