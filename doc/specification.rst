@@ -998,10 +998,20 @@ builder then built each tap net and each gated net alone, and the 1,024-sink
 grant gate's own tree gave 237 ps of skew (run C1 in the run records). The
 tree builder now builds the whole core_clk tree from the pin, which gave
 31.5 ps. The spine's script was removed from the flow in release 1.1, and
-stays in the history of release 1.0. Each SRAM
-clock pin has its own buffer on the register tree. apb_clk also
-enters at the south centre and drives a small tree over the APB bridge in
-the south band.
+stays in the history of release 1.0. apb_clk also enters at the south
+centre and drives a small tree over the APB bridge in the south band.
+
+Three kinds of sink are hung on the register tree above their leaf once the
+tree is built, so that they are clocked earlier than the mean arrival. Each
+SRAM's write clock pin has its own buffer fed two levels above the nearest
+ungated leaf and its read clock pin one level above, because the SRAM asks
+50 ps of hold on its write inputs against some 600 ps of setup slack. The
+input port registers of the request ingress, the credit inputs and the
+west cell bus stage of each leaf get a buffer of their own fed one level
+above the leaf, because their hold from the ports is timed against an
+early-derated reference with no common path (section 15). A clock net takes
+at most ten such branches, each placed beside the tree buffer that it
+parallels, which keeps it within the transition limit.
 
 A clock trunk is every clock net above the last buffer level, of both
 clocks. Trunks route on M5 to M7 with at least 90% of their length there,
@@ -1077,12 +1087,20 @@ every corner.
      - 1.10
      - 0.90 x 0.96 = 0.864
 
-Maximum transition is 70 ps on data and 40 ps on clocks. Repair at
-placement aims at the 70 ps limit itself, because its wires are still
-estimates, and the repair after global routing aims at 63 ps (a 10%
-margin), because its wires are those that sign-off extracts. The nets that
-came nearest the limit without that margin were short carry and sum nets of
-full adders, which the kit has only at x1. LVT is the base library, and SLVT cells are at most 32% of instances. A core_clk cycle
+Maximum transition is 70 ps on data and 40 ps on clocks. The repairs at
+placement and after global routing aim at 63 ps (a 10% margin). The nets
+that came nearest the limit without that margin were short carry and sum
+nets of full adders, which the kit has only at x1. Ahead of each repair,
+drivers are sized to 59.5 ps (15%) at the driver and at every load of their
+net, to the smallest size of their kind and Vt that meets it, and the
+repair buffers what sizing cannot mend. The repair itself buffers rather
+than sizes, and never sizes a register.
+
+Setup and hold are repaired to 10 ps. Setup repair changes a few cells at
+a time, and hold repair mends the ends under the margin alone. Before hold
+repair, each input port buffer whose port register misses hold becomes the
+smallest delay cell (HB1 to HB4) that meets it, with setup and the
+transition limit kept. LVT is the base library, and SLVT cells are at most 32% of instances. A core_clk cycle
 leaves 1,212 ps after the setup uncertainty, less the setup time of the
 capturing flop. The longest planned paths are listed below.
 
@@ -1215,9 +1233,12 @@ balanced, and chain 15 is on apb_clk. Flops are swapped to scan flops after
 the floorplan and stitched by location after the first global placement.
 Once the clock tree is built, each chain is reordered so that it takes all
 its flops of one leaf net in a row, in the order in which it first met the
-leaves. A chain then leaves a leaf net once per leaf, and its links between
-flops of one leaf mostly need no hold buffer. The chains keep their flops and
-ports.
+leaves, and within a leaf each flop is followed by the nearest one left. A
+chain then leaves a leaf net once per leaf, and its links between flops of
+one leaf mostly need no hold buffer. Each link joins the previous flop's
+output where its repeated net passes nearest, so that a far link loads
+neither an x1 flop nor its wire, and drivers are sized again after the
+reorder. The chains keep their flops and ports.
 The stages of a synchronizer stay consecutive in a chain, so that the scan
 path is the same short net as the functional one. No chain ends on a first
 stage, so that no scan output is driven by a flop that samples an

@@ -211,6 +211,116 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - 
      - 10,383
      - route-r8
+   * - R10
+     - GDS, SIGNOFF PASS, v1.0 rebuilt
+     - +43.8
+     - 0
+     - +10.1
+     - 668
+     - 78,435
+     - 0
+     - 10,383
+     - release-1.1
+   * - G1
+     - global route
+     - +73.7
+     - 0
+     - +10.2
+     - 298
+     - 85,347
+     - n/a
+     - 11,000
+     - release-1.1
+   * - G2
+     - global route
+     - +52.6
+     - 0
+     - +10.0
+     - 621
+     - 85,026
+     - n/a
+     - 11,025
+     - release-1.1
+   * - G4
+     - global route
+     - +32.5
+     - 0
+     - +10.0
+     - 298
+     - 74,099
+     - n/a
+     - 9,756
+     - release-1.1
+   * - G8
+     - global route
+     - +33.2
+     - 0
+     - +10.0
+     - 595
+     - 72,469
+     - n/a
+     - 9,671
+     - release-1.1
+   * - G11
+     - global route
+     - +28.6
+     - 0
+     - +10.0
+     - 309
+     - 70,689
+     - n/a
+     - 9,570
+     - release-1.1
+   * - G14
+     - global route
+     - +28.7
+     - 0
+     - +10.0
+     - 309
+     - 70,011
+     - n/a
+     - 9,652
+     - release-1.1
+   * - G16
+     - global route
+     - +29.5
+     - 0
+     - +10.0
+     - 641
+     - 69,693
+     - n/a
+     - 9,499
+     - release-1.1
+   * - G20
+     - global route
+     - +30.1
+     - 0
+     - +10.0
+     - 309
+     - 69,479
+     - n/a
+     - 9,474
+     - release-1.1
+   * - G22
+     - global route
+     - +31.6
+     - 0
+     - +9.5
+     - 328
+     - 69,887
+     - n/a
+     - 9,511
+     - release-1.1
+   * - G23
+     - global route
+     - +30.3
+     - 0
+     - +7.4
+     - 713
+     - 69,895
+     - n/a
+     - 9,599
+     - release-1.1
 
 R4 is the clean rebuild of make signoff, from synthesis to GDS, followed by
 the whole sign-off run and the project's checks, which all passed. Its
@@ -220,4 +330,7 @@ global routing log. R2 and R3 left no gcell edge short of tracks, and the
 detailed router then left no violation. R1's log was overwritten by a later
 run and its overflow cannot be read again. DRC counts markers in rules that
 stock blocks do not break. R1's whole sign-off run was stopped before its
-deck and function groups, so its DRC was not run.
+deck and function groups, so its DRC was not run. The G runs of release
+1.1 stop at global routing and give slack as the flow read it there, with
+cells as sign-off counts them and cell area without taps, row ends and
+decap.

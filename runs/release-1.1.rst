@@ -53,3 +53,215 @@ Sign-off lines of R10::
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS scheduler: 30 passed; not applicable: frozen, antenna, levels, faults
+
+2. Area attempts, judged at global routing
+==========================================
+
+Each attempt below took one cause of the cells that layout adds, fixed it,
+and ran the flow from the changed stage to global routing with seven
+threads, where the size table of ``make cell-classes`` and the worst paths
+were read. Runs G2 onwards keep the fixes that were kept before them.
+Placed cells are counted as sign-off counts them. R10's figures at global
+routing equal its final ones, as nothing is added after global routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 10 10 10 10 10
+
+   * - Class
+     - R10
+     - G1
+     - G2
+     - G4
+     - G8
+     - G11
+     - G14
+     - G23
+   * - Synthesized logic
+     - 56,538
+     - 56,352
+     - 56,230
+     - 56,721
+     - 56,928
+     - 55,865
+     - 55,865
+     - 55,865
+   * - Port buffers
+     - 2,612
+     - 2,604
+     - 2,613
+     - 2,627
+     - 2,628
+     - 2,629
+     - 2,629
+     - 2,629
+   * - Clock buffers
+     - 477
+     - 595
+     - 595
+     - 700
+     - 667
+     - 850
+     - 850
+     - 722
+   * - Slew and load repair buffers
+     - 11,981
+     - 6,190
+     - 6,403
+     - 9,061
+     - 8,070
+     - 7,862
+     - 8,220
+     - 7,589
+   * - Setup repair cells
+     - 1,506
+     - 14,148
+     - 13,810
+     - 187
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Hold buffers, functional paths
+     - 4,275
+     - 4,444
+     - 4,345
+     - 3,575
+     - 3,057
+     - 2,092
+     - 1,260
+     - 2,008
+   * - Hold buffers, scan links
+     - 641
+     - 609
+     - 625
+     - 823
+     - 714
+     - 986
+     - 782
+     - 677
+   * - Placed cells as sign-off counts
+     - 78,435
+     - 85,347
+     - 85,026
+     - 74,099
+     - 72,469
+     - 70,689
+     - 70,011
+     - 69,895
+
+G1, slew and load repair. A sample of R10's buffered nets showed that the
+repair at placement buffers a slow net and never sizes a register: 3,663
+x1 scan flops took 6,745 of its 11,533 buffers, where SDFHx2 to SDFHx4
+cost one to six sites against four to six for a buffer. Drivers are now
+sized to the transition limit less a margin before that repair
+(flow/driver_sizing.tcl), gates whose inputs are already too slow being
+left to it. The slew and load buffers fell from 11,981 to 6,190, but the
+setup repair after the tree then added 14,303 buffers for a worst path of
++11.5 ps, short of the slack it reaches for beyond its margin.
+
+G2, setup repair cells. The path into u_matcher.granted[639] was traced in
+both databases before the repair after the tree. In R10 the reset
+synchronizer's last stage, an x1 flop, drove 24.6 fF at 314 ps of
+transition, because the scan reorder had joined its scan link to the flop's
+own net after the repair at placement had buffered it. Links now join the
+repeated net of the previous flop that passes nearest, flops of one leaf
+are chained nearest first, and drivers are sized again after the reorder.
+The worst path before the repair went from -72.5 to +16.9 ps, but the
+repair still buffered for slack beyond its margin (13,408 buffers).
+
+G3 to G7 kept the repair at sizing: the tool ignored a bar on buffering in
+some runs (1,014 buffers in G5) and honoured an option that changes a few
+cells at a time, each timed, in all (G7: ten resized cells, no buffer).
+
+G4, hold buffers. Before hold repair, 768 request ingress registers, 576
+west cell bus registers and 632 SRAM write inputs missed the 10 ps margin,
+by 30 to 60 ps at the slow corner for the port registers (early-derated
+reference pin against a late-derated port register) and under 30 ps at the
+fast corner for the SRAMs. The hold cell was not the lever, as the repair
+already used delay cells for 98% of its inserts. The port registers now get
+a clock branch of their own fed one level above their leaf, and the SRAM
+write and read clocks are fed two and one levels above their leaf. Hold
+buffers on functional paths fell from 4,345 to 3,575.
+
+G5 set the repair at placement to the 10% slew margin that the repair after
+global routing keeps, as the latter otherwise buffered some 1,600 nets that
+placement had left between 63 and 70 ps. G6 raised the hold margin after
+the tree by 5 ps and was withdrawn: scan-link hold buffers rose from 784 to
+2,265.
+
+G8 changes each input port buffer to the smallest delay cell that meets
+hold with setup and the transition limit kept, before the hold repair
+(flow/port_hold.tcl), which took 1,431 port buffers and cut the hold
+buffers after the tree from 3,333 to 2,273. G10 aimed it 10 ps further and
+gained nothing.
+
+G11 synthesized at high effort: 56,494 cells instead of 57,494, with the
+clock met by the synthesis estimate. Maximum effort (G13, 56,366 cells)
+gave a larger layout and was not kept; nor were a 20% sizing margin with
+four passes (G12) or a denser placement (G15, 69,275 cells, a change of the
+placement target that was not investigated further).
+
+G14 has the hold repair mend the ends under the margin alone. The repair
+after global routing found 162 ends under it and, padding ends that met it
+narrowly too, added 1,076 buffers; mending the misses alone took 180, with
+the margin still met. A driver-sizing step for hold ends before it mended
+12 of 336 and was dropped.
+
+G16 left the buffering after the scan reorder to the repair after global
+routing (69,693 cells), but the candidate check of sign-off failed on
+transitions: 51 pins over the 70 ps limit, up to 100.5 ps, at the inputs of
+the port registers' clock branches. A level-4 clock net had taken 44 of
+them. Placing each branch beside the buffer it parallels (G18) did not
+cure it. G17, without the new branches, stayed within the limit at 70,918
+cells. G19 to G21 cap the new branches per clock net (CLOCK_BRANCH_LIMIT):
+6 gave 70,293 cells, 8 gave 69,645, and 10 gave 69,479 (G20) with the worst
+clock pin at 46.6 ps on global-route estimates, where R10 read 43.9 ps and
+signed off at 37.8 ps. G20's candidate check of sign-off had one data pin
+over the limit (80.2 ps at SS), the far end of a 59 um cell bus wire whose
+driver met the limit at 50.5 ps. Drivers are now sized for the slowest load
+of their net as well (G22, 69,887 cells). G22's check then had one pin at
+72.1 ps, the far end of a 60 um wire from an INVx6 that global routing read
+at 53.9 ps, so sizing after global routing keeps a 25% margin (G23, 69,895
+cells). G23's settings are those of release 1.1.
+
+Worst slack at the end of global routing, setup at SS and hold, in ps. The
+hold repair after global routing meets its 10 ps margin, and the rerouting
+that follows it moves the estimate by a few ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Run
+     - Setup
+     - Hold
+     - Worst setup before the repair after the tree
+   * - R10
+     - +29.7
+     - +10.0
+     - -72.5
+   * - G1
+     - +73.7
+     - +10.2
+     - +11.5
+   * - G2
+     - +52.6
+     - +10.0
+     - +16.9
+   * - G8
+     - +33.2
+     - +10.0
+     - -30.7
+   * - G14
+     - +28.7
+     - +10.0
+     - -1.0
+   * - G22
+     - +31.6
+     - +9.5
+     - +16.6
+   * - G23
+     - +30.3
+     - +7.4
+     - +16.6
