@@ -111,7 +111,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # New branches that one clock net may take after the tree is built, for the
 # port registers and the SRAMs
-export CLOCK_BRANCH_LIMIT     = 10
+export CLOCK_BRANCH_LIMIT     = 6
 export POST_CTS_TCL           = $(FLOW_DIR)cts_repair.tcl
 
 # Setup and hold are repaired 10 ps past their limits, which covers the

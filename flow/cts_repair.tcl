@@ -84,12 +84,12 @@ proc net_above {net levels} {
 # ----------------------------------------------------------------------------
 
 # Each SRAM clock pin gets a buffer of its own beside the leaf buffer that
-# stands nearest the pins. The write clock is fed two buffer levels above that
-# leaf and the read clock one level above, because the SRAM asks 50 ps of hold
-# on its write and read inputs against some 600 ps of setup slack. Fed from
-# the leaf's own net, its inputs took about 550 hold buffers. Each pin loads
-# 25 fF, which a leaf net could not take within the clock transition limit.
-# Leaves behind clock gates are left out, as the SRAMs run every cycle.
+# stands nearest the pins, fed from the same net, so that the SRAM is clocked
+# with the registers that drive and take its data. Each pin loads 25 fF,
+# which a leaf net could not take within the clock transition limit. Leaves
+# behind clock gates are left out, as the SRAMs run every cycle. Feeding the
+# write clock two levels higher (run R11) cut its hold buffers but took the
+# core_clk skew to 90.2 ps and the write clock pin to 54.3 ps.
 set clock_root [[$block findBTerm core_clk] getNet]
 set leaves {}
 foreach net [clock_nets_below $clock_root 0] {
@@ -121,16 +121,15 @@ foreach inst [$block getInsts] {
 
   regexp {\[([0-9]+)\\?\]} [$inst getName] -> bank
   lassign [center $best] leaf_x leaf_y
-  foreach {name levels} {rclk 1 wclk 2} {
-    set feed [net_above [[$best findITerm A] getNet] $levels]
-    dict incr ::branches [$feed getName]
+  set feed [[$best findITerm A] getNet]
+  foreach name {rclk wclk} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] sram_${name}_buffer_$bank]
     set output [odb::dbNet_create $block sram_${name}_$bank]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $output
     [$inst findITerm $name] connect $output
-    $buffer setLocation {*}[center $::branch_point]
+    $buffer setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
     $buffer setPlacementStatus PLACED
   }
   puts [format "Clock: %s fed beside %s, %.1f um from its clock pins" [$inst getName] [$best getName] \
@@ -157,8 +156,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A feeding net takes at most CLOCK_BRANCH_LIMIT new branches, SRAM buffers
-# included, so that it keeps within the clock transition limit. The leaves with the most
+# A feeding net takes at most CLOCK_BRANCH_LIMIT new branches, so that it
+# keeps within the clock transition limit. The leaves with the most
 # port registers go first, and the others keep their registers.
 set ranked_leaves {}
 dict for {leaf_name registers} $port_leaves {
