@@ -44,7 +44,7 @@ derates on top of on-chip variation. Its main figures are listed below.
    * - Queues
      - 1,024 counts of 24 bits, SEC-DED protected
    * - Size
-     - About 57,500 synthesized and 78,400 placed standard cells, and eight
+     - About 56,500 synthesized and 70,000 to 71,000 placed standard cells, and eight
        64x64 SRAM macros (section 4)
    * - Outline
      - Rectangle of about 2:1, wider east to west, 47% starting utilization
@@ -370,8 +370,9 @@ came to 65,656 cells at depth 8. The matcher (20,094 cells against 13,000)
 and the request matrix (11,237 against 6,000) are the main excess. The depth
 is therefore set to 4, the value that comes nearest the plan's 50,000
 placed instances. The block is neither padded nor cut, so the measured size
-replaces the plan's: about 57,500 synthesized and 78,400 placed cells,
-within the ceiling of 100,000.
+replaces the plan's: about 56,500 synthesized and 70,000 to 71,000 placed
+cells with the flow of release 1.1's work, 78,435 in release 1.0, within
+the ceiling of 100,000.
 
 The matcher's excess comes from its arbiters and its pipeline. Each of the
 64 round-robin arbiters is a five-level parallel-prefix network, which a
@@ -383,77 +384,94 @@ against the estimate's three. The counter banks came in under their
 estimate, and the request ingress and cell bus above it by their port
 registers' clear and parity gates.
 
-The placed instances of the signed-off run (R8 in the run records) are
-listed below by class, from ``make cell-classes``. Sign-off's count of
+The placed instances of the signed-off run of release 1.0 (R8 in the run
+records) and of the clean rebuild R11 of the work toward release 1.1, which
+was not released, are listed below by class, from ``make cell-classes``. Sign-off's count of
 placed cells leaves out the taps, row ends, decap and macros.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 16 16 18
+   :widths: 40 15 15 15 15
 
    * - Class
      - Run R4
-     - Run R8
-     - Share in R8
+     - Run R8, release 1.0
+     - Run R11, not released
+     - Share in R11
    * - Synthesized logic
      - 56,691
      - 56,538
-     - 68.4%
+     - 55,865
+     - 75.5%
    * - SRAM macros
+     - 8
      - 8
      - 8
      - 0.0%
    * - Clock gates
      - 46
      - 46
+     - 46
      - 0.1%
    * - Tie cells
+     - 32
      - 32
      - 32
      - 0.0%
    * - Taps and row ends
      - 2,942
      - 2,942
-     - 3.6%
+     - 2,942
+     - 4.0%
    * - Port buffers
      - 2,618
      - 2,612
-     - 3.2%
+     - 2,629
+     - 3.6%
    * - scan_en buffer tree
+     - 327
      - 327
      - 327
      - 0.4%
    * - Clock buffers
      - 477
      - 477
-     - 0.6%
+     - 722
+     - 1.0%
    * - Slew and load repair buffers
      - 12,436
      - 11,981
-     - 14.5%
+     - 7,592
+     - 10.3%
    * - Setup repair cells
      - 188
      - 1,506
-     - 1.8%
+     - 0
+     - 0.0%
    * - Hold buffers on functional paths
      - 3,971
      - 4,275
-     - 5.2%
+     - 2,012
+     - 2.7%
    * - Hold buffers on scan links
      - 3,204
      - 641
-     - 0.8%
+     - 736
+     - 1.0%
    * - Decap
      - 1,265
      - 1,253
+     - 1,085
      - 1.5%
    * - Total
      - 84,205
      - 82,638
+     - 73,996
      - 100%
    * - Placed cells as sign-off counts them
      - 79,990
      - 78,435
+     - 69,961
      -
 
 The largest class added by the layout is the slew and load repair at
@@ -478,6 +496,24 @@ instances (36%) instead of 22,504 (39%). The setup repair cells rose from
 path before the repair after the tree, into u_matcher.granted[639], was
 -72.5 ps, against +62.4 ps in run R4. The cause of that change was not
 traced, and the repair closed it by resizing.
+
+The work toward release 1.1 took out what the layout added without cause,
+each cause judged at global routing (runs G1 to G25 in the run records).
+The repair at placement buffered slow nets and never sized a register, so
+drivers are now sized first (section 15). The scan reorder had joined links
+to flops' own nets after they were buffered, which loaded x1 flops (the
+path into u_matcher.granted[639] started at 314 ps of transition); links
+now join the nearest repeated net (section 17). Setup repair reached for
+slack beyond its margin with up to 14,300 buffers, and now changes a few
+cells at a time. Input port buffers become delay cells where that meets
+hold, port registers can be clocked above their leaf (section 13), and the
+hold repair mends only the ends under its margin. Synthesis at high effort
+gave 1,000 fewer cells. Run R11, a clean rebuild, placed 69,961 cells with
+a cell area of 9,601.7 um2, but its SRAM write clocks broke the clock
+transition and skew limits and its standard-cell power was 19.66 mW against
+19.5 mW, so it was not released. The column R11 above is that run. Release
+1.0 stays the signed-off release until a layout meets every limit at under
+70,000 cells.
 
 5. Slot schedule and matching
 =============================
@@ -1001,17 +1037,20 @@ tree builder now builds the whole core_clk tree from the pin, which gave
 stays in the history of release 1.0. apb_clk also enters at the south
 centre and drives a small tree over the APB bridge in the south band.
 
-Three kinds of sink are hung on the register tree above their leaf once the
-tree is built, so that they are clocked earlier than the mean arrival. Each
-SRAM's write clock pin has its own buffer fed two levels above the nearest
-ungated leaf and its read clock pin one level above, because the SRAM asks
-50 ps of hold on its write inputs against some 600 ps of setup slack. The
-input port registers of the request ingress, the credit inputs and the
-west cell bus stage of each leaf get a buffer of their own fed one level
-above the leaf, because their hold from the ports is timed against an
-early-derated reference with no common path (section 15). A clock net takes
-at most ten such branches, each placed beside the tree buffer that it
-parallels, which keeps it within the transition limit.
+Each SRAM clock pin has its own buffer on the register tree, fed from the
+net of the ungated leaf buffer nearest the pins, because each pin loads
+25 fF. Feeding the write clock two levels higher cut its hold buffers but
+took the core_clk skew to 90.2 ps and the write clock pin to 54.3 ps (run
+R11 in the run records), so it is not done.
+
+The input port registers of the request ingress, the credit inputs and the
+west cell bus stage of a leaf can get a buffer of their own, fed one level
+above the leaf, which clocks them about one buffer delay early. Their hold
+from the ports is timed against an early-derated reference with no common
+path (section 15). A clock net takes at most CLOCK_BRANCH_LIMIT such
+branches, the leaves with the most port registers first, each placed beside
+the tree buffer that it parallels, so that the net keeps within the
+transition limit.
 
 A clock trunk is every clock net above the last buffer level, of both
 clocks. Trunks route on M5 to M7 with at least 90% of their length there,

@@ -321,6 +321,36 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - n/a
      - 9,599
      - release-1.1
+   * - R11
+     - GDS, SIGNOFF FAIL (rebuilt only), layout figures failed
+     - +49.0
+     - 0
+     - +9.8
+     - n/a
+     - 69,961
+     - 0
+     - 9,602
+     - release-1.1
+   * - G24
+     - GDS, layout figures failed (clock transition 41.8 ps)
+     - +65.6
+     - 0
+     - +10.2
+     - n/a
+     - 70,301
+     - n/a
+     - n/a
+     - release-1.1
+   * - G25
+     - GDS, layout figures failed (clock transition 40.0 ps)
+     - +66.6
+     - 0
+     - +9.8
+     - n/a
+     - 70,597
+     - n/a
+     - n/a
+     - release-1.1
 
 R4 is the clean rebuild of make signoff, from synthesis to GDS, followed by
 the whole sign-off run and the project's checks, which all passed. Its

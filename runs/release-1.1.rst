@@ -265,3 +265,77 @@ that follows it moves the estimate by a few ps:
      - +30.3
      - +7.4
      - +16.6
+
+3. R11: clean rebuild of the release 1.1 candidate
+==================================================
+
+R11 is ``make record`` from a clean clone at commit 82e8ce6, with seven
+flow threads, in 53 minutes. It places 69,961 cells as sign-off counts
+them, with a cell area of 9,601.7 um2 against 10,382.9 in release 1.0.
+Sign-off's equivalence check of the routed netlist passed before the whole
+run. The whole sign-off run passed every check but rebuilt, whose committed
+views are release 1.0's, so it ended in SIGNOFF FAIL (28 passed). The
+figures were not committed, and the release run was not made, because the
+project's checks failed on the layout:
+
+::
+
+   FAIL  worst clock transition         54.3 ps at g_bank[6].u_bank.u_sram.memory/wclk, limit 40 ps
+   FAIL  core_clk skew                  90.2 ps (207.6 to 297.7 ps), limit 80 ps
+   PASS  setup slack                    49.0 ps, derated, at SS in func mode
+   PASS  hold slack                     9.8 ps, derated, at FF in func mode
+   PASS  worst data transition          64.9 ps at _103043_/B, limit 70 ps
+   PASS  SLVT share                     4.0% (2773 of 69961 logic cells, taps, fill and decaps left out), limit 32%
+   FAIL  FF input_hold    model   404.06 ps, flat   409.56 ps, difference  -5.50 ps, limit 5.0 ps
+
+The SRAM write clock, fed two levels above its leaf and placed beside the
+buffer there, drove its 25 fF pin over a long wire, and clocked the SRAMs
+about 50 ps before the registers, which set the early end of the skew.
+Standard-cell power was 19.66 mW (power_mw 79.149 less macro_power_mw
+59.493), against 19.5 mW in release 1.0, with 722 clock buffers against
+477. The Liberty model's input hold at FF differed from flat timing by
+5.50 ps, over the read-back's 5.0 ps.
+
+4. G24: SRAM clocks back on their leaf
+======================================
+
+G24 feeds the SRAM clock buffers from the leaf's own net again, placed
+midway to the pins, as in release 1.0, and keeps the other fixes. It
+places 70,301 cells at global routing, 301 over the target, because the
+SRAM write inputs take their hold buffers again. Its routed layout was
+checked with sign-off's extraction and the project's layout figures only;
+no whole sign-off run was made on it. The skew came back within its limit,
+and one clock net, feeding port register branches, stayed 1.8 ps over the
+transition limit at SS::
+
+   PASS  setup slack                    65.6 ps, derated, at SS in func mode
+   PASS  hold slack                     10.2 ps, derated, at FF in func mode
+   PASS  worst data transition          65.0 ps at _063254_/B, limit 70 ps
+   FAIL  worst clock transition         41.8 ps at port_clock_buffer_27/A, limit 40 ps
+   PASS  core_clk skew                  69.0 ps (228.4 to 297.3 ps), limit 80 ps
+   PASS  clock trunk share on M5-M7     96.9% of 5565.8 um on 160 trunk nets
+   PASS  SLVT share                     3.7% (2587 of 70301 logic cells, taps, fill and decaps left out), limit 32%
+
+5. G25: at most six clock branches a net
+========================================
+
+G25 caps the port registers' clock branches at six a clock net (617 of
+1,472 port registers on 45 branches) and keeps G24's SRAM clocks. It places
+70,597 cells at global routing. The same checks as G24 passed but one: the
+input of a level-6 tree buffer fed by such a net read 40.0 ps at SS, at the
+limit of 40 ps, and the check counts that as failed. No whole sign-off run
+was made on it::
+
+   PASS  setup slack                    66.6 ps, derated, at SS in func mode
+   PASS  hold slack                     9.8 ps, derated, at FF in func mode
+   PASS  worst data transition          62.1 ps at _057610_/A, limit 70 ps
+   FAIL  worst clock transition         40.0 ps at clkbuf_6_0__f_core_clk/A, limit 40 ps
+   PASS  core_clk skew                  69.3 ps (228.5 to 297.8 ps), limit 80 ps
+   PASS  SLVT share                     3.7% (2585 of 70597 logic cells, taps, fill and decaps left out), limit 32%
+
+The best figure with every other limit of the layout met is therefore G24
+and G25's 70,300 to 70,600 cells, short of 70,000 by the SRAM write hold
+buffers that the early SRAM clock of R11 saved, and the clock branches of
+the port registers are held back by the transition limit of the nets that
+feed them. A release needs a whole sign-off run of such a layout, with the
+branches capped lower or fed by a buffer of their own, and its views.

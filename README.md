@@ -12,6 +12,24 @@ and status.
 
 ![Routed layout, run R8](runs/pictures/final-r8-small.png)
 
+## Work toward release 1.1
+
+The flow on main cuts the cells that layout adds (run records,
+[runs/release-1.1.rst](runs/release-1.1.rst)). Its clean rebuild R11
+placed 69,961 cells against 78,435 in release 1.0, with a cell area of
+9,601.7 um2 against 10,382.9, and passed every sign-off check but rebuilt.
+It was not released: the project's layout figures failed on the clock
+transition (54.3 ps at an SRAM write clock pin, limit 40 ps) and the
+core_clk skew (90.2 ps, limit 80 ps), the standard-cell power was 19.66 mW
+against release 1.0's 19.5 mW, and the Liberty read-back of input hold at
+FF differed from flat timing by 5.50 ps (limit 5.0 ps). The SRAM clocks
+have since been put back on their leaf (run G24, 70,301 cells), and the
+port registers' clock branches capped at six a clock net (run G25, 70,597
+cells, one clock pin at 40.0 ps against the 40 ps limit). Those layouts
+were checked with sign-off's extraction and the layout figures only, and
+no whole sign-off run was made on them. Release 1.0 below stays the signed-off release; check out its tag
+to rebuild it.
+
 ## Release 1.0
 
 Release 1.0 is the layout of run R8, a clean rebuild by `make record` at
@@ -84,7 +102,10 @@ Run R9, the whole sign-off run with `--release` on run R8's clean build,
 ends in SIGNOFF PASS. Run R8 passed every sign-off check but rebuilt, and
 the project's own checks (four-state reset run, scan shift
 through all 16 chains, layout figures) passed on the same routed design.
-No item is pending, so signoff/pending holds no row. The RTL is frozen with
+No item is pending, so signoff/pending holds no row. The committed views
+and runs/signoff.csv are release 1.0's, so `make signoff` on main, whose
+flow has changed since (see above), fails rebuilt and the comparison of
+the recorded figures until a new layout is recorded. The RTL is frozen with
 the outline of 210.06 by 106.11 um, which the flow now takes as fixed.
 
 ## Using the repository
@@ -106,6 +127,13 @@ read-back of the views. `make record` does the same and writes the figures
 instead. `make handoff` builds the views alone.
 `make model` runs the ordering models (outside CI). `make help` lists the
 other targets.
+
+Three equivalence runs cover different netlists. The proof in `make ci`
+covers the netlist after global placement, ahead of the clock tree, the
+scan reorder and the repairs. `make equiv-routed` runs sign-off's
+equivalence check alone on the routed netlist; `make signoff` runs it
+before the whole sign-off run, whose own equivalence check covers the same
+routed netlist.
 
 The project needs these installed tools:
 
