@@ -223,7 +223,7 @@ driver met the limit at 50.5 ps. Drivers are now sized for the slowest load
 of their net as well (G22, 69,887 cells). G22's check then had one pin at
 72.1 ps, the far end of a 60 um wire from an INVx6 that global routing read
 at 53.9 ps, so sizing after global routing keeps a 25% margin (G23, 69,895
-cells). G23's settings are those of release 1.1.
+cells). G23's settings were rebuilt clean as run R11.
 
 Worst slack at the end of global routing, setup at SS and hold, in ps. The
 hold repair after global routing meets its 10 ps margin, and the rerouting
