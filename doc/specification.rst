@@ -1047,8 +1047,8 @@ The input port registers of the request ingress, the credit inputs and the
 west cell bus stage of a leaf can get a buffer of their own, fed one level
 above the leaf, which clocks them about one buffer delay early. Their hold
 from the ports is timed against an early-derated reference with no common
-path (section 15). A clock net takes at most CLOCK_BRANCH_LIMIT such
-branches, the leaves with the most port registers first, each placed beside
+path (section 15). A clock net takes at most six such branches
+(CLOCK_BRANCH_LIMIT), the leaves with the most port registers first, each placed beside
 the tree buffer that it parallels, so that the net keeps within the
 transition limit.
 
@@ -1130,9 +1130,11 @@ Maximum transition is 70 ps on data and 40 ps on clocks. The repairs at
 placement and after global routing aim at 63 ps (a 10% margin). The nets
 that came nearest the limit without that margin were short carry and sum
 nets of full adders, which the kit has only at x1. Ahead of each repair,
-drivers are sized to 59.5 ps (15%) at the driver and at every load of their
-net, to the smallest size of their kind and Vt that meets it, and the
-repair buffers what sizing cannot mend. The repair itself buffers rather
+drivers are sized to the smallest size of their kind and Vt that meets
+59.5 ps (15%) at the driver and at every load of their net, and 52.5 ps
+(25%) after global routing, whose estimates read the far ends of 60 um
+wires up to 18 ps faster than sign-off's extraction. The repair buffers
+what sizing cannot mend. The repair itself buffers rather
 than sizes, and never sizes a register.
 
 Setup and hold are repaired to 10 ps. Setup repair changes a few cells at
