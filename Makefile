@@ -75,6 +75,7 @@ PROJECT_CHECKS  = xcheck scan-shift layout-figures
 # cores.
 FINAL_CHECKS    = CHECK_CPUS=$(FLOW_CPUS) \
                   XCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_DB=$(FLOW_RESULTS)/6_final.odb \
+                  SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.rpt \
                   FIGURES_DEF=$(FLOW_RESULTS)/6_final.def \
                   FIGURES_SPEF_SS=$(PROJECT_DIR)/$(SIGNOFF_OUT)/parasitics/SS.spef \
                   FIGURES_SPEF_FF=$(PROJECT_DIR)/$(SIGNOFF_OUT)/parasitics/FF.spef

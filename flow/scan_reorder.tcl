@@ -9,6 +9,9 @@
 # that a link leaves a leaf net only once per leaf.
 
 set block $::block
+# The chains are read as stitched at placement, from the copy that is kept
+# for this step, and written back to the chain report in their new order.
+set placed_path $::env(REPORTS_DIR)/scan_chains_placed.rpt
 set report_path $::env(REPORTS_DIR)/scan_chains.rpt
 
 proc driver_of {net} {
@@ -67,7 +70,7 @@ proc nearest_net {net point} {
 # ----------------------------------------------------------------------------
 
 set chains {}
-set stream [open $report_path r]
+set stream [open $placed_path r]
 while {[gets $stream line] >= 0} {
   lassign $line chain name
   set inst [$block findInst $name]

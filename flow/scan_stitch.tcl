@@ -205,6 +205,9 @@ for {set chain 0} {$chain <= $apb_chain} {incr chain} {
   puts "Scan: chain $chain has [llength $members($chain)] flops"
 }
 close $report
+# The scan reorder after the tree reads the chains as stitched here from a
+# copy of their own, so that the tree stage run again starts from this order.
+file copy -force $::env(REPORTS_DIR)/scan_chains.rpt $::env(REPORTS_DIR)/scan_chains_placed.rpt
 
 # ----------------------------------------------------------------------------
 # scan_en tree

@@ -63,7 +63,9 @@ xcheck-damaged:
 # database is the flow's and make must not rebuild it from here.
 SCAN_DIR          = $(CHECKS_DIR)/scan
 SCAN_DB          ?= $(FLOW_RESULTS)/3_place.odb
-SCAN_REPORT      ?= $(FLOW_REPORTS)/scan_chains.rpt
+# The chains of the placed database are those as stitched; the routed
+# database's are in the chain report that the reorder after the tree writes.
+SCAN_REPORT      ?= $(FLOW_REPORTS)/scan_chains_placed.rpt
 SCAN_BENCH        = $(PROJECT_DIR)/tests/scan_shift_tb.sv
 SCAN_SHIFT        = $(CHECK_PIN) python3 $(PROJECT_DIR)/scripts/scan_shift.py --work $(SCAN_DIR) \
                     --sim "$(SIM_NETLIST)" --report $(SCAN_REPORT) --bench $(SCAN_BENCH)
