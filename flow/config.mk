@@ -112,6 +112,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # New branches that one clock net may take after the tree is built, for the
 # port registers and the SRAMs
 export CLOCK_BRANCH_LIMIT     = 6
+
+# Clock buffers whose nets read slower than the 40 ps clock transition limit
+# less this share, on the estimates after the branches are added, are
+# stepped to stronger buffers, as the data drivers are sized to their limit
+# less a margin.
+export CLOCK_SLEW_MARGIN      = 10
 export POST_CTS_TCL           = $(FLOW_DIR)cts_repair.tcl
 
 # Setup and hold are repaired 10 ps past their limits, which covers the

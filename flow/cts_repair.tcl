@@ -239,6 +239,67 @@ source [file join [file dirname [info script]] modes.tcl]
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+
+# The new branches and SRAM clock buffers load the nets that feed them, and
+# the tree builder sized those nets' drivers without them: in run G25 the
+# input of a tree buffer on such a net read 40.0 ps at sign-off, at the
+# specification's limit. A clock buffer whose net reads slower than the limit
+# less CLOCK_SLEW_MARGIN percent at any load is stepped to the next stronger
+# buffer until it meets that, nets nearest the clock ports first. Two rounds
+# catch the nets whose loads grew with the step below them.
+set clock_slew_target [expr {40.0 * (1.0 - $::env(CLOCK_SLEW_MARGIN) / 100.0)}]
+set clock_drivers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [string map {\\ \\\\} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+set stepped 0
+set worst_before 0.0
+set worst_after 0.0
+for {set round 0} {$round < 2} {incr round} {
+  foreach port {core_clk apb_clk} {
+    foreach net [clock_nets_below [[$block findBTerm $port] getNet] 1] {
+      set slew [clock_net_slew $net]
+      if {$round == 0} {
+        set worst_before [expr {max($worst_before, $slew)}]
+      }
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set step [lsearch $clock_drivers [[$inst getMaster] getName]]
+      if {$step < 0} {
+        continue
+      }
+      while {$slew > $clock_slew_target && $step < [llength $clock_drivers] - 1} {
+        incr step
+        $inst swapMaster [[ord::get_db] findMaster [lindex $clock_drivers $step]]
+        set slew [clock_net_slew $net]
+        incr stepped
+        puts [format "Clock: %s stepped to %s, %.1f ps" [$inst getName] [lindex $clock_drivers $step] $slew]
+      }
+    }
+  }
+}
+foreach port {core_clk apb_clk} {
+  foreach net [clock_nets_below [[$block findBTerm $port] getNet] 1] {
+    set worst_after [expr {max($worst_after, [clock_net_slew $net])}]
+  }
+}
+puts [format "Clock: %d steps to stronger clock buffers, worst clock transition %.1f ps before and %.1f ps after, target %.1f ps" \
+  $stepped $worst_before $worst_after $clock_slew_target]
+detailed_placement
+estimate_parasitics -placement
+
 report_clock_latency
 report_worst_slack -max
 report_worst_slack -min
