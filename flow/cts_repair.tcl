@@ -205,6 +205,10 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 # What sizing cannot mend is buffered after global routing.
 source [file join [file dirname [info script]] driver_sizing.tcl]
 
+# SRAM inputs whose nets have other loads get a buffer of their own, so that
+# their hold delay leaves the other loads' paths alone.
+source [file join [file dirname [info script]] sram_inputs.tcl]
+
 # ----------------------------------------------------------------------------
 # Trunks
 # ----------------------------------------------------------------------------
@@ -320,7 +324,9 @@ unset_dont_use $delay_cells
 # that met it narrowly as well, it added about 900 more buffers after global
 # routing, where the margin was still met without them.
 source [file join [file dirname [info script]] port_hold.tcl]
-repair_timing_helper -hold {*}$::env(HOLD_REPAIR_OPTIONS)
+# The hold repair takes the setup repair's options too, as after global
+# routing, for the setup repair that it runs where hold took setup slack.
+repair_timing_helper -hold {*}$::env(HOLD_REPAIR_OPTIONS) {*}$::env(SETUP_REPAIR_OPTIONS)
 set_dont_use $delay_cells
 
 detailed_placement

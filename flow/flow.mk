@@ -119,7 +119,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(addprefix $(PROJ
 # ----------------------------------------------------------------------------
 
 CTS_TCL        = $(addprefix $(PROJECT_DIR)/flow/,clock_tree.tcl cts_repair.tcl scan_reorder.tcl \
-                   driver_sizing.tcl port_hold.tcl modes.tcl)
+                   driver_sizing.tcl sram_inputs.tcl port_hold.tcl modes.tcl)
 REPORT_STAGE   = $(FLOW_MAKE) RUN_SCRIPT=$(PROJECT_DIR)/flow/report_stage.tcl
 
 .PHONY: cts

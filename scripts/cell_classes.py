@@ -16,6 +16,7 @@ ADDED = [
     ("clock buffers", r"^(clkbuf_|clkload|sram_[rw]clk_buffer_|port_clock_buffer_)"),
     ("slew and load repair buffers", r"^(load_slew|max_cap)"),
     ("setup repair cells", r"^(remap|rebuffer|split|clone|gate_clone)"),
+    ("SRAM input buffers", r"^sram_input_\d+$"),
     ("hold buffers", r"^hold"),
     ("decap", r"^DECAP_"),
 ]
