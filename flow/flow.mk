@@ -138,7 +138,7 @@ global-route: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(addprefix $(PROJECT_DIR)/flow/,fastroute.tcl global_route.tcl modes.tcl \
-                                driver_sizing.tcl port_hold.tcl)
+                                driver_sizing.tcl flop_downsizing.tcl port_hold.tcl)
 	$(FLOW_MAKE) do-5_1_grt
 	$(REPORT_STAGE) REPORT_STAGE=5_1_grt REPORT_PARASITICS=global_routing RUN_LOG_NAME_STEM=5_1_report run
 

@@ -17,6 +17,7 @@ set ::env(SLEW_MARGIN) 10
 # at placement, with the wires of the global routes. At the margin above it
 # added 1,300 to 2,500 buffers without this.
 set ::driver_sizing_script [file join [file dirname [info script]] driver_sizing.tcl]
+set ::flop_downsizing_script [file join [file dirname [info script]] flop_downsizing.tcl]
 if {[info commands ::repair_design_buffers] eq ""} {
   rename ::repair_design_helper ::repair_design_buffers
 }
@@ -25,6 +26,7 @@ if {[info commands ::repair_design_buffers] eq ""} {
 proc ::repair_design_helper {} {
   set ::env(SIZING_WIRES) global_routing
   set ::env(DRIVER_SLEW_MARGIN) 25
+  source $::flop_downsizing_script
   source $::driver_sizing_script
   ::repair_design_buffers
 }
