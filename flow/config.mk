@@ -109,9 +109,11 @@ export PRE_CTS_TCL            = $(FLOW_DIR)clock_tree.tcl
 # follow the tree, and repairs both modes at both corners.
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# New branches that one clock net may take after the tree is built, for the
-# port registers and the SRAMs
-export CLOCK_BRANCH_LIMIT     = 6
+# New branches for the port registers that one clock net may take after the
+# tree is built. With the feeding nets' buffers stepped to their transition
+# target below, eight held the clock transition limit (run G33) and ten did
+# not (run G31, 42.4 ps at SS).
+export CLOCK_BRANCH_LIMIT     = 8
 
 # Clock buffers whose nets read slower than the 40 ps clock transition limit
 # less this share, on the estimates after the branches are added, are
