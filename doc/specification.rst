@@ -1047,10 +1047,14 @@ The input port registers of the request ingress, the credit inputs and the
 west cell bus stage of a leaf can get a buffer of their own, fed one level
 above the leaf, which clocks them about one buffer delay early. Their hold
 from the ports is timed against an early-derated reference with no common
-path (section 15). A clock net takes at most six such branches
-(CLOCK_BRANCH_LIMIT), the leaves with the most port registers first, each placed beside
-the tree buffer that it parallels, so that the net keeps within the
-transition limit.
+path (section 15). A clock net takes at most eight such branches
+(CLOCK_BRANCH_LIMIT), the leaves with the most port registers first, each
+placed beside the tree buffer that it parallels. Once the branches and the
+SRAM clock buffers are in, every clock buffer whose net reads slower than
+36 ps (the limit less CLOCK_SLEW_MARGIN, 10%) on the estimates is stepped to
+the next stronger buffer, up to BUFx24, until it meets that. At ten
+branches a net one feeding net still read 42.4 ps at sign-off (run G31 in
+the run records), so the cap stays at eight.
 
 A clock trunk is every clock net above the last buffer level, of both
 clocks. Trunks route on M5 to M7 with at least 90% of their length there,
@@ -1135,13 +1139,28 @@ drivers are sized to the smallest size of their kind and Vt that meets
 (25%) after global routing, whose estimates read the far ends of 60 um
 wires up to 18 ps faster than sign-off's extraction. The repair buffers
 what sizing cannot mend. The repair itself buffers rather
-than sizes, and never sizes a register.
+than sizes, and never sizes a register. With the global routes, before
+that sizing, each scan flop above x1 goes back to the smallest size that
+keeps its output within 52.5 ps and its setup slack 10 ps past the margin,
+as SDFHx4 has a clock pin of 0.65 fF against 0.48 fF for x1 to x3 and draws
+about half as much again clock power (run G36). SDFHx4 is not barred: the
+tree built for the lighter clock pins had larger leaves, and the port
+registers' branches broke the clock transition limit (runs G32 to G35).
 
 Setup and hold are repaired to 10 ps. Setup repair changes a few cells at
 a time, and hold repair mends the ends under the margin alone. Before hold
 repair, each input port buffer whose port register misses hold becomes the
 smallest delay cell (HB1 to HB4) that meets it, with setup and the
-transition limit kept. LVT is the base library, and SLVT cells are at most 32% of instances. A core_clk cycle
+transition limit kept. Each SRAM input whose net also feeds other loads
+gets a buffer at the SRAM pins that drives them alone, stepped the same way,
+so that hold delay for the SRAM's 50 ps of hold stays off the other paths:
+write_count is both SRAM data and an operand of the forwarding adder, and
+hold buffers on its nets took setup slack, after which the tool's own setup
+repair resized about 20,000 cells (runs G26 to G28). The place-and-route
+tool times the derates without crediting the common part of the launch and
+capture clock paths, which sign-off's timer credits, so hold repair adds
+buffers that sign-off does not need; how many could go is not known (run
+records, release 1.1, section 6). LVT is the base library, and SLVT cells are at most 32% of instances. A core_clk cycle
 leaves 1,212 ps after the setup uncertainty, less the setup time of the
 capturing flop. The longest planned paths are listed below.
 

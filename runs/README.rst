@@ -351,6 +351,86 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - n/a
      - n/a
      - release-1.1
+   * - G26
+     - GDS, SLVT 7.5%, 21.32 mW
+     - +119.6
+     - 0
+     - +9.6
+     - n/a
+     - 70,949
+     - n/a
+     - n/a
+     - release-1.1
+   * - G28
+     - tree, 18,900 cells resized by hold repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release-1.1
+   * - G29
+     - GDS, withdrawn (mode repaired by the tool)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 82,029
+     - n/a
+     - n/a
+     - release-1.1
+   * - G30
+     - GDS, layout figures met, 19.77 mW
+     - +49.0
+     - 0
+     - +10.1
+     - n/a
+     - 71,110
+     - n/a
+     - n/a
+     - release-1.1
+   * - G31
+     - GDS, layout figures failed (transitions)
+     - +51.9
+     - 0
+     - +9.5
+     - n/a
+     - 70,304
+     - n/a
+     - n/a
+     - release-1.1
+   * - G32
+     - GDS, layout figures failed (transitions), 18.59 mW
+     - +50.9
+     - 0
+     - +6.6
+     - n/a
+     - 71,826
+     - n/a
+     - n/a
+     - release-1.1
+   * - G33
+     - GDS, layout figures met, 19.74 mW
+     - +49.5
+     - 0
+     - +9.6
+     - n/a
+     - 70,306
+     - n/a
+     - n/a
+     - release-1.1
+   * - G36
+     - GDS, layout figures met, 19.24 mW
+     - +47.2
+     - 0
+     - +10.0
+     - n/a
+     - 70,477
+     - n/a
+     - n/a
+     - release-1.1
 
 R4 is the clean rebuild of make signoff, from synthesis to GDS, followed by
 the whole sign-off run and the project's checks, which all passed. Its
@@ -363,4 +443,5 @@ stock blocks do not break. R1's whole sign-off run was stopped before its
 deck and function groups, so its DRC was not run. The G runs of release
 1.1 stop at global routing and give slack as the flow read it there, with
 cells as sign-off counts them and cell area without taps, row ends and
-decap.
+decap. From G26 on they were routed, and setup (SS) and hold (FF) are the
+layout figures' on sign-off's extraction; G28 stopped after the tree.

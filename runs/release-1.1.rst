@@ -339,3 +339,131 @@ buffers that the early SRAM clock of R11 saved, and the clock branches of
 the port registers are held back by the transition limit of the nets that
 feed them. A release needs a whole sign-off run of such a layout, with the
 branches capped lower or fed by a buffer of their own, and its views.
+
+6. G26 to G36: clean builds, power and the release candidate
+=============================================================
+
+G24 and G25 had been run again from the tree stage of an earlier build,
+whose chain report the scan reorder had already rewritten. The chains as
+stitched now go to a report of their own, which the reorder reads, so that
+a run from the tree stage starts where a clean build does. Each run below
+was built with seven flow threads and judged on its routed layout with
+sign-off's extraction (``signoff run --only parasitics``), the project's
+layout figures, sign-off's power check (``--only power``) and
+``make cell-classes``. Standard-cell power is power_mw less macro_power_mw
+(59.493 mW in every run). None of these had a whole sign-off run.
+
+G26 steps a clock buffer to the next stronger size while its net reads
+slower than 36 ps (the 40 ps limit less 10%) on the estimates after the
+branches are added; 23 buffers were stepped and the worst clock pin went
+from 46.0 to 36.0 ps on those estimates. Its routed layout met every layout
+figure (worst clock pin 39.4 ps at SS), but it placed 70,949 cells,
+standard-cell power was 21.32 mW and 7.5% of the logic was SLVT. The hold
+repair after the tree had left eight SRAM write-data ends of bank 3 short of
+hold, mended them with setup slack, and then ran a setup repair of its own
+that resized 19,862 cells (14,552 up, 4,786 to SLVT, 5.8% more area) for 12
+ends that missed setup by up to 58 ps. G27 (branch limit 10) did the same
+(19,969 cells resized). G28, a clean rebuild of G25's flow without the
+stepping, resized 18,900: the resize came with the SRAM clocks back on their
+leaf, and G24 and G25, run from the tree stage of older builds, had not
+shown it. G29 let the hold repair after the tree leave setup misses for the
+setup repair after it; the tool then repaired the functional mode on its
+own and placed 82,029 cells, 17,155 of them setup repair cells. It was
+withdrawn.
+
+The ends were SRAM inputs on nets that also start long paths: write_count
+is both the stored codeword and an operand of the forwarding adder, whose
+sum the check encoder takes to write_check. G30 gives each such net a
+buffer at the SRAM pins that drives them alone (282 nets, flow/sram_inputs.tcl),
+so that hold delay stays off the other loads. The resize was gone, the
+SRAM ends met hold with almost no hold buffers, and the standard-cell power
+fell to 19.77 mW at 3.9% SLVT, with every layout figure met at 71,110 cells.
+
+From G30 on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 10 10 10 10 20
+
+   * - Run
+     - Change
+     - Placed cells
+     - Standard-cell power, mW
+     - Worst clock pin, ps (SS)
+     - Worst data pin, ps (SS)
+     - Layout figures
+   * - G30
+     - SRAM inputs on nets of their own, branch limit 6
+     - 71,110
+     - 19.77
+     - 37.7
+     - 66.4
+     - all met
+   * - G31
+     - G30, branch limit 10
+     - 70,304
+     - 19.81
+     - 42.4
+     - 72.7
+     - clock and data transition failed
+   * - G32
+     - G30, SDFHx4 barred
+     - 71,826
+     - 18.59
+     - 40.4
+     - 71.8
+     - clock and data transition failed
+   * - G33
+     - G30, branch limit 8
+     - 70,306
+     - 19.74
+     - 38.9
+     - 63.1
+     - all met
+   * - G36
+     - G33, scan flops downsized after global routing
+     - 70,477
+     - 19.24
+     - 38.6
+     - 66.3
+     - all met
+
+SDFHx4 has a clock pin of 0.65 fF against 0.48 fF for SDFHx1 to SDFHx3, and
+in G33 its 2,367 flops drew 3.0 mW, 1.28 uW each against 0.77 to 0.86 uW for
+the other sizes. Barring it (G32) cut the standard-cell power to 18.59 mW,
+but the tree built for the lighter clock pins had 528 buffers and larger
+leaves, whose port registers spread wider: one branch feed read 40.4 ps
+at sign-off, and with eight branches a net (G34, and G35 with a 15% slew
+margin after global routing) branch nets read up to 65.9 and 89.2 ps on the
+estimates after the tree even at BUFx24; both were stopped there. G36 keeps
+SDFHx4 for the tree and placement and, with the global routes, takes each
+scan flop above x1 to the smallest size that keeps its output within the
+sizing target after global routing (52.5 ps) and its setup slack 10 ps
+past the margin (flow/flop_downsizing.tcl): 688 of 4,195 flops, for
+19.24 mW. G36 ran from the resizing step of placement on the global
+placement of the stopped G34, whose netlist does not depend on the cells
+barred; a run of G33's settings on G35's global placement gave 70,204
+cells and 19.60 mW, so such reruns move by about 100 cells. G36's settings
+are those of run R12.
+
+G36's figures, read on its routed layout::
+
+   PASS  setup slack                    47.2 ps, derated, at SS in func mode
+   PASS  hold slack                     10.0 ps, derated, at FF in func mode
+   PASS  worst data transition          66.3 ps at _102174_/B, limit 70 ps
+   PASS  worst clock transition         38.6 ps at clkbuf_2_0__f__010329_/A, limit 40 ps
+   PASS  core_clk skew                  71.3 ps (219.4 to 290.7 ps), limit 80 ps
+   figures: power_mw=78.732
+
+Hold buffers and the flow's timer. The place-and-route tool times the
+long-life derates without crediting the common part of launch and capture
+clock paths, where sign-off's timer does. On G36's routed layout at FF, with
+sign-off's extraction, the worst hold slack was 10.0 ps with that credit
+and -15.9 ps without it, and of the 9,776 scan-in pins none was under
+10 ps with it and 9,210 without it. Of the 2,982 hold buffers, 67 had less
+than 15 ps of hold slack at their output with the credit, 1,888 had 15 to
+25 ps, 826 had 25 to 35 ps and 201 more. Buffers whose slack exceeds their
+own delay by the 10 ps margin could go without a hold miss at FF; this
+probe did not time the SS corner or remove any, so the number that sign-off
+would accept is not known. It is the largest cause left of the cells over
+70,000 that this work found, and is left open.
