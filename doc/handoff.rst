@@ -6,10 +6,12 @@ Pontarlier-SCH scheduler: hand-off note
 ========
 
 ``scheduler`` is one flat ASAP7 block of 210.06 by 106.11 um with eight
-64x64 SRAM macros, 57,486 synthesized and 78,435 placed cells. The views
-below are built by ``make handoff`` from the routed database of run R8
-(checkout 6961072), and the committed ones (views/) at 55f7633. Sign-off's
-release run R9 on that build holds them to the rebuilt ones.
+64x64 SRAM macros, 56,486 synthesized and 70,477 placed cells (release
+1.1). The views below are built by ``make handoff`` from the routed database
+of run R12 (checkout ff9119e), and the committed ones (views/) at 25ef819.
+Sign-off's release run R13 on that build holds them to the rebuilt ones.
+Release 1.0 (tag v1.0, runs R8 and R9) placed 78,435 cells; its views are
+in that tag.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +40,8 @@ release run R9 on that build holds them to the rebuilt ones.
 2. Measured figures
 ===================
 
-The figures below come from the project's layout figures on run R8 and
-from sign-off's reports of run R9, on the same layout.
+The figures below come from the project's layout figures on run R12 and
+from sign-off's reports of runs R12 and R13, on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -49,22 +51,22 @@ from sign-off's reports of run R9, on the same layout.
      - func
      - shift
    * - Setup slack at SS, derated
-     - +43.8 ps
-     - +566.3 ps
+     - +47.2 ps
+     - +350.2 ps
    * - Hold slack at SS, derated
-     - +30.1 ps
-     - +30.1 ps
+     - +29.3 ps
+     - +29.3 ps
    * - Hold slack at FF, derated
-     - +10.1 ps
-     - +10.1 ps
+     - +10.0 ps
+     - +10.0 ps
    * - Worst transition, data, at SS (limit 70 ps)
-     - 64.3 ps
-     - 64.3 ps
+     - 66.3 ps
+     - 66.3 ps
    * - Worst transition, clock, at SS (limit 40 ps)
-     - 37.8 ps
-     - 37.8 ps
+     - 38.6 ps
+     - 38.6 ps
    * - Clock trunk length on M5 to M7 (at least 90%)
-     - 95.9% of 4,617 um
+     - 96.7% of 5,553 um
      -
 
 3. Outline, pins and supply
@@ -84,9 +86,14 @@ straps under each pad (integration notes, section 6).
 The SRAMs have only a typical view, so every path and power figure that
 touches them is an estimate, taken with 10% derates on both sides. The
 Liberty models' clock-to-output arcs are derated by script, because the
-model writer leaves the derates out. They agree with flat timing within
-1.8 ps on the compared paths. The models leave out the scan_out bounds that
+model writer leaves the derates out. On the compared paths they agree with
+flat timing within 1.5 ps, except input hold, where the models ask 4.33 ps
+(SS) and 5.46 ps (FF) more than flat timing, over the read-back's 5.0 ps at
+FF. The place-and-route tool, which writes them, times one AO32x1 on that
+path 5.4 ps faster at FF than sign-off's timer does; the models are
+pessimistic there, which leaves the chip more hold margin than needed, and
+this read-back stays failed (README). The models leave out the scan_out bounds that
 the SDC sets with exceptions. The DRC deck is sampled on 49 of 242 windows,
 and LVS traces the metal only, because the kit has no device extraction
 for the cells. Five compare points of sign-off's RTL comparison (the parity
-error sum) rest on random runs. The hold margin at FF is the flow's 10 ps.
+error sum) rest on random runs. The hold margin at FF is the flow's 10 ps (10.0 ps).

@@ -60,7 +60,8 @@ south edge.
 Both clocks must run while either reset is asserted. The insertion delay of
 each clock inside the block is at most 350 ps, with at most 80 ps of skew.
 The measured arrivals at the registers, with the derates, are listed below
-(layout figures of run R8). The chip clock tree is balanced to them.
+(layout figures of run R12, release 1.1). The chip clock tree is balanced to
+them.
 
 .. list-table::
    :header-rows: 1
@@ -70,11 +71,11 @@ The measured arrivals at the registers, with the derates, are listed below
      - SS
      - FF
    * - core_clk
-     - 257.1 to 289.4 ps, 9,708 sinks
-     - 145.7 to 164.1 ps
+     - 219.4 to 290.7 ps, 9,708 sinks
+     - 125.0 to 169.5 ps
    * - apb_clk
-     - 107.1 to 108.9 ps, 84 sinks
-     - 59.8 to 62.1 ps
+     - 72.8 to 75.6 ps, 84 sinks
+     - 39.9 to 42.6 ps
 
 The port budgets in section 4 count from the mean clock arrival at the
 block's port registers. The chip clock tree must therefore be balanced to
@@ -304,7 +305,7 @@ listed below.
      - Held high
      - Shift in and out, 4 ns budgets
 
-The chains and their lengths in the delivered netlist (run R8) are listed
+The chains and their lengths in the delivered netlist (run R12) are listed
 below. Each chain inverts at every flop, because the scan flop has only an
 inverted output.
 

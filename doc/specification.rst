@@ -384,26 +384,29 @@ against the estimate's three. The counter banks came in under their
 estimate, and the request ingress and cell bus above it by their port
 registers' clear and parity gates.
 
-The placed instances of the signed-off run of release 1.0 (R8 in the run
-records) and of the clean rebuild R11 of the work toward release 1.1, which
-was not released, are listed below by class, from ``make cell-classes``. Sign-off's count of
+The placed instances of the signed-off runs of release 1.0 (R8 in the run
+records) and release 1.1 (R12), and of the clean rebuild R11, which was not
+released, are listed below by class, from ``make cell-classes``. Sign-off's count of
 placed cells leaves out the taps, row ends, decap and macros.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 35 13 13 13 13 13
 
    * - Class
      - Run R4
      - Run R8, release 1.0
      - Run R11, not released
-     - Share in R11
+     - Run R12, release 1.1
+     - Share in R12
    * - Synthesized logic
      - 56,691
      - 56,538
      - 55,865
-     - 75.5%
+     - 55,865
+     - 75.0%
    * - SRAM macros
+     - 8
      - 8
      - 8
      - 8
@@ -412,8 +415,10 @@ placed cells leaves out the taps, row ends, decap and macros.
      - 46
      - 46
      - 46
+     - 46
      - 0.1%
    * - Tie cells
+     - 32
      - 32
      - 32
      - 32
@@ -422,13 +427,16 @@ placed cells leaves out the taps, row ends, decap and macros.
      - 2,942
      - 2,942
      - 2,942
-     - 4.0%
+     - 2,942
+     - 3.9%
    * - Port buffers
      - 2,618
      - 2,612
      - 2,629
-     - 3.6%
+     - 2,629
+     - 3.5%
    * - scan_en buffer tree
+     - 327
      - 327
      - 327
      - 327
@@ -437,41 +445,55 @@ placed cells leaves out the taps, row ends, decap and macros.
      - 477
      - 477
      - 722
+     - 720
      - 1.0%
    * - Slew and load repair buffers
      - 12,436
      - 11,981
      - 7,592
-     - 10.3%
+     - 7,594
+     - 10.2%
    * - Setup repair cells
      - 188
      - 1,506
      - 0
+     - 0
      - 0.0%
+   * - SRAM input buffers
+     - 0
+     - 0
+     - 0
+     - 282
+     - 0.4%
    * - Hold buffers on functional paths
      - 3,971
      - 4,275
      - 2,012
-     - 2.7%
+     - 2,254
+     - 3.0%
    * - Hold buffers on scan links
      - 3,204
      - 641
      - 736
+     - 728
      - 1.0%
    * - Decap
      - 1,265
      - 1,253
      - 1,085
-     - 1.5%
+     - 1,065
+     - 1.4%
    * - Total
      - 84,205
      - 82,638
      - 73,996
+     - 74,492
      - 100%
    * - Placed cells as sign-off counts them
      - 79,990
      - 78,435
      - 69,961
+     - 70,477
      -
 
 The largest class added by the layout is the slew and load repair at
@@ -498,22 +520,32 @@ path before the repair after the tree, into u_matcher.granted[639], was
 traced, and the repair closed it by resizing.
 
 The work toward release 1.1 took out what the layout added without cause,
-each cause judged at global routing (runs G1 to G25 in the run records).
-The repair at placement buffered slow nets and never sized a register, so
+each cause judged on a layout (runs G1 to G36 in the run records). The
+repair at placement buffered slow nets and never sized a register, so
 drivers are now sized first (section 15). The scan reorder had joined links
 to flops' own nets after they were buffered, which loaded x1 flops (the
 path into u_matcher.granted[639] started at 314 ps of transition); links
 now join the nearest repeated net (section 17). Setup repair reached for
 slack beyond its margin with up to 14,300 buffers, and now changes a few
 cells at a time. Input port buffers become delay cells where that meets
-hold, port registers can be clocked above their leaf (section 13), and the
-hold repair mends only the ends under its margin. Synthesis at high effort
-gave 1,000 fewer cells. Run R11, a clean rebuild, placed 69,961 cells with
-a cell area of 9,601.7 um2, but its SRAM write clocks broke the clock
-transition and skew limits and its standard-cell power was 19.66 mW against
-19.5 mW, so it was not released. The column R11 above is that run. Release
-1.0 stays the signed-off release until a layout meets every limit at under
-70,000 cells.
+hold, port registers can be clocked above their leaf (section 13), the hold
+repair mends only the ends under its margin, and SRAM inputs on shared nets
+get a buffer of their own, without which the hold repair sent the tool into
+a setup repair that resized about 20,000 cells. Synthesis at high effort
+gave 1,000 fewer cells. Run R11, a clean rebuild, placed 69,961 cells, but
+its SRAM write clocks broke the clock transition and skew limits and its
+standard-cell power was 19.66 mW, so it was not released.
+
+Release 1.1 is run R12: 70,477 placed cells against 78,435, a cell area of
+9,599.5 um2 against 10,382.9, and 19.24 mW of standard-cell power against
+19.54 mW, with every limit of this specification met. The target of 70,000
+cells was missed by 477. What limits it: the SRAM write inputs and the port
+registers need hold delay (2,254 functional hold buffers and 282 SRAM input
+buffers), the port registers' clock branches are capped at eight a clock
+net by the clock transition limit of the nets that feed them, and the
+place-and-route tool times the derates without crediting the common clock
+path that sign-off credits, so part of the 2,982 hold buffers is more than
+sign-off needs (section 15).
 
 5. Slot schedule and matching
 =============================

@@ -431,6 +431,26 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - n/a
      - n/a
      - release-1.1
+   * - R12
+     - GDS, sign-off but rebuilt passed, read-back of input hold at FF failed
+     - +47.2
+     - 0
+     - +10.2
+     - 371
+     - 70,477
+     - 0
+     - 9,599
+     - release-1.1
+   * - R13
+     - sign-off with --release on R12's build, SIGNOFF PASS
+     - +47.2
+     - 0
+     - +10.2
+     - 371
+     - 70,477
+     - 0
+     - 9,599
+     - release-1.1
 
 R4 is the clean rebuild of make signoff, from synthesis to GDS, followed by
 the whole sign-off run and the project's checks, which all passed. Its

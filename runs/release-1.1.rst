@@ -467,3 +467,66 @@ own delay by the 10 ps margin could go without a hold miss at FF; this
 probe did not time the SS corner or remove any, so the number that sign-off
 would accept is not known. It is the largest cause left of the cells over
 70,000 that this work found, and is left open.
+
+7. R12 and R13: release 1.1
+===========================
+
+R12 is ``make record`` from a clean clone at commit ff9119e (G36's settings
+in the committed flow), with seven flow threads and an empty HOME, in 49
+minutes. Its layout equals G36's (70,477 placed cells, 688 flops downsized).
+Sign-off's equivalence check of the routed netlist passed before the whole
+run. The whole run passed every check but rebuilt, whose committed views
+were still release 1.0's (28 passed), and the project's layout figures,
+scan shift and four-state reset run passed. The read-back of the views
+failed on one path::
+
+   PASS  SS input_hold    model   334.47 ps, flat   338.80 ps, difference  -4.33 ps, limit 5.0 ps
+   FAIL  FF input_hold    model   392.85 ps, flat   398.31 ps, difference  -5.46 ps, limit 5.0 ps
+   PASS  FF output_setup  model   484.17 ps, flat   484.16 ps, difference  +0.00 ps, limit 5.0 ps
+
+The compared path runs from req_data[0] through its port buffer, an AO32x1
+and a hold buffer to its port register. The place-and-route tool, which
+writes the model, timed the AO32x1 at 8.80 ps, and sign-off's timer at
+14.17 ps, on the same extraction; the rest of the path agreed within
+0.2 ps. The model therefore asks 5.46 ps more hold than flat timing. R11
+had failed the same comparison by 5.50 ps. The open timer's own model
+writer, tried on the same inputs, gave a single hold value of 88.78 ps for
+the falling input, 12.9 ps less than flat timing (optimistic), so the
+layout tool's model stays. The check stays failed and is listed in the
+README.
+
+Sign-off figures of R12 (runs/signoff.csv)::
+
+   cell_area_um2  9599.49     power_mw  78.7321 (macro_power_mw 59.493)
+   setup_slack_ns 0.047208    hold_slack_ns 0.010241
+   synth_cells    56486       wire_length_um 540788
+
+The layout figures of R12::
+
+   PASS  setup slack                    47.2 ps, derated, at SS in func mode
+   PASS  hold slack                     10.0 ps, derated, at FF in func mode
+   PASS  worst data transition          66.3 ps at _102174_/B, limit 70 ps
+   PASS  worst clock transition         38.6 ps at clkbuf_2_0__f__010329_/A, limit 40 ps
+   PASS  core_clk insertion delay       290.7 ps at g_bank[7].u_bank.u_sram.memory/wclk over 9708 sinks, limit 350 ps
+   PASS  core_clk skew                  71.3 ps (219.4 to 290.7 ps), limit 80 ps
+   PASS  clock trunk share on M5-M7     96.7% of 5552.9 um on 160 trunk nets, limit 90%
+   PASS  SLVT share                     3.9% (2760 of 70477 logic cells, taps, fill and decaps left out), limit 32%
+
+The picture of the routed layout is runs/pictures/final-r12.png. Its views
+and figures were committed at 25ef819 and pulled into the same clone, where
+R13 is the whole sign-off run with ``--release``.
+
+R13 ended in SIGNOFF PASS in 36 minutes::
+
+   PASS  rebuilt      7 of 7 items passed, 4 s
+   PASS  slack        36 of 36 items passed, 700 s
+   PASS  power        4 of 4 items passed, 933 s
+   PASS  clocks       16 of 16 items passed, 2123 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS scheduler: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.1 is tagged v1.1. Against the targets of this work: 70,477 placed
+cells against 70,000 (missed by 477), 9,599.5 um2 of cell area against
+10,383, and 19.24 mW of standard-cell power against 19.5 mW (19.54 in
+release 1.0), with every limit of the specification met and the layout
+figures within their limits.
