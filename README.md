@@ -41,8 +41,10 @@ clock branches are capped at eight a clock net by the clock transition
 limit of the nets that feed them, and the place-and-route tool times the
 long-life derates without crediting the common clock path, which sign-off
 credits, so part of the 2,982 hold buffers is more than sign-off needs
-(run records, release 1.1, section 6). The skew rose from 32.3 to 71.3 ps
-because port registers are clocked one buffer early on their branches.
+(run records, release 1.1, section 6). The skew rose from 32.3 to 71.3 ps,
+within its 80 ps limit; the latest sink is an SRAM write clock pin, and the
+port registers on their own branches are clocked about one buffer early by
+design. Which sink is the earliest was not read.
 
 A listed miss: the read-back of the Liberty models (`make handoff-check`)
 fails on input hold at FF, where the model asks 5.46 ps more than flat
