@@ -32,6 +32,9 @@ FLOW_TOOLS     = OPENROAD_EXE=$(LAYPNR) PRE_GLOBAL_PLACE_TCL=$(FLOW_TOOL_HOOKS) 
                  HOLD_REPAIR_OPTIONS="$(FLOW_HOLD_REPAIR)"
 PNR_RUN        = $(LAYPNR) -exit
 
+# Settings of the session that writes the block's Liberty models
+HANDOFF_MODEL_HOOKS = $(PROJECT_DIR)/tools/model_options.tcl
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
