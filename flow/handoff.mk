@@ -140,15 +140,23 @@ $(HANDOFF_WORK)/constraints/%.sdc: $(PROJECT_DIR)/constraints/%.sdc
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	! grep -n set_driving_cell $@
 
+# Settings of the layout tool for the model session, from tools.mk
+HANDOFF_MODEL_HOOKS ?=
+
 # One session a corner, with the functional constraints, the long-life derates
 # and the parasitics of that corner. The writer leaves the cell derates out of
 # the clock-to-output arcs, so model_derate.tcl scales those tables afterwards.
+# By default the layout tool also shortens the early delay of a gate whose
+# inputs share one net, which sign-off's timer does not, and the hooks turn
+# that off.
 $(HANDOFF_DIR)/scheduler_%.lib: $(HANDOFF_DEF) $(HANDOFF_DIR)/scheduler_%.spef $(HANDOFF_LONGLIFE) \
                                 $(MODEL_CONSTRAINTS) $(HANDOFF_SCRIPTS)/timing_model.tcl \
-                                $(HANDOFF_SCRIPTS)/model_derate.tcl $(HANDOFF_SCRIPTS)/stamp.tcl
+                                $(HANDOFF_SCRIPTS)/model_derate.tcl $(HANDOFF_SCRIPTS)/stamp.tcl \
+                                $(HANDOFF_MODEL_HOOKS)
 	mkdir -p $(HANDOFF_WORK)
 	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_DEF=$(HANDOFF_DEF) \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/scheduler_$*.spef HANDOFF_CORNER=$* \
+	  HANDOFF_MODEL_HOOKS="$(HANDOFF_MODEL_HOOKS)" \
 	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/constraints/scheduler_$(HANDOFF_MODEL_MODE).sdc \
 	  CONSTRAINTS_DIR=$(HANDOFF_WORK)/constraints LONGLIFE_TCL=$(HANDOFF_LONGLIFE) LONGLIFE_CORNER=$* \
 	  HANDOFF_RAW_LIB=$(HANDOFF_WORK)/scheduler_$*.lib \

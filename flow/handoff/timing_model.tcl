@@ -15,6 +15,12 @@ read_spef $::env(HANDOFF_SPEF)
 # the corner
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_MODEL_SDC)
+
+# Settings of the layout tool that bring its delays to sign-off's
+foreach hook $::env(HANDOFF_MODEL_HOOKS) {
+  source $hook
+}
+
 report_parasitic_annotation
 report_worst_slack -max
 report_worst_slack -min
