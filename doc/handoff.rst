@@ -86,14 +86,13 @@ straps under each pad (integration notes, section 6).
 The SRAMs have only a typical view, so every path and power figure that
 touches them is an estimate, taken with 10% derates on both sides. The
 Liberty models' clock-to-output arcs are derated by script, because the
-model writer leaves the derates out. On the compared paths they agree with
-flat timing within 1.5 ps, except input hold, where the models ask 4.33 ps
-(SS) and 5.46 ps (FF) more than flat timing, over the read-back's 5.0 ps at
-FF. The place-and-route tool, which writes them, times one AO32x1 on that
-path 5.4 ps faster at FF than sign-off's timer does; the models are
-pessimistic there, which leaves the chip more hold margin than needed, and
-this read-back stays failed (README). The models leave out the scan_out bounds that
-the SDC sets with exceptions. The DRC deck is sampled on 49 of 242 windows,
-and LVS traces the metal only, because the kit has no device extraction
-for the cells. Five compare points of sign-off's RTL comparison (the parity
-error sum) rest on random runs. The hold margin at FF is the flow's 10 ps (10.0 ps).
+model writer leaves the derates out. The models are written with the
+inputs of a gate that share one net timed one at a time, as sign-off's
+timer does, because the layout tool's default shortened such early delays
+and the models asked up to 7 ps more input hold than flat timing. On the
+compared paths they agree with flat timing within 1.5 ps. The models leave
+out the scan_out bounds that the SDC sets with exceptions. The DRC deck is
+sampled on 49 of 242 windows, and LVS traces the metal only, because the
+kit has no device extraction for the cells. Five compare points of
+sign-off's RTL comparison (the parity error sum) rest on random runs. The
+hold margin at FF is the flow's 10 ps (10.0 ps).

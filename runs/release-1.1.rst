@@ -530,3 +530,92 @@ cells against 70,000 (missed by 477), 9,599.5 um2 of cell area against
 10,383, and 19.24 mW of standard-cell power against 19.5 mW (19.54 in
 release 1.0), with every limit of the specification met and the layout
 figures within their limits.
+
+8. Liberty models: input hold at FF
+====================================
+
+The failed read-back of R12 came from the place-and-route tool's delay
+calculation, not from the slew, the arc, the derate or the parasitics. On
+the compared path both tools saw the same input slew at _091113_/A2 (10.69
+ps), the same load on _044352_ (0.634 fF, effective 0.629 fF), the same arc
+(A2 falling to Y falling, positive unate) and the same early cell derate
+(0.912). Both read 14.60 ps from the same conditional table. The pins A2
+and A3 of that AO32x1 are both on net784, and the layout tool by default
+times inputs that share a net as switching together, which took 5.90 ps
+off the delay before derating and 0.8 ps off the output slew. Sign-off's
+timer times the inputs one at a time. Each tool's timing of the cell is
+given below.
+
+.. list-table:: Timing of AO32x1 _091113_ at FF, early, R12's extraction
+   :header-rows: 1
+
+   * - Timer
+     - Input slew (ps)
+     - Load (fF)
+     - Arc
+     - Cell delay (ps)
+     - Output slew (ps)
+   * - Sign-off's timer
+     - 10.69
+     - 0.634
+     - A2 fall to Y fall
+     - 13.32
+     - 6.00
+   * - Layout tool, as in R12
+     - 10.69
+     - 0.634
+     - A2 fall to Y fall
+     - 7.95
+     - 5.19
+   * - Layout tool, inputs timed one at a time
+     - 10.69
+     - 0.634
+     - A2 fall to Y fall
+     - 13.32
+     - 6.01
+
+The session that writes the models now times such inputs one at a time,
+through a setting kept with the tool's files (tools/README.rst). The views
+were rebuilt on R12's DEF and sign-off parasitics, and only the two
+Liberty models changed. The failed line of the read-back, before and
+after::
+
+   FAIL  FF input_hold    model   392.85 ps, flat   398.31 ps, difference  -5.46 ps, limit 5.0 ps
+   PASS  FF input_hold    model   398.35 ps, flat   398.31 ps, difference  +0.04 ps, limit 5.0 ps
+
+Every compared path of the read-back is given below.
+
+.. list-table:: Model less flat timing (ps), limit 5.0 ps
+   :header-rows: 1
+
+   * - Path
+     - SS before
+     - SS after
+     - FF before
+     - FF after
+   * - input_setup, req_data[0]
+     - -0.44
+     - -0.06
+     - -0.21
+     - -0.02
+   * - input_hold, req_data[0]
+     - -4.33
+     - +0.11
+     - -5.46
+     - +0.04
+   * - output_setup, grant_valid[0]
+     - -1.47
+     - -1.47
+     - +0.00
+     - +0.00
+
+The same comparison, run by hand on other inputs, had failed before the
+change on req_valid[15] (setup -5.86 ps at SS, hold -7.09 ps at FF),
+req_valid[1] (hold -5.08 ps at SS) and req_data[600] (hold -5.98 ps at FF).
+After it, these and req_data[300], req_data[410], cell_bus_in[100] and
+credit_return[5] agree within 0.11 ps at both corners. The change moved the
+hold tables of 838 of 1,549 input groups and the setup tables of up to 602,
+by at most 14.2 ps, and the minimum periods of the
+clocks by up to 3.7 ps. The clock-to-output arcs and clock tree paths did
+not change. The damaged views were all caught. Sign-off was not run again
+on the rebuilt views.

@@ -46,13 +46,14 @@ within its 80 ps limit; the latest sink is an SRAM write clock pin, and the
 port registers on their own branches are clocked about one buffer early by
 design. Which sink is the earliest was not read.
 
-A listed miss: the read-back of the Liberty models (`make handoff-check`)
-fails on input hold at FF, where the model asks 5.46 ps more than flat
-timing (limit 5.0 ps; 4.33 ps at SS passes). The place-and-route tool,
-which writes the models, times one AO32x1 on the compared path 5.4 ps
-faster than sign-off's timer; the model is pessimistic for hold. In
-release 1.0 every compared path agreed within 1.8 ps. `make signoff`
-therefore ends with this failure after sign-off's own verdict.
+The read-back of the Liberty models (`make handoff-check`) failed at
+release 1.1 on input hold at FF, where the model asked 5.46 ps more than
+flat timing (limit 5.0 ps). The layout tool, which writes the models, timed
+an AO32x1 whose inputs A2 and A3 share one net as switching together, and
+sign-off's timer times them one at a time. The models are now written the
+second way, and the Liberty views of release 1.1's layout were rebuilt and
+committed after the tag. The read-back then passes at both corners, every
+compared path within 1.47 ps (run records, release 1.1, section 8).
 
 ## Release 1.0
 
@@ -130,11 +131,11 @@ the rebuilt views and the 18 recorded figures compared, in 36 minutes).
 Run R12 passed every sign-off check but rebuilt, whose committed views
 were then release 1.0's, and the project's own checks (four-state reset
 run, scan shift through all 16 chains, layout figures) passed on the same
-routed design. The read-back of the views failed on input hold at FF (see
-release 1.1 above), so `make signoff` of release 1.1 ends with that
-failure after sign-off's verdict. No item is pending, so signoff/pending
-holds no row. The RTL is frozen with the outline of 210.06 by 106.11 um,
-which the flow takes as fixed.
+routed design. The read-back of the views failed on input hold at FF at
+the tag, and passes with the Liberty views rebuilt after it (see release
+1.1 above). No item is pending, so signoff/pending holds no row. The RTL
+is frozen with the outline of 210.06 by 106.11 um, which the flow takes
+as fixed.
 
 ## Using the repository
 
