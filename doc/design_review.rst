@@ -11,8 +11,10 @@ Each finding is listed below with its failing case, its severity, the fix
 as built and the bench run or flow run that covers it. DR-1 to DR-12 come
 from the first review, DR-13 to DR-16 from the second, DR-17 to DR-21
 from the specification work, DR-22 to DR-30 from a reading of the
-signed-off design and its flow, and DR-31 and DR-32 from a reading of
-release 1.0. Section numbers refer to "Pontarlier-SCH
+signed-off design and its flow, DR-31 and DR-32 from a reading of
+release 1.0, DR-33 to DR-39 from a review of the ECO of release 1.2
+(specification section 19), DR-40 from its first sign-off runs, and DR-41
+and DR-42 from a reading of release 1.1. Section numbers refer to "Pontarlier-SCH
 scheduler: specification".
 
 .. list-table::
@@ -300,3 +302,90 @@ scheduler: specification".
      - The spine's script and option were removed (section 13). Its last
        result stays in the run records.
      - Flow files of release 1.1
+   * - DR-33
+     - The ECO's patch changed only the RTL. The bench of release 1.1 still
+       lists 0x014 as unmapped, and its apb run fails on the patched copy
+       (apb_pslverr expected 1, seen 0). No run checks the new register.
+     - High
+     - The patch also changes the model and the bench (interface section
+       9.4): first capture in every bank and both halves, MORE, events in
+       two and three banks in one cycle, a clear swept across the cycle of
+       an event, a core reset in mid-traffic and accesses in the first
+       cycles after reset, each with a self-check that its case occurred.
+     - make bench-eco (runs ecc, resets and apb of the ECO level), in CI
+   * - DR-34
+     - The ECO level's [frozen] table had no except list and no goals, so
+       frozen failed on the removed cells and the new clock sinks, and the
+       ECO's targets were not checked.
+     - High
+     - The removed cells and the new registers are listed under except,
+       and cells_added, nets_rerouted and cells_moved are goals set from
+       the section's estimate (section 19.5).
+     - frozen and goals of the ECO level's whole sign-off run
+   * - DR-35
+     - The new registers were placed at the mean of their data pins, 20 to
+       50 um north of the leaf net that they join, whose 15 sinks lie within
+       6 um of the south edge. The frozen tree cannot be repaired, and the
+       leaf's transition was estimated at about 100 ps against 40 ps.
+     - High
+     - Each new register starts at the place of its clock reference and is
+       legalized beside it. The combinational cells follow their pins.
+     - clocks and electrical of the ECO level's whole sign-off run, layout
+       figures of the ECO
+   * - DR-36
+     - The 12 new registers were plain flops on no chain, so the block was
+       no longer fully scanned, and no check would have shown it.
+     - Medium
+     - They are scan flops, spliced into chain 0 right after their clock
+       reference, and the ECO writes its own chain report.
+     - make scan-shift on the ECO's layout (make signoff)
+   * - DR-37
+     - Removing the filler cells with the tool's command also removed the
+       1,969 decap cells of release 1.1, and filler placement put none back.
+     - Medium
+     - Only cells of the FILLER masters are removed.
+     - Decap count of the ECO's layout (cell classes in the run record)
+   * - DR-38
+     - An error that arrives after software read UNCORRECTABLE_QUEUE and
+       before its clearing write lands (one core cycle or tens of cycles)
+       is cleared with the old contents. Only a write in the event's own
+       cycle keeps it.
+     - Medium
+     - The rule is kept as specified. The interface document states the
+       window, and ECC_UNCORRECTABLE[b] still counts the error, so software
+       compares the counters after a clear.
+     - ecc run of the ECO level (clear swept across the event's cycle)
+   * - DR-39
+     - The estimate of nets_rerouted counted the router's neighbours as many
+       again as the patch's nets, without a measured basis.
+     - Low
+     - The estimate is kept as written before the first run, and the
+       measured figure of each ECO run is recorded beside it.
+     - runs/eco-1.rst
+   * - DR-40
+     - The patch matched a net of the new netlist that buffers the core
+       reset to a routed net of reset ORed with a rare register clear, equal
+       on every drawn vector. The 12 new registers then differed from the
+       synthesized netlist, which sign-off's equivalence check showed.
+     - High
+     - Among routed nets of one signature the one with the fewest logic
+       levels is taken, and the patched netlist is compared on vectors of
+       two other seeds before it is written.
+     - equiv of the ECO level
+   * - DR-41
+     - make handoff-check failed on input hold at FF (model 5.46 ps more
+       than flat timing, limit 5.0 ps). The layout tool timed AO32x1
+       _091113_, whose inputs A2 and A3 share req_data[0]'s net, as
+       switching together, 5.9 ps faster than sign-off's timer.
+     - Medium
+     - The session that writes the models times each input on its own.
+       Every compared path agrees within 1.5 ps at both corners.
+     - make handoff-check on both levels (run records, release 1.1
+       section 8)
+   * - DR-42
+     - Skew rose from 32.3 ps (release 1.0) to 71.3 ps (release 1.1), and
+       its earliest sink was not read.
+     - Low
+     - The clocking section gives the skew of release 1.2 with its earliest
+       and latest sinks and the early port-register branches.
+     - Specification section 13, from the ECO level's sign-off run

@@ -520,6 +520,11 @@ sets the counter to 0.
      - RO, write clears
      - 0
      - 15:0 requests dropped for parity
+   * - 0x014
+     - UNCORRECTABLE_QUEUE (from release 1.2)
+     - RO, write clears
+     - 0
+     - 4:0 INPUT, 12:8 OUTPUT, 30 MORE, 31 VALID (section 9.4)
    * - 0x020 + 4b
      - ECC_CORRECTED[b]
      - RO, write clears
@@ -569,6 +574,45 @@ follows.
      - apb_pslverr, no effect
    * - Request while the core domain is in reset or initializing
      - req_ready is low, nothing is taken
+   * - UNCORRECTABLE_QUEUE written in the cycle of an uncorrectable error
+       (from release 1.2)
+     - The old contents are cleared and the new error is loaded, so VALID
+       reads 1
+   * - Uncorrectable errors in two or more banks in one cycle (from release
+       1.2)
+     - The lowest-numbered bank's queue is loaded if VALID was 0, and MORE
+       is set
+   * - ECC_UNCORRECTABLE[b] and UNCORRECTABLE_QUEUE read for one error (from
+       release 1.2)
+     - UNCORRECTABLE_QUEUE takes the error one core cycle before the counter
+       counts it, so a read between the two can see VALID without the count
+
+9.4 Queue of an uncorrectable error
+-----------------------------------
+
+From release 1.2, UNCORRECTABLE_QUEUE names the queue whose count was read
+with an uncorrectable error (section 7), the event that ECC_UNCORRECTABLE[b]
+counts. Software reads it to announce that one queue again, where the
+counter alone names only the bank. INPUT and OUTPUT are the queue's input
+and output ports. Bank b holds inputs 4b to 4b + 3.
+
+* With VALID at 0, an event loads INPUT and OUTPUT and sets VALID.
+* With VALID at 1, a further event sets MORE and changes nothing else.
+* When banks report events in the same cycle, the lowest-numbered bank's
+  queue is loaded (with VALID at 0) and MORE is set.
+* Any write clears every field. A write that takes effect in the cycle of an
+  event clears the old contents and then loads the event, so no
+  uncorrectable error goes unreported.
+* A core reset clears the register.
+
+The register is loaded in the core cycle in which the bank reports the
+event, one cycle before ECC_UNCORRECTABLE[b] counts it.
+
+Software reads the register and then writes it to clear it. An event that
+arrives after the read has sampled the register and before the write takes
+effect is cleared with the old contents. ECC_UNCORRECTABLE[b] still counts
+it, so software compares the counters with their values before the read
+and announces the whole bank again where they differ.
 
 10. Reset behaviour seen at the ports
 ======================================

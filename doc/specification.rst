@@ -1330,7 +1330,8 @@ chain then leaves a leaf net once per leaf, and its links between flops of
 one leaf mostly need no hold buffer. Each link joins the previous flop's
 output where its repeated net passes nearest, so that a far link loads
 neither an x1 flop nor its wire, and drivers are sized again after the
-reorder. The chains keep their flops and ports.
+reorder. The chains keep their flops and ports. From release 1.2, chain 0
+also holds the 12 flops of UNCORRECTABLE_QUEUE (section 19).
 The stages of a synchronizer stay consecutive in a chain, so that the scan
 path is the same short net as the functional one. No chain ends on a first
 stage, so that no scan output is driven by a flop that samples an
@@ -1444,3 +1445,185 @@ none closed a point. The gap is accepted with the RTL frozen. The
 equivalence proof of the placed netlist against the RTL, with registers
 free, covers the sum through the parity error counter and the status bit
 that it feeds, but not as a register of its own.
+
+19. Release 1.2 ECO
+===================
+
+Release 1.2 adds the register UNCORRECTABLE_QUEUE ("Pontarlier-SCH
+scheduler: ports and registers", section 9.2) as a functional ECO on the
+routed database of release 1.1. The RTL, constraints and layout scripts of
+release 1.1 are not changed, so make still rebuilds that database. The
+change to the RTL, the reference model and the testbench is the patch
+eco/eco1.patch, which make applies to a copy under build/eco1/src. The level
+``scheduler_eco1`` (signoff/scheduler_eco1.toml) signs off the result with
+the limits of this specification.
+
+19.1 Logic
+----------
+
+Each counter bank holds the count index {input[1:0], output[4:0]} of its
+operation in the S3 register write_index, and raises ecc_uncorrectable in
+the same cycle when that operation read its count with an uncorrectable
+error. The word address is index[6:1] and the half index[0] (section 6.2),
+so the queue is input {b, index[6:5]} and output index[4:0].
+control_registers takes the eight flags and the eight indices from the
+banks' S3 flops, selects the lowest-numbered bank that reports an event by a
+priority chain, and loads 12 new flops: queue_valid, queue_more,
+queue_input[4:0] and queue_output[4:0]. They have a synchronous core reset
+and no clock gate. ECC_UNCORRECTABLE[b] counts the same flag one cycle later
+through its registered copy, so the new register is loaded one cycle before
+the counter counts the event. Every input of the new logic is a flop, so no
+new path runs through the SRAM read or the SEC-DED decoder. Word address 5
+(offset 0x014) joins address_mapped and the read multiplexer, so the D
+inputs of access_error and of access_read_data bits 4:0, 12:8, 30 and 31
+change.
+
+The registers are updated in each core cycle as the table below gives, in
+order of priority. An event is a flag from at least one bank, and a write is
+an APB write to offset 0x014 that takes effect in that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 22 30
+
+   * - Condition
+     - queue_valid
+     - queue_more
+     - queue_input, queue_output
+   * - Core reset
+     - 0
+     - 0
+     - 0
+   * - Event, with a write or with queue_valid at 0
+     - 1
+     - 1 if two or more banks report
+     - Queue of the lowest-numbered bank
+   * - Write without an event
+     - 0
+     - 0
+     - 0
+   * - Event with queue_valid at 1, no write
+     - 1
+     - 1
+     - Kept
+   * - Otherwise
+     - Kept
+     - Kept
+     - Kept
+
+19.2 Method
+-----------
+
+The ECO is a sequence of make targets on a copy of release 1.1's routed
+database (make eco).
+
+1. The patched copy of the RTL is synthesized with the script of release
+   1.1. This netlist is the ECO level's synthesized netlist.
+2. scripts/eco_patch.py pairs the registers of the routed netlist and the
+   new netlist by instance name. Every net of both netlists gets a
+   signature by random simulation of its cone, with register outputs, macro
+   outputs and inputs as sources and scan_en held at 0. The bits of one bus
+   are drawn together as a random, small, all-zero, all-one or one-hot
+   value, so that address decoders are hit. A register whose next-state
+   signature differs, or which is new, is changed. Its cone in the new
+   netlist is copied cell by cell back to nets whose signature, or its
+   complement through a new inverter, exists in the routed netlist. Cells
+   of the routed netlist that are left without a load are removed. The
+   patched netlist is then compared with the new netlist on vectors of
+   another seed, and the patch is built again from four times as many
+   vectors until they agree. The proof is sign-off's equivalence check of
+   the routed ECO netlist against the new netlist.
+3. The new registers are scan flops (SDFHx1). They join the clock net of a
+   register of the same unit (u_control_registers.access_acknowledge), a
+   leaf of the core_clk tree whose sinks lie along the south edge, and are
+   spliced into scan chain 0 right after that register. The ECO writes its
+   own chain report.
+4. flow/eco.tcl removes the filler cells (the decap cells stay), applies the
+   edits, places each new register at its clock reference and each other new
+   cell at the mean of the pins that it connects to. The new cells are
+   legalized with every start cell locked, and the start cells stay locked
+   until the database is written. The wires of every net whose pins changed
+   are removed and routed again by incremental global routing.
+5. Every start cell and every net outside the patch is marked don't-touch.
+   Design repair, setup repair and hold repair then run with the flow's
+   margins (10 ps of setup and hold slack, transitions 10% under the limit),
+   so that they size only new cells and buffer only the patch's nets. The
+   new cells are legalized again with the start cells locked.
+6. Detailed routing, up to three rounds of antenna repair, filler cells, and
+   the flow's final report and GDS merge follow.
+
+19.3 Placement and nets
+-----------------------
+
+The new flops are placed beside their clock reference in the south band
+(section 12.2), and the read multiplexer's new cells beside the register
+file's holding registers. The priority chain reads the S3 flops of all
+eight banks in the bank row, so its cells are placed between the bank row
+and the south band and its nets cross the matcher core from north to
+south. The patch's own nets are the
+outputs of the new cells, the D nets of the 13 changed registers, and the
+existing nets that feed the copied cells (the banks' ecc_uncorrectable and
+write_index, the APB address and the holding registers' enables).
+
+19.4 Frozen table
+-----------------
+
+The ECO level compares its final layout with release 1.1's DEF under the
+[frozen] table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Kept
+     - Reason
+   * - ports, pins, pin_order
+     - The block's abstract in the chip is that of release 1.1
+   * - outline
+     - The die is fixed at RTL freeze
+   * - placement
+     - Start cells keep their places. The cells that the patch removes are
+       listed under except.
+   * - clock_tree
+     - The tree's buffers, places and sinks are those of release 1.1. The
+       12 new registers are new sinks of one leaf net and are listed under
+       except.
+   * - layers M8, M9, V7 and V8
+     - The power grid's straps and vias. Signals are routed on M2 to M7, so
+       the patch never needs them.
+
+The logic and netlist kinds are not kept, because the change alters them,
+and base_layers is not kept, because the new cells and their wires need M1
+to M7.
+
+19.5 Targets
+------------
+
+The estimate comes from the patch of release 1.1's routed netlist: 190
+copied cells (33 of them inverters for complemented matches), 12 new
+registers and 113 removed cells, with 472 nets named by the patch. The
+repair is estimated at one buffer for each new cell, about 200, because
+the priority chain and the read multiplexer drive nets of 50 to 100 um from
+x1 cells. The router also reroutes the neighbours of the changed nets, taken
+as as many again as the patch's nets with their repair buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Figure
+     - Estimate
+     - Goal
+     - Basis
+   * - cells_added
+     - 400
+     - at most 800
+     - 190 copied, 12 registers, about 200 buffers
+   * - nets_rerouted
+     - 1,350
+     - at most 2,700
+     - 472 patch nets, about 200 buffer nets, neighbours as many again
+   * - cells_moved
+     - 0
+     - 0
+     - Start cells are locked
