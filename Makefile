@@ -8,6 +8,7 @@ CONFIG        = signoff/scheduler.toml
 
 include $(PROJECT_DIR)/flow/flow.mk
 include $(PROJECT_DIR)/scripts/checks.mk
+include $(PROJECT_DIR)/flow/eco.mk
 include $(PROJECT_DIR)/flow/handoff.mk
 include $(PROJECT_DIR)/tests/tests.mk
 
@@ -20,6 +21,7 @@ include $(PROJECT_DIR)/tests/tests.mk
 .PHONY: help
 help:
 	@echo "make bench       testbench runs on the RTL (sign-off groups lock, design, bench)"
+	@echo "make bench-eco   the same on the RTL, model and bench of release 1.2"
 	@echo "make unit        unit testbenches, at their own depth and at depth 4"
 	@echo "make depths      top-level runs at depths 4, 8 and 16, figures compared"
 	@echo "make model       ordering models of the counter bank and the messages"
@@ -32,7 +34,8 @@ help:
 	@echo "make scan-shift  shift simulation through every scan chain"
 	@echo "make layout-figures  trunk share, clocks, Vt share, utilization, slews, slack"
 	@echo "make ci          what continuous integration runs"
-	@echo "make signoff     every level from a clean build to GDS, then the sign-off"
+	@echo "make eco         release 1.2: the patch applied to the routed layout of release 1.1"
+	@echo "make signoff     every level from a clean build to GDS, the ECO too, then the sign-off"
 	@echo "make record      as make signoff, and record its figures in runs/signoff.csv"
 
 # ----------------------------------------------------------------------------
@@ -44,6 +47,11 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: bench
 bench:
 	$(SIGNOFF) run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
+
+# The ECO level's bench runs on the patched copy of the RTL, model and bench
+.PHONY: bench-eco
+bench-eco: eco-sources
+	$(SIGNOFF) run $(ECO_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench_eco1
 
 .PHONY: model
 model:
@@ -58,7 +66,7 @@ early: ci-flow
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb.def --out build/signoff/early
 
 .PHONY: ci
-ci: bench unit depths ci-flow equivalence early
+ci: bench bench-eco unit depths ci-flow equivalence early
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -73,6 +81,10 @@ PROJECT_CHECKS  = xcheck scan-shift layout-figures
 # The project's checks read the routed design: its netlist, its database, and
 # its DEF with the parasitics that sign-off extracted. They run on the flow's
 # cores.
+ECO_CONFIG      = signoff/scheduler_eco1.toml
+ECO_SIGNOFF_OUT = build/signoff/scheduler_eco1
+ECO_EXTRACT_OUT = build/signoff/eco1_extract
+
 FINAL_CHECKS    = CHECK_CPUS=$(FLOW_CPUS) \
                   XCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_DB=$(FLOW_RESULTS)/6_final.odb \
                   SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.rpt \
@@ -80,15 +92,29 @@ FINAL_CHECKS    = CHECK_CPUS=$(FLOW_CPUS) \
                   FIGURES_SPEF_SS=$(PROJECT_DIR)/$(SIGNOFF_OUT)/parasitics/SS.spef \
                   FIGURES_SPEF_FF=$(PROJECT_DIR)/$(SIGNOFF_OUT)/parasitics/FF.spef
 
+# The same checks on the ECO's layout, whose chain report adds the new
+# registers to the chains of the frozen layout
+ECO_CHECKS      = CHECK_CPUS=$(FLOW_CPUS) CHECKS_DIR=$(BUILD_DIR)/$(ECO_NAME)/checks \
+                  XCHECK_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DB=$(ECO_RESULTS)/6_final.odb \
+                  SCAN_REPORT=$(ECO_SCAN_REPORT) \
+                  FIGURES_DEF=$(ECO_RESULTS)/6_final.def \
+                  FIGURES_SPEF_SS=$(PROJECT_DIR)/$(ECO_SIGNOFF_OUT)/parasitics/SS.spef \
+                  FIGURES_SPEF_FF=$(PROJECT_DIR)/$(ECO_SIGNOFF_OUT)/parasitics/FF.spef
+ECO_HANDOFF     = HANDOFF_DIR=$(BUILD_DIR)/$(ECO_NAME)/handoff HANDOFF_DEF=$(ECO_RESULTS)/6_final.def \
+                  HANDOFF_GDS_SOURCE=$(ECO_RESULTS)/6_final.gds \
+                  HANDOFF_PARASITICS=$(PROJECT_DIR)/$(ECO_EXTRACT_OUT)/parasitics
+
 .PHONY: signoff clean-flow
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(addprefix $(FLOW_WORK)/,results logs reports objects)
 
 # A clean build from synthesis to GDS, the hand-off views from sign-off's own
 # extraction, the whole sign-off run, whose figures are compared with
-# runs/signoff.csv and whose rebuilt check compares the committed views, then
-# the project's checks and the read-back of the views. A failed run still lets
-# the checks run, and fails the target at the end.
+# runs/signoff.csv, then the project's checks and the read-back of the views.
+# The ECO of release 1.2 then patches that layout, and gets the same: views,
+# a whole sign-off run of its own level, whose rebuilt check compares the
+# committed views, and the project's checks. A failed step still lets the
+# rest run, and fails the target at the end.
 signoff: clean-flow
 	tclsh $(PROJECT_DIR)/scripts/longlife_setup.tcl
 	$(MAKE) place
@@ -100,6 +126,19 @@ signoff: clean-flow
 	$(PIN_CPUS) $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) $(PROJECT_CHECKS) $(FINAL_CHECKS) || status=1; \
 	$(MAKE) handoff-check HANDOFF_PARASITICS=$(PROJECT_DIR)/$(EXTRACT_OUT)/parasitics || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+.PHONY: signoff-eco
+signoff-eco:
+	rm -rf $(ECO_DIR) $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	$(MAKE) eco eco-pictures
+	$(PIN_CPUS) $(SIGNOFF) run $(ECO_CONFIG) --only parasitics --out $(ECO_EXTRACT_OUT)
+	$(MAKE) handoff $(ECO_HANDOFF)
+	status=0; \
+	$(PIN_CPUS) $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) $(PROJECT_CHECKS) $(ECO_CHECKS) || status=1; \
+	$(MAKE) handoff-check $(ECO_HANDOFF) || status=1; \
 	exit $$status
 
 # Sign-off's equivalence check alone, on the routed netlist. The proof in

@@ -151,16 +151,6 @@ reason = "every register is a 32-bit word, so the byte address bits 1:0 are igno
 # Handed-off views
 # ============================================================================
 
-# The committed abstract, models and constraints equal those that make
-# handoff writes from the routed layout.
-[[rebuilt]]
-committed = "views/*.lef"
-built     = "build/handoff/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built     = "build/handoff/*.lib"
-
-[[rebuilt]]
-committed = "views/*.sdc"
-built     = "build/handoff/*.sdc"
+# The committed views are those of release 1.2, which the ECO level builds
+# and compares (signoff/scheduler_eco1.toml). This level's views are still
+# built and read back by make signoff.
