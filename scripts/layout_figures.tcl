@@ -472,6 +472,7 @@ proc timing_figures {} {
     set latest  ""
     set earliest ""
     set reached 0
+    set arrivals {}
     foreach name $sinks($clock) {
       if {![dict exists $by_name $name]} {
         continue
@@ -481,12 +482,14 @@ proc timing_figures {} {
         continue
       }
       incr reached
+      lappend arrivals [list $arrival $name]
       if {$latest eq "" || $arrival > $latest} {
         set latest $arrival
         set late_pin $name
       }
       if {$earliest eq "" || $arrival < $earliest} {
         set earliest $arrival
+        set early_pin $name
       }
     }
     set count [llength $sinks($clock)]
@@ -499,8 +502,13 @@ proc timing_figures {} {
     result [expr {$latest <= $insertion_max_ps && $reached == $count}] "$clock insertion delay" \
       [format "%.1f ps at %s over %d sinks%s, limit %.0f ps" $latest $late_pin $reached $note $insertion_max_ps]
     result [expr {$latest - $earliest <= $skew_max_ps && $reached == $count}] "$clock skew" \
-      [format "%.1f ps (%.1f to %.1f ps), limit %.0f ps" [expr {$latest - $earliest}] $earliest $latest \
-         $skew_max_ps]
+      [format "%.1f ps (%.1f ps at %s to %.1f ps at %s), limit %.0f ps" [expr {$latest - $earliest}] \
+         $earliest $early_pin $latest $late_pin $skew_max_ps]
+    set early_sinks {}
+    foreach pair [lrange [lsort -real -index 0 $arrivals] 0 7] {
+      lappend early_sinks [format "%s %.1f" [lindex $pair 1] [lindex $pair 0]]
+    }
+    puts "note: $clock earliest sinks: [join $early_sinks {, }]"
   }
 }
 
