@@ -92,9 +92,10 @@ FINAL_CHECKS    = CHECK_CPUS=$(FLOW_CPUS) \
                   FIGURES_SPEF_SS=$(PROJECT_DIR)/$(SIGNOFF_OUT)/parasitics/SS.spef \
                   FIGURES_SPEF_FF=$(PROJECT_DIR)/$(SIGNOFF_OUT)/parasitics/FF.spef
 
-# The same checks on the ECO's layout, whose chain report adds the new
-# registers to the chains of the frozen layout
+# The same checks on the ECO's layout and the patched RTL, with a chain
+# report that adds the new registers to the chains of the frozen layout
 ECO_CHECKS      = CHECK_CPUS=$(FLOW_CPUS) CHECKS_DIR=$(BUILD_DIR)/$(ECO_NAME)/checks \
+                  RTL_SOURCES="$(wildcard $(ECO_SOURCE_DIR)/rtl/*.sv)" \
                   XCHECK_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DB=$(ECO_RESULTS)/6_final.odb \
                   SCAN_REPORT=$(ECO_SCAN_REPORT) \
                   FIGURES_DEF=$(ECO_RESULTS)/6_final.def \
