@@ -8,6 +8,8 @@ source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] modes.tcl]
 source $::env(LONGLIFE_LAYERS)
 
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set start_status [dict create]
 foreach instance [$block getInsts] {
@@ -181,7 +183,11 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(SETUP_REPAIR_OPTIONS)
+# Hold repair may take the delay cells, as in the flow's repairs
+set delay_cells [get_lib_cells */HB*_ASAP7_75t_L]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
+set_dont_use $delay_cells
 detailed_placement
 set cleared [clear_touched_wires $block $start_status {}]
 global_route -end_incremental
