@@ -661,7 +661,10 @@ def write_patch(arguments, library, routed, vectors, added, changed, new_instanc
                 out.write(f"lappend eco_touched_nets {tcl_name(net)}\n")
         out.write("\n# New registers\n")
         for name, cell, connections, reference in new_registers:
-            out.write(f"set instance [odb::dbInst_create $block [$db findMaster {cell}] {tcl_name(name)}]\n")
+            # The database keeps the brackets of a register's name escaped, as
+            # read from the netlist, and so must a new one
+            escaped = name.replace("[", "\\[").replace("]", "\\]")
+            out.write(f"set instance [odb::dbInst_create $block [$db findMaster {cell}] {tcl_name(escaped)}]\n")
             out.write("lappend eco_instances $instance\n")
             for pin, net in sorted(connections.items()):
                 out.write(f"[$instance findITerm {pin}] connect [eco_net $block {tcl_name(net)}]\n")
