@@ -70,6 +70,18 @@ $(ECO_EDITS): $(FLOW_RESULTS)/6_final.v $(ECO_SYNTH) $(PROJECT_DIR)/scripts/eco_
 	  --scan-report $(FLOW_REPORTS)/scan_chains.rpt --scan-report-out $(ECO_SCAN_REPORT) \
 	  --tcl $@ --report $(ECO_REPORT)
 
+# With 256 vectors nets of the two netlists match that differ, and the
+# patch's own check must refuse the patch
+.PHONY: eco-patch-case
+eco-patch-case: $(FLOW_RESULTS)/6_final.v $(ECO_SYNTH)
+	mkdir -p $(ECO_DIR)/case
+	if $(PIN_CPUS) python3 $(PROJECT_DIR)/scripts/eco_patch.py --routed $(FLOW_RESULTS)/6_final.v \
+	     --synthesized $(ECO_SYNTH) --liberty $(ECO_LIBERTY) --prefix $(ECO_NAME) --vectors 256 --attempts 1 \
+	     --tcl $(ECO_DIR)/case/patch.tcl --report $(ECO_DIR)/case/patch.rpt > $(ECO_DIR)/case/patch.log 2>&1; then \
+	  echo "eco-patch-case: FAIL, a patch from 256 vectors was accepted"; exit 1; fi
+	grep "differs from the synthesized one" $(ECO_DIR)/case/patch.log
+	@echo "eco-patch-case: PASS, the patch from 256 vectors was refused"
+
 # ----------------------------------------------------------------------------
 # Layout: place, route and repair the patch on a copy of the routed database
 # ----------------------------------------------------------------------------

@@ -312,6 +312,7 @@ def main():
     parser.add_argument("--hold", nargs="*", default=["scan_en=0"], help="inputs held, NAME=0|1")
     parser.add_argument("--vectors", type=int, default=32768)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--attempts", type=int, default=3, help="patches built, each from four times the vectors")
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--tcl", required=True, help="database edits, written")
     parser.add_argument("--report", required=True, help="patch report, written")
@@ -334,7 +335,7 @@ def main():
     # were not drawn, so each patch is checked on vectors of another seed and
     # built again from four times as many vectors until it passes.
     vectors = arguments.vectors
-    for attempt in range(3):
+    for attempt in range(arguments.attempts):
         result = build_patch(arguments, library, held, routed, synthesized, vectors)
         if result is not None:
             break
