@@ -95,7 +95,7 @@ FINAL_CHECKS    = CHECK_CPUS=$(FLOW_CPUS) \
 # The same checks on the ECO's layout and the patched RTL, with a chain
 # report that adds the new registers to the chains of the frozen layout
 ECO_CHECKS      = CHECK_CPUS=$(FLOW_CPUS) CHECKS_DIR=$(BUILD_DIR)/$(ECO_NAME)/checks \
-                  RTL_SOURCES="$(wildcard $(ECO_SOURCE_DIR)/rtl/*.sv)" \
+                  RTL_SOURCES="$$(ls $(ECO_SOURCE_DIR)/rtl/*.sv)" \
                   XCHECK_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DB=$(ECO_RESULTS)/6_final.odb \
                   SCAN_REPORT=$(ECO_SCAN_REPORT) \
                   FIGURES_DEF=$(ECO_RESULTS)/6_final.def \
@@ -138,9 +138,15 @@ signoff-eco:
 	$(MAKE) handoff $(ECO_HANDOFF)
 	status=0; \
 	$(PIN_CPUS) $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) $(PROJECT_CHECKS) $(ECO_CHECKS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	$(MAKE) handoff-check $(ECO_HANDOFF) || status=1; \
 	exit $$status
+
+# The project's checks on the ECO's layout alone. The patched RTL is listed
+# when the checks run, as the copy does not exist when make reads this file.
+.PHONY: eco-checks
+eco-checks:
+	$(MAKE) -k $(PROJECT_CHECKS) $(ECO_CHECKS)
 
 # Sign-off's equivalence check alone, on the routed netlist. The proof in
 # make ci reads the netlist after global placement, ahead of the clock tree,
