@@ -95,7 +95,7 @@ FINAL_CHECKS    = CHECK_CPUS=$(FLOW_CPUS) \
 # The same checks on the ECO's layout and the patched RTL, with a chain
 # report that adds the new registers to the chains of the frozen layout
 ECO_CHECKS      = CHECK_CPUS=$(FLOW_CPUS) CHECKS_DIR=$(BUILD_DIR)/$(ECO_NAME)/checks \
-                  RTL_SOURCES="$$(ls $(ECO_SOURCE_DIR)/rtl/*.sv)" \
+                  RTL_SOURCES="$$(echo $(ECO_SOURCE_DIR)/rtl/*.sv)" \
                   XCHECK_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DB=$(ECO_RESULTS)/6_final.odb \
                   SCAN_REPORT=$(ECO_SCAN_REPORT) \
                   FIGURES_DEF=$(ECO_RESULTS)/6_final.def \
