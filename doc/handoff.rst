@@ -6,12 +6,17 @@ Pontarlier-SCH scheduler: hand-off note
 ========
 
 ``scheduler`` is one flat ASAP7 block of 210.06 by 106.11 um with eight
-64x64 SRAM macros, 56,486 synthesized and 70,477 placed cells (release
-1.1). The views below are built by ``make handoff`` from the routed database
-of run R12 (checkout ff9119e), and the committed ones (views/) at 25ef819.
-Sign-off's release run R13 on that build holds them to the rebuilt ones.
-Release 1.0 (tag v1.0, runs R8 and R9) placed 78,435 cells; its views are
-in that tag.
+64x64 SRAM macros, 70,841 placed cells (release 1.2). Release 1.2 is
+release 1.1's layout with the functional ECO of UNCORRECTABLE_QUEUE
+("Pontarlier-SCH scheduler: specification", section 19). The views below
+are built by ``make handoff`` from the ECO's routed database of run R14
+(checkout 166b294), and the committed ones (views/) equal them, as
+sign-off's rebuilt check of the ECO level showed in R14. The block's
+outline, pins and pin order, and power grid are those of release 1.1, as
+the ECO's frozen check holds them, so only the Liberty models, the netlist,
+the SPEF, the SDC's reference pins and the GDS change. Release 1.1 (tag
+v1.1, runs R12 and R13, 70,477 placed cells) and release 1.0 (tag v1.0)
+have their views in their tags.
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +45,8 @@ in that tag.
 2. Measured figures
 ===================
 
-The figures below come from the project's layout figures on run R12 and
-from sign-off's reports of runs R12 and R13, on the same layout.
+The figures below come from the project's layout figures on run R14's
+ECO layout and from sign-off's report of the ECO level in R14.
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +56,8 @@ from sign-off's reports of runs R12 and R13, on the same layout.
      - func
      - shift
    * - Setup slack at SS, derated
-     - +47.2 ps
-     - +350.2 ps
+     - +47.3 ps
+     - +278.9 ps
    * - Hold slack at SS, derated
      - +29.3 ps
      - +29.3 ps
@@ -63,8 +68,8 @@ from sign-off's reports of runs R12 and R13, on the same layout.
      - 66.3 ps
      - 66.3 ps
    * - Worst transition, clock, at SS (limit 40 ps)
-     - 38.6 ps
-     - 38.6 ps
+     - 38.7 ps
+     - 38.7 ps
    * - Clock trunk length on M5 to M7 (at least 90%)
      - 96.7% of 5,553 um
      -

@@ -60,7 +60,7 @@ south edge.
 Both clocks must run while either reset is asserted. The insertion delay of
 each clock inside the block is at most 350 ps, with at most 80 ps of skew.
 The measured arrivals at the registers, with the derates, are listed below
-(layout figures of run R12, release 1.1). The chip clock tree is balanced to
+(layout figures of run R14, release 1.2). The chip clock tree is balanced to
 them.
 
 .. list-table::
@@ -71,11 +71,11 @@ them.
      - SS
      - FF
    * - core_clk
-     - 219.4 to 290.7 ps, 9,708 sinks
-     - 125.0 to 169.5 ps
+     - 219.6 to 290.8 ps, 9,720 sinks
+     - 125.1 to 169.5 ps
    * - apb_clk
-     - 72.8 to 75.6 ps, 84 sinks
-     - 39.9 to 42.6 ps
+     - 72.9 to 75.7 ps, 84 sinks
+     - 40.0 to 42.6 ps
 
 The port budgets in section 4 count from the mean clock arrival at the
 block's port registers. The chip clock tree must therefore be balanced to
@@ -305,8 +305,9 @@ listed below.
      - Held high
      - Shift in and out, 4 ns budgets
 
-The chains and their lengths in the delivered netlist (run R12) are listed
-below. Each chain inverts at every flop, because the scan flop has only an
+The chains and their lengths in the delivered netlist (run R14) are listed
+below. Chain 0 holds the 12 registers of UNCORRECTABLE_QUEUE from release
+1.2. Each chain inverts at every flop, because the scan flop has only an
 inverted output.
 
 .. list-table::
@@ -317,10 +318,14 @@ inverted output.
      - Clock
      - Flops per chain
      - Ports
-   * - 0 and 7
+   * - 0
+     - core_clk
+     - 659
+     - scan_in[0], scan_out[0]
+   * - 7
      - core_clk
      - 647
-     - scan_in[c], scan_out[c]
+     - scan_in[7], scan_out[7]
    * - 1 to 6, 8 to 14
      - core_clk
      - 646

@@ -547,6 +547,13 @@ place-and-route tool times the derates without crediting the common clock
 path that sign-off credits, so part of the 2,982 hold buffers is more than
 sign-off needs (section 15).
 
+Release 1.2 is run R14, the ECO of section 19 on release 1.1's database:
+70,841 placed cells (478 added, 114 removed), a cell area of 9,636.3 um2
+and 19.31 mW of standard-cell power. Synthesis of the patched RTL gives
+56,140 cells, 346 fewer than release 1.1's, because the synthesized netlist
+differs elsewhere too, but only the changed registers' cones enter the
+layout.
+
 5. Slot schedule and matching
 =============================
 
@@ -1115,6 +1122,19 @@ request matrix, whose routed transition came up to 7 ps over the builder's
 estimate. A target of 28 ps was tried (run R5b in the run records) and
 raised one such net to 45 ps, so the target stays at 32 ps.
 
+The skew of release 1.2 (run R14, the project's layout figures on
+sign-off's extraction) is 71.1 ps at SS and 44.4 ps at FF, the spread of
+the late latencies over the 9,720 core_clk sinks. At SS the earliest sink
+is u_egress_credit.credit_registered[38] at 219.6 ps and the latest the
+write clock pin of the bank 7 SRAM at 290.8 ps. The eight earliest sinks are
+all credit input registers (credit_registered[32] to [39], 219.6 to
+220.4 ps), which are port registers on their own branches one level above
+their leaf, and so are clocked about one buffer early by design. The SRAM
+clock pins, each on its own buffer below the leaf, are the latest. The
+skew of release 1.0 was 32.3 ps, before the port branches and the SRAM
+clock buffers were added in release 1.1. The ECO adds its 12 registers to
+the leaf clknet_leaf_210_core_clk and leaves both ends unchanged.
+
 Clock gates are ICG cells behind clock_gate, with scan_en on their test
 enable. They gate the matcher pointers, the grant data registers and the
 matrix rows of each bank, and can gate the configuration registers. The
@@ -1627,3 +1647,22 @@ as as many again as the patch's nets with their repair buffers.
      - 0
      - 0
      - Start cells are locked
+
+19.6 Verification
+-----------------
+
+The patched model holds the register with the rules of section 19.1, and
+the patched bench checks it in three of its runs. The ecc run makes
+uncorrectable errors with ECC_INJECT and DOUBLE at chosen queues: first
+capture in every bank and in both halves of a word, MORE on a second error,
+errors in two and in three banks in one cycle, and a clear swept across the
+cycle of an error, each with a self-check that its case occurred. Two
+writes to ECC_UNCORRECTABLE at the same offset fix the landing cycle, which
+checks that the register is loaded one cycle before the counter. The resets
+run clears the register by a core reset in mid-traffic and reads it during
+and in the first cycles after the reset. The apb run takes 0x014 off the
+unmapped addresses. make bench-eco runs the ECO level's lock, design,
+bench, coverage and mutant checks on the patched copy, in CI beside the
+base level's. The ECO level's whole sign-off run adds the equivalence of
+the routed ECO netlist with the patched RTL's netlist, the frozen table and
+the ECO's goals, and make signoff runs the project's checks on it.

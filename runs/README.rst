@@ -451,6 +451,81 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - 0
      - 9,599
      - release-1.1
+   * - E1
+     - ECO routed, repair buffered 292 nets
+     - +29.1
+     - n/a
+     - +10.0
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - eco-1
+   * - E2
+     - ECO routed, equiv and frozen failed
+     - +29.1
+     - n/a
+     - +9.6
+     - n/a
+     - 70,825
+     - 0
+     - n/a
+     - eco-1
+   * - E3
+     - ECO routed, superseded
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - eco-1
+   * - E4
+     - ECO routed, scan, equiv and frozen passed
+     - +47.3
+     - 0
+     - n/a
+     - n/a
+     - 70,847
+     - 0
+     - n/a
+     - eco-1
+   * - E5
+     - ECO routed, parasitics failed
+     - +29.1
+     - n/a
+     - +9.6
+     - n/a
+     - 70,841
+     - 0
+     - n/a
+     - eco-1
+   * - E6
+     - ECO routed, parasitics, equiv, frozen, slack, clocks passed
+     - +47.3
+     - 0
+     - +10.2
+     - n/a
+     - 70,841
+     - 0
+     - n/a
+     - eco-1
+   * - R14
+     - clean make record of both levels, SIGNOFF PASS at both
+     - +47.3
+     - 0
+     - +10.2
+     - n/a
+     - 70,841
+     - 0
+     - 9,636
+     - eco-1
+
+The E runs are the trial ECOs of release 1.2 on R12's database, with slack
+from the ECO script's global-route estimate where no sign-off run timed them
+(E1, E2 and E5) and from sign-off otherwise. Their cells are R12's 70,477
+with the frozen check's cells added and removed, where it ran.
 
 R4 is the clean rebuild of make signoff, from synthesis to GDS, followed by
 the whole sign-off run and the project's checks, which all passed. Its

@@ -151,3 +151,126 @@ queue_input[0], which a reader of the DEF takes as bit 0 of a bus. E4 had
 the same fault, which its runs did not show because they left out the
 parasitics check. E6 creates the new registers with escaped brackets, and
 its extraction passed.
+
+4. Release runs
+===============
+
+4.1 R14: clean rebuild of both levels
+-------------------------------------
+
+R14 is make record in a clean clone at 166b294 with an empty HOME, on 14
+cores at 7 threads, in 109 minutes. The base level rebuilt release 1.1's
+database with a DEF equal to run R12's, and the ECO rebuilt E6's DEF
+exactly. Both whole sign-off runs passed, as below.
+
+::
+
+    SIGNOFF PASS scheduler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  frozen       11 of 11 items passed, 231 s
+            note: placement: frozen.except allows 114 changes
+            note: clock_tree: frozen.except allows 12 changes
+    PASS  equiv        6 of 6 items passed, 236 s
+    PASS  rebuilt      7 of 7 items passed, 6 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS scheduler_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+The ECO's figures against its goals and against the estimate of the
+specification's section 19.5 are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Figure
+     - Estimate
+     - Goal
+     - R14
+   * - cells_added
+     - 400
+     - at most 800
+     - 478 (190 copied, 12 registers, 276 repair buffers)
+   * - cells_removed
+     - 113
+     -
+     - 114
+   * - cells_resized
+     -
+     -
+     - 0
+   * - cells_moved
+     - 0
+     - 0
+     - 0
+   * - nets_rerouted
+     - 1,350
+     - at most 2,700
+     - 1,098
+
+The ECO itself took 2 min 47 s (patched copy and synthesis 26 s, netlist
+patch 79 s, placement, repair and routing 38 s, final report and GDS 24 s),
+where the base level's rebuild from synthesis to GDS took 6 min 57 s. The
+sign-off runs took most of the 109 minutes.
+
+The project's checks on the ECO level did not all run in R14. The list of
+the patched RTL for the four-state run was read before the copy existed,
+so that run had no RTL and failed, and make stopped before the scan shift
+and layout figures. make eco-checks, with the list fixed (e253c86), then ran
+them on R14's build, as below.
+
+::
+
+    xcheck rtl: PASS control outputs unknown in 0 checks over 662 core_clk and 82 apb_clk cycles after reset
+    xcheck netlist: PASS control outputs unknown in 0 checks over 662 core_clk and 82 apb_clk cycles after reset
+    scan_shift placed: PASS 16 of 16 chains shift a pattern in exactly their length, 9788 flops
+    layout_figures: PASS in 5 sessions
+    PASS  core_clk skew                  71.1 ps (219.6 ps at u_egress_credit.credit_registered[38]$_SDFF_PP0_/CLK
+                                         to 290.8 ps at g_bank[7].u_bank.u_sram.memory/wclk), limit 80 ps
+    PASS  hold slack                     10.0 ps, derated, at FF in func mode
+    PASS  setup slack                    278.9 ps, derated, at SS in shift mode
+
+The read-back of the views passed at both corners on both levels (ECO
+level: every compared path within 1.47 ps of flat timing). Setup in the
+shift mode fell from 350.2 ps (release 1.1) to 278.9 ps, still far from 0,
+and was not traced to its path.
+
+The figures of release 1.2 beside release 1.1's are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (R12)
+     - Release 1.2 (R14)
+   * - Placed cells
+     - 70,477
+     - 70,841
+   * - Cell area
+     - 9,599.5 um2
+     - 9,636.3 um2
+   * - Standard-cell power
+     - 19.24 mW
+     - 19.31 mW
+   * - Setup slack, SS, func
+     - +47.2 ps
+     - +47.3 ps
+   * - Hold slack, FF (sign-off)
+     - +10.2 ps
+     - +10.2 ps
+   * - Worst data / clock transition, SS
+     - 66.3 / 38.6 ps
+     - 66.3 / 38.7 ps
+   * - core_clk skew, SS
+     - 71.3 ps
+     - 71.1 ps
+
+5. Not run or not checked
+=========================
+
+The 12 new registers are on chain 0 and shift in the scan shift run, but no
+test pattern set was written for them. The ECO's patch is proved only by
+sign-off's equivalence check, and the patch's own check on random vectors
+is a screen, which missed the false match of E2. The CRPR gap of release 1.1
+(the layout tool times without common path credit) applies to the ECO's
+repair too. The power figure rests on the typical-only SRAM views, as in
+release 1.1.

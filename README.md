@@ -10,7 +10,54 @@ credit, and each match leaves as a grant. A 576-bit cell bus crosses the
 block in exactly two cycles, and an APB port on its own clock holds control
 and status.
 
-![Routed layout, run R12](runs/pictures/final-r12-small.png)
+![Routed layout of release 1.2, run R14](runs/pictures/final-r14-small.png)
+
+## Release 1.2
+
+Release 1.2 adds the register UNCORRECTABLE_QUEUE (offset 0x014), which
+names the queue of the first uncorrectable counter error, as a functional
+ECO on the routed database of release 1.1 (specification, section 19;
+ports and registers, section 9.4). The RTL, constraints and layout scripts
+of release 1.1 are unchanged (`git diff v1.1` touches none of them; the flow gains the
+ECO's own files, and the session that writes the Liberty models times
+inputs on one net one at a time), so
+make rebuilds release 1.1's database first. The change to the RTL, the
+model and the testbench is the patch `eco/eco1.patch`, which make applies
+to a copy. The ECO synthesizes the patched copy, copies the changed
+registers' cones into the routed netlist, places and routes the new cells
+with every start cell locked, and signs off at the level
+`scheduler_eco1` (signoff/scheduler_eco1.toml) with the same limits, a
+[frozen] table and its own goals.
+
+Release 1.2 is run R14, a clean `make record` of both levels at commit
+166b294 with an empty HOME, in 109 minutes. Both levels end in SIGNOFF
+PASS: `scheduler` with 28 checks passed, `scheduler_eco1` with 30 (the
+committed views rebuilt, frozen and the ECO's goals included). The project's
+checks passed on both levels (see Status), and the read-back of the views
+passes at both corners on both (runs/eco-1.rst).
+
+| Figure | Release 1.1 (R12/R13, ff9119e) | Release 1.2 (R14, 166b294) | Target of release 1.2 |
+|---|---|---|---|
+| Placed cells, as sign-off counts them | 70,477 | 70,841 | |
+| Synthesized cells | 56,486 | 56,140 | |
+| Cell area | 9,599.5 um2 | 9,636.3 um2 | |
+| Standard-cell power (power_mw less macro_power_mw) | 19.24 mW (78.732 - 59.493) | 19.31 mW (78.802 - 59.493) | |
+| Setup slack, SS, func | +47.2 ps | +47.3 ps | >= 0, repaired to 10 ps |
+| Hold slack, FF | +10.2 ps | +10.2 ps | >= 0, repaired to 10 ps |
+| Cells added by the ECO | | 478 (190 copied, 12 registers, 276 repair buffers) | at most 800 |
+| Cells removed, resized, moved by the ECO | | 114, 0, 0 | moved: 0 |
+| Nets rerouted by the ECO | | 1,098 | at most 2,700 |
+| ECO's own run time | | 2 min 47 s (a rebuild to GDS: 6 min 57 s) | |
+
+Each release is rebuilt from its tag: `git checkout v1.2` (or `v1.1`,
+`v1.0`) in a clean clone, then `make signoff`. At v1.2 that rebuilds
+release 1.1's database, signs it off, runs the ECO on it and signs off the
+ECO level, each with the project's checks and the read-back of its views.
+At v1.1 and v1.0 it rebuilds that release alone (at v1.1 it ends with the
+failed read-back of input hold at FF that the tag lists). The committed
+hand-off views (views/) are release 1.2's, and release 1.1's are in its
+tag. The ECO's trial runs E1 to E6 and the runs of release 1.2 are
+recorded in [runs/eco-1.rst](runs/eco-1.rst).
 
 ## Release 1.1
 
@@ -95,32 +142,33 @@ and the rebuilt views with those committed in views/.
 ## Targets and results
 
 The targets of the specification are listed below against the figures of
-the routed design of release 1.1. Every figure comes from run R12 (layout
-figures and runs/signoff.csv), and its release run R13 on the same build;
-release 1.0's are in its tag and in the release table above. Figures that
+the routed design of release 1.2, the ECO level of run R14 (sign-off's
+report, runs/signoff.csv and the layout figures), and its release run R15
+on the same build. Release 1.1's figures are in the release table above
+and in its tag. Figures that
 touch the SRAMs rest on their typical-only timing and power views and are
 estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup slack, SS 0.63 V 100 C, OCV and aging | >= 0 at 1.25 ns | +47.2 ps (func), +350.2 ps (shift) | sign-off slack |
-| Hold slack, SS and FF | >= 0 | +10.2 ps (FF), +29.3 ps (SS) | sign-off slack, layout figures |
+| core_clk setup slack, SS 0.63 V 100 C, OCV and aging | >= 0 at 1.25 ns | +47.3 ps (func), +278.9 ps (shift) | sign-off slack |
+| Hold slack, SS and FF | >= 0 | +10.2 ps (FF, sign-off), +10.0 ps (FF, layout figures), +29.3 ps (SS) | sign-off slack, layout figures |
 | apb_clk | 10 ns | met (crossings bounded by 1.25 ns) | sign-off slack |
 | Maximum transition, data | 70 ps | 66.3 ps (SS) | layout figures |
-| Maximum transition, clock | 40 ps | 38.6 ps (SS) | layout figures |
-| Clock insertion delay | <= 350 ps | 290.7 ps latest derated sink at SS | layout figures |
-| Clock skew | <= 80 ps | 71.3 ps at SS, 44.5 ps at FF (derated spread) | layout figures |
+| Maximum transition, clock | 40 ps | 38.7 ps (SS) | layout figures |
+| Clock insertion delay | <= 350 ps | 290.8 ps latest derated sink at SS | layout figures |
+| Clock skew | <= 80 ps | 71.1 ps at SS, 44.4 ps at FF (derated spread) | layout figures |
 | Clock trunk length on M5 to M7 | >= 90% | 96.7% of 5,553 um on 160 trunk nets | layout figures |
-| SLVT share of instances | <= 32% | 3.9% (2,760 of 70,477) | layout figures |
+| SLVT share of instances | <= 32% | 3.9% (2,763 of 70,841) | layout figures |
 | Starting utilization | 47% | 46.7% | floorplan check, layout figures |
 | Outline | 22,285 to 22,295 um2, about 2:1 | 210.06 x 106.11 um (22,289.5 um2) | sign-off goals |
 | Static IR drop per rail | <= 2% | 1.64% VDD (11.5 mV), 1.60% VSS | sign-off ir |
 | Throughput | 32 grants and 32 updates per slot | 32 and 32 | bench workload |
 | Uncontended latency | <= 30 cycles | 28 cycles | bench latency |
-| Size | plan 50,000 placed cells, release 1.1 at most 70,000 placed (specification, section 4) | 56,486 synthesized, 70,477 placed | sign-off size, make cell-classes |
-| Cell area and standard-cell power | at most release 1.0's 10,383 um2 and 19.5 mW | 9,599.5 um2, 19.24 mW | sign-off size and power |
+| Size | plan 50,000 placed cells, release 1.1 at most 70,000 placed (specification, section 4) | 56,140 synthesized, 70,841 placed | sign-off size |
+| Cell area and standard-cell power | at most release 1.0's 10,383 um2 and 19.5 mW | 9,636.3 um2, 19.31 mW (release 1.1: 9,599.5 um2, 19.24 mW) | sign-off size and power |
 | DRC, LVS, routing | clean | 0 markers beyond stock, LVS clean, 0 router violations | sign-off drc, lvs, routing |
-| Coverage | 90% lines and branches | 100% lines, 98.8% branches | sign-off coverage |
+| Coverage | 90% lines and branches | 100% lines, 98.9% branches (patched RTL) | sign-off coverage |
 | Mutants | 85% and 70% | 30 of 30, 20 of 20 | sign-off mutants |
 
 ## Status
