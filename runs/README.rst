@@ -521,6 +521,16 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - 0
      - 9,636
      - eco-1
+   * - R15
+     - sign-off of the ECO level with --release on R14's build, SIGNOFF PASS
+     - +47.3
+     - 0
+     - +10.2
+     - n/a
+     - 70,841
+     - 0
+     - 9,636
+     - eco-1
 
 The E runs are the trial ECOs of release 1.2 on R12's database, with slack
 from the ECO script's global-route estimate where no sign-off run timed them

@@ -264,6 +264,20 @@ The figures of release 1.2 beside release 1.1's are below.
      - 71.3 ps
      - 71.1 ps
 
+4.2 R15: release run of the ECO level
+-------------------------------------
+
+R15 is the whole sign-off run of the ECO level with --release on R14's
+build, with the clone at e253c86 (R14's commit with the recorded figures
+and the fixed checks), in 40.5 minutes. It compared the committed views
+and the 18 recorded figures.
+
+::
+
+    PASS  rebuilt      7 of 7 items passed, 7 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS scheduler_eco1: 31 passed; not applicable: antenna, levels, faults
+
 5. Not run or not checked
 =========================
 

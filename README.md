@@ -173,17 +173,21 @@ estimates.
 
 ## Status
 
-Run R13, the whole sign-off run with `--release` on run R12's clean build
-with the views and figures of 25ef819, ends in SIGNOFF PASS (30 passed,
-the rebuilt views and the 18 recorded figures compared, in 36 minutes).
-Run R12 passed every sign-off check but rebuilt, whose committed views
-were then release 1.0's, and the project's own checks (four-state reset
-run, scan shift through all 16 chains, layout figures) passed on the same
-routed design. The read-back of the views failed on input hold at FF at
-the tag, and passes with the Liberty views rebuilt after it (see release
-1.1 above). No item is pending, so signoff/pending holds no row. The RTL
-is frozen with the outline of 210.06 by 106.11 um, which the flow takes
-as fixed.
+Release 1.2 is signed off. Run R14, a clean `make record` at 166b294,
+ended in SIGNOFF PASS at both levels: `scheduler` (28 passed, release
+1.1's figures again) and `scheduler_eco1` (30 passed, with the committed
+views rebuilt, the frozen table and the ECO's goals). Run R15, the whole
+sign-off run of the ECO level with `--release` on R14's build at e253c86,
+ended in SIGNOFF PASS (31 passed, the committed views and the 18 recorded
+figures compared, in 40.5 minutes). The project's checks (four-state reset run, scan shift through
+all 16 chains, layout figures) and the read-back of the views passed on
+both levels. On the ECO level the four-state run failed in R14 because its
+list of the patched RTL was read too early, and make stopped ahead of the
+other checks. With the list fixed, `make eco-checks` ran all three on R14's
+build and they passed (runs/eco-1.rst, section 4). No item is pending, so
+signoff/pending holds no row. The RTL of release 1.1 is frozen with the
+outline of 210.06 by 106.11 um, and release 1.2 changes it only through
+the ECO's patch.
 
 ## Using the repository
 
@@ -192,7 +196,8 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL, synthesis and the layout flow through global placement
+checks on the RTL, and again on the patched copy of release 1.2 (`make
+bench-eco`), synthesis and the layout flow through global placement
 with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies, floorplan and scan targets), the equivalence
 proof of the placed netlist against the RTL, and the early sign-off of the
@@ -202,6 +207,9 @@ to GDS, builds the hand-off views, runs the whole sign-off with its figures
 compared with runs/signoff.csv, and runs the project's own checks and the
 read-back of the views. `make record` does the same and writes the figures
 instead. `make handoff` builds the views alone.
+`make eco` applies release 1.2's patch to a built release 1.1 and routes
+it, and `make signoff-eco` redoes the ECO on it and signs off the ECO level
+alone.
 `make model` runs the ordering models (outside CI). `make help` lists the
 other targets.
 
