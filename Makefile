@@ -9,6 +9,7 @@ CONFIG        = signoff/scheduler.toml
 include $(PROJECT_DIR)/flow/flow.mk
 include $(PROJECT_DIR)/scripts/checks.mk
 include $(PROJECT_DIR)/flow/eco.mk
+include $(PROJECT_DIR)/flow/grade900.mk
 include $(PROJECT_DIR)/flow/handoff.mk
 include $(PROJECT_DIR)/tests/tests.mk
 
@@ -35,7 +36,9 @@ help:
 	@echo "make layout-figures  trunk share, clocks, Vt share, utilization, slews, slack"
 	@echo "make ci          what continuous integration runs"
 	@echo "make eco         release 1.2: the patch applied to the routed layout of release 1.1"
-	@echo "make signoff     every level from a clean build to GDS, the ECO too, then the sign-off"
+	@echo "make g900        the 900 MHz grade: release 1.2's RTL laid out at 900 MHz"
+	@echo "make signoff-900 the 900 MHz grade from a clean build, its views and its sign-off"
+	@echo "make signoff     every level from a clean build to GDS, the ECO and the 900 MHz grade too"
 	@echo "make record      as make signoff, and record its figures in runs/signoff.csv"
 
 # ----------------------------------------------------------------------------
@@ -105,6 +108,19 @@ ECO_HANDOFF     = HANDOFF_DIR=$(BUILD_DIR)/$(ECO_NAME)/handoff HANDOFF_DEF=$(ECO
                   HANDOFF_GDS_SOURCE=$(ECO_RESULTS)/6_final.gds \
                   HANDOFF_PARASITICS=$(PROJECT_DIR)/$(ECO_EXTRACT_OUT)/parasitics
 
+# The same for the 900 MHz grade, on its own layout, constraints and views
+G900_CHECKS     = CHECK_CPUS=$(FLOW_CPUS) CHECKS_DIR=$(G900_DIR)/checks \
+                  RTL_SOURCES="$$(echo $(ECO_SOURCE_DIR)/rtl/*.sv)" \
+                  XCHECK_NETLIST=$(G900_RESULTS)/6_final.v SCAN_DB=$(G900_RESULTS)/6_final.odb \
+                  SCAN_REPORT=$(G900_REPORTS)/scan_chains.rpt FIGURES_SDC_STEM=scheduler_900_ \
+                  FIGURES_DEF=$(G900_RESULTS)/6_final.def FIGURES_START_DEF=$(G900_RESULTS)/2_floorplan.odb.def \
+                  FIGURES_SPEF_SS=$(PROJECT_DIR)/$(G900_SIGNOFF_OUT)/parasitics/SS.spef \
+                  FIGURES_SPEF_FF=$(PROJECT_DIR)/$(G900_SIGNOFF_OUT)/parasitics/FF.spef
+G900_HANDOFF    = HANDOFF_DIR=$(G900_DIR)/handoff HANDOFF_DEF=$(G900_RESULTS)/6_final.def \
+                  HANDOFF_GDS_SOURCE=$(G900_RESULTS)/6_final.gds HANDOFF_SDC_STEM=scheduler_900_ \
+                  HANDOFF_PARASITICS=$(PROJECT_DIR)/$(G900_EXTRACT_OUT)/parasitics \
+                  VIEWS_DIR=$(PROJECT_DIR)/views/scheduler_900
+
 .PHONY: signoff clean-flow
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(addprefix $(FLOW_WORK)/,results logs reports objects)
@@ -128,6 +144,7 @@ signoff: clean-flow
 	$(MAKE) $(PROJECT_CHECKS) $(FINAL_CHECKS) || status=1; \
 	$(MAKE) handoff-check HANDOFF_PARASITICS=$(PROJECT_DIR)/$(EXTRACT_OUT)/parasitics || status=1; \
 	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) signoff-900 || status=1; \
 	exit $$status
 
 .PHONY: signoff-eco
@@ -141,6 +158,25 @@ signoff-eco:
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) handoff-check $(ECO_HANDOFF) || status=1; \
 	exit $$status
+
+# The 900 MHz grade from a clean build of its own: release 1.2's RTL laid out
+# in full at 900 MHz, its views, its whole sign-off run against release
+# 1.2's routed layout as the frozen start, the project's checks and the
+# read-back of its views.
+.PHONY: signoff-900 g900-checks
+signoff-900:
+	rm -rf $(G900_DIR) $(G900_WORK)
+	$(MAKE) g900 g900-pictures
+	$(PIN_CPUS) $(SIGNOFF) run $(G900_CONFIG) --only parasitics --out $(G900_EXTRACT_OUT)
+	$(MAKE) handoff $(G900_HANDOFF)
+	status=0; \
+	$(PIN_CPUS) $(SIGNOFF) run $(G900_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(G900_SIGNOFF_OUT) || status=1; \
+	$(MAKE) g900-checks || status=1; \
+	$(MAKE) handoff-check $(G900_HANDOFF) || status=1; \
+	exit $$status
+
+g900-checks: eco-sources
+	$(MAKE) -k $(PROJECT_CHECKS) $(G900_CHECKS)
 
 # The project's checks on the ECO's layout alone. The patched RTL is listed
 # when the checks run, as the copy does not exist when make reads this file.

@@ -24,6 +24,9 @@ HANDOFF_CORNERS     = SS FF
 HANDOFF_MODES       = func shift
 HANDOFF_MODEL_MODE  = func
 
+# Mode constraints constraints/STEMMODE.sdc; a speed grade names its own
+HANDOFF_SDC_STEM   ?= scheduler_
+
 # Three sessions side by side, one thread each, or one session of three
 HANDOFF_CPUS       ?= 4-6
 HANDOFF_JOBS       ?= 3
@@ -157,7 +160,7 @@ $(HANDOFF_DIR)/scheduler_%.lib: $(HANDOFF_DEF) $(HANDOFF_DIR)/scheduler_%.spef $
 	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_DEF=$(HANDOFF_DEF) \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/scheduler_$*.spef HANDOFF_CORNER=$* \
 	  HANDOFF_MODEL_HOOKS="$(HANDOFF_MODEL_HOOKS)" \
-	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/constraints/scheduler_$(HANDOFF_MODEL_MODE).sdc \
+	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/constraints/$(HANDOFF_SDC_STEM)$(HANDOFF_MODEL_MODE).sdc \
 	  CONSTRAINTS_DIR=$(HANDOFF_WORK)/constraints LONGLIFE_TCL=$(HANDOFF_LONGLIFE) LONGLIFE_CORNER=$* \
 	  HANDOFF_RAW_LIB=$(HANDOFF_WORK)/scheduler_$*.lib \
 	  $(HANDOFF_LAYOUT) $(HANDOFF_SCRIPTS)/timing_model.tcl > $(HANDOFF_WORK)/timing_model_$*.log 2>&1 \
@@ -183,7 +186,7 @@ $(HANDOFF_DIR)/scheduler_%.sdc: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_LON
 	mkdir -p $(HANDOFF_WORK)
 	HANDOFF_LIBS="$(call handoff_libs,$(call handoff_corner,$*))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/scheduler_$(call handoff_corner,$*).spef \
-	  HANDOFF_MODE_SDC=$(PROJECT_DIR)/constraints/scheduler_$(call handoff_mode,$*).sdc \
+	  HANDOFF_MODE_SDC=$(PROJECT_DIR)/constraints/$(HANDOFF_SDC_STEM)$(call handoff_mode,$*).sdc \
 	  CONSTRAINTS_DIR=$(PROJECT_DIR)/constraints LONGLIFE_TCL=$(HANDOFF_LONGLIFE) \
 	  LONGLIFE_CORNER=$(call handoff_corner,$*) HANDOFF_RAW_SDC=$(HANDOFF_WORK)/scheduler_$*.sdc \
 	  $(HANDOFF_TIMING) $(HANDOFF_SCRIPTS)/sdc_view.tcl > $(HANDOFF_WORK)/sdc_view_$*.log 2>&1 \

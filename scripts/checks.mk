@@ -104,6 +104,7 @@ FIGURES_START_DEF ?= $(FLOW_RESULTS)/2_floorplan.odb.def
 FIGURES_SPEF_SS  ?=
 FIGURES_SPEF_FF  ?=
 FIGURES_SESSIONS ?= physical SS_func SS_shift FF_func FF_shift
+FIGURES_SDC_STEM ?= scheduler_
 FIGURES_TCL       = $(PROJECT_DIR)/scripts/layout_figures.tcl
 
 # Arguments: DEF, floorplan DEF, sessions, folder
@@ -116,6 +117,7 @@ define run_figures
 	  [ "$$corner" = SS ] && spef="$(FIGURES_SPEF_SS)"; \
 	  [ "$$corner" = FF ] && spef="$(FIGURES_SPEF_FF)"; \
 	  ( FIGURES_DEF=$(1) FIGURES_START_DEF=$(2) FIGURES_SPEF=$$spef FIGURES_CORNER=$$corner FIGURES_MODE=$$mode \
+	    FIGURES_SDC_STEM=$(FIGURES_SDC_STEM) \
 	    FIGURES_WORK=$(4) PROJECT_DIR=$(PROJECT_DIR) \
 	    $(CHECK_PIN) openroad -exit -no_splash -threads 1 $(FIGURES_TCL) > $$session.log 2>&1; \
 	    echo $$? > $$session.status ) & \

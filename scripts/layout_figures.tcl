@@ -345,7 +345,11 @@ proc timing_figures {} {
   if {$tree_cells > 0} {
     set ::clock_tree_built 1
   }
-  if {[catch {read_sdc [file join $project constraints scheduler_$mode.sdc]} message]} {
+  set stem scheduler_
+  if {[info exists ::env(FIGURES_SDC_STEM)]} {
+    set stem $::env(FIGURES_SDC_STEM)
+  }
+  if {[catch {read_sdc [file join $project constraints $stem$mode.sdc]} message]} {
     stop "cannot read the $mode constraints: $message"
   }
   source [file join $platform setRC.tcl]
