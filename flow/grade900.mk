@@ -39,7 +39,7 @@ g900-cts: eco-sources
 g900-global-route: eco-sources
 	$(MAKE) global-route $(G900_VARS)
 g900: eco-sources
-	$(MAKE) gds cell-classes $(G900_VARS) CELL_CLASSES_RUN=$(G900_NAME)
+	$(MAKE) place gds cell-classes $(G900_VARS) CELL_CLASSES_RUN=$(G900_NAME)
 g900-pictures: g900
 	$(MAKE) pictures $(G900_VARS)
 
