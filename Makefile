@@ -69,7 +69,7 @@ early: ci-flow
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb.def --out build/signoff/early
 
 .PHONY: ci
-ci: bench bench-eco unit depths ci-flow equivalence early
+ci: bench bench-eco bench-900 unit depths ci-flow equivalence early
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -110,7 +110,7 @@ ECO_HANDOFF     = HANDOFF_DIR=$(BUILD_DIR)/$(ECO_NAME)/handoff HANDOFF_DEF=$(ECO
 
 # The same for the 900 MHz grade, on its own layout, constraints and views
 G900_CHECKS     = CHECK_CPUS=$(FLOW_CPUS) CHECKS_DIR=$(G900_DIR)/checks \
-                  RTL_SOURCES="$$(echo $(ECO_SOURCE_DIR)/rtl/*.sv)" \
+                  RTL_SOURCES="$$(echo $(G900_SOURCE_DIR)/rtl/*.sv)" \
                   XCHECK_NETLIST=$(G900_RESULTS)/6_final.v SCAN_DB=$(G900_RESULTS)/6_final.odb \
                   SCAN_REPORT=$(G900_REPORTS)/scan_chains.rpt FIGURES_SDC_STEM=scheduler_900_ \
                   FIGURES_DEF=$(G900_RESULTS)/6_final.def FIGURES_START_DEF=$(G900_RESULTS)/2_floorplan.odb.def \
@@ -175,7 +175,7 @@ signoff-900:
 	$(MAKE) handoff-check $(G900_HANDOFF) || status=1; \
 	exit $$status
 
-g900-checks: eco-sources
+g900-checks: g900-sources
 	$(MAKE) -k $(PROJECT_CHECKS) $(G900_CHECKS)
 
 # The project's checks on the ECO's layout alone. The patched RTL is listed
