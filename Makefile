@@ -162,10 +162,13 @@ signoff-eco:
 # The 900 MHz grade from a clean build of its own: release 1.2's RTL laid out
 # in full at 900 MHz, its views, its whole sign-off run against release
 # 1.2's routed layout as the frozen start, the project's checks and the
-# read-back of its views.
+# read-back of its views. Release 1.2's layout is built first where it is
+# missing, as the frozen table compares with it.
 .PHONY: signoff-900 g900-checks
 signoff-900:
 	rm -rf $(G900_DIR) $(G900_WORK)
+	$(MAKE) gds
+	$(MAKE) eco
 	$(MAKE) g900 g900-pictures
 	$(PIN_CPUS) $(SIGNOFF) run $(G900_CONFIG) --only parasitics --out $(G900_EXTRACT_OUT)
 	$(MAKE) handoff $(G900_HANDOFF)
