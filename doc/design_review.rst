@@ -13,9 +13,11 @@ from the first review, DR-13 to DR-16 from the second, DR-17 to DR-21
 from the specification work, DR-22 to DR-30 from a reading of the
 signed-off design and its flow, DR-31 and DR-32 from a reading of
 release 1.0, DR-33 to DR-39 from a review of the ECO of release 1.2
-(specification section 19), DR-40 from its first sign-off runs, and DR-41
-and DR-42 from a reading of release 1.1. Section numbers refer to "Pontarlier-SCH
-scheduler: specification".
+(specification section 19), DR-40 from its first sign-off runs, DR-41
+and DR-42 from a reading of release 1.1, DR-43 to DR-57 from a review of
+the 900 MHz speed grade's plan (specification section 20), DR-58 from the
+grade's first bench run, and DR-59 and DR-60 from a reading of release 1.2.
+Section numbers refer to "Pontarlier-SCH scheduler: specification".
 
 .. list-table::
    :header-rows: 1
@@ -389,3 +391,153 @@ scheduler: specification".
      - The clocking section gives the skew of release 1.2 with its earliest
        and latest sinks and the early port-register branches.
      - Specification section 13, from the ECO level's sign-off run
+   * - DR-43
+     - The speed grade's plan placed the request matrix's inputs in the
+       SRAM class with 199.8 ps to spare. They are the banks' write_request
+       and write_last flops after the forwarding and the saturating add,
+       which miss by 23.4 and 23.2 ps at 1.111 ns on release 1.2's layout.
+     - High
+     - The forwarding class names them, and their slack is reported on
+       its own for each layout of the grade (section 20.2): +95.7 and
+       +74.7 ps in run B.
+     - Run T1 and sign-off's slack on run B
+   * - DR-44
+     - The RTL lever of the plan could not keep the ports' timing: a stage
+       in the update path makes a lone request visible at s = 7, after the
+       last grant step, and one in the forwarding moves the last decrement
+       past s = 14.
+     - High
+     - The lever is limited to changes that keep every port cycle for
+       cycle, and neither stage qualifies (section 20.3). The grade met
+       its clock without an RTL change.
+     - Run B's sign-off slack
+   * - DR-45
+     - The clock latency lever was misread: the failing launch flops are
+       12 port_data flops on ordinary leaves, clocked later than their
+       capture flops, and moving a register's clock costs hold on its
+       input paths, not skew.
+     - Medium
+     - Section 20.3 gives the lever's effect and cost from run T1's
+       clock arrivals, and the branch limit of eight loads.
+     - Run T1 (not used in the grade's runs)
+   * - DR-46
+     - The plan had no hold targets, though SLVT and a faster clock leave
+       less hold slack, and runs A and B read +9.5 and +8.3 ps at FF, under
+       the flow's 10 ps.
+     - Medium
+     - Targets for the hold margin and the hold buffers, and the hold
+       repair's use of the common path (section 20.7). The worst hold at
+       FF, 8.3 ps, is an APB input and meets the limit.
+     - Sign-off's slack and the layout figures at the grade's level
+   * - DR-47
+     - The IR estimate started from 43.3 mW of current. Sign-off's drop
+       analysis of release 1.2 drew 78.7 mW, with each SRAM at its Liberty
+       power plus the assumed power, and its worst drop lay at the SRAM
+       pins.
+     - Medium
+     - Section 20.4 scales the analysed power and estimates 1.84%. Run B
+       measured 1.84% on VDD and 1.80% on VSS.
+     - Sign-off's ir on run B and on the grade's release run
+   * - DR-48
+     - The plan called the grade's flow the committed one, but the grade
+       adds a design repair after the setup repair of global routing, which
+       run A needed for 18 pins over the 70 ps limit.
+     - Medium
+     - The step is the grade's own file (flow/global_route_900.tcl), named
+       in section 20.6, and the 800 MHz builds do not read it.
+     - Runs A and B; the rebuilt DEFs of release 1.2 in run R16
+   * - DR-49
+     - The shift mode's worst path was left out, though the crossing bound
+       tightens in both modes, and the fall of release 1.2's shift slack
+       was not traced.
+     - Medium
+     - Section 20.2 traces it to three cells of the ECO's read multiplexer
+       (139.3 ps). At 1.111 ns it reads +139.9 ps on release 1.2's layout
+       and +279.4 ps on run B.
+     - Run T1, run B
+   * - DR-50
+     - The plan gave the changed limits only, with no gate for routing, no
+       hold or SLVT target and no rule for a grade that misses.
+     - Medium
+     - Section 20.1 lists the grade's targets.
+     - The grade's sign-off runs and layout figures
+   * - DR-51
+     - The SLVT lever's effect was judged from the block's share, 3.9%;
+       the worst path already had 15 of its 33 logic cells in SLVT, and
+       registers are not sized.
+     - Low
+     - Section 20.3 gives the effect on the worst path, about 99 ps of
+       the 101.7 ps needed, and names the launch flop's delay.
+     - Run T1
+   * - DR-52
+     - The port paths had no lever: req_ready read +1.2 ps at 1.111 ns on
+       release 1.2's layout, and 833 endpoints lay under the 10 ps margin.
+     - Medium
+     - The port paths keep their budgets and are repaired with the rest.
+       Run B's outputs meet by +110.1 ps and its inputs by +136.9 ps.
+     - Sign-off's slack on run B
+   * - DR-53
+     - The counts of the path table did not reconcile with the timer's
+       summary.
+     - Low
+     - Section 20.2 states the counting rule (one row for each D, SI and
+       output pin), and run T1 has a record.
+     - runs/grade-900.rst, section 2
+   * - DR-54
+     - At 900 MHz the bench's core reset of 64 cycles lasts 71.1 ns, under
+       the 80 ns minimum of section 2.2, so the resets would not be tested
+       at the stated length.
+     - Medium
+     - Section 20.5 derives the grade's need (47.8 ns) and sets its
+       minimum at 64 core_clk, the bench's length.
+     - The resets and random_start runs at 1.111 ns (make bench-900)
+   * - DR-55
+     - The power estimate's 2.5% of extra area had no source.
+     - Low
+     - The estimate is the clock's ratio alone. Run B measured 21.68 mW.
+     - Sign-off's power on run B
+   * - DR-56
+     - The placement lever was given no cost, though the north band is
+       crowded with pins and trunks.
+     - Low
+     - Section 20.3 names the cost. Run B kept 95.6% of its trunks on M5
+       to M7, and its global routing left no gcell edge short of tracks.
+     - Layout figures and global routing of run B
+   * - DR-57
+     - The synthesis lever reported the worst slack only; total negative
+       slack grew.
+     - Low
+     - Section 20.3 gives both.
+     - Synthesis reports of run A
+   * - DR-58
+     - The bench's ecc run failed at 1.111 ns on release 1.2's RTL and on
+       release 1.1's, where the RTL and the reference model agreed. Its
+       error reads, its write sweep and the random run's credit check
+       followed the phase of APB writes, which repeats only at 1.25 ns.
+     - High
+     - The grade's bench patch (eco/scheduler_900.patch) plans those
+       events from the model's state and from core_clk edges, and checks
+       that each planned error was made.
+     - make bench-900 in make ci; runs at 1.25, 1.2, 1.111 and 1.0 ns and
+       a sweep of 41 periods (runs/grade-900.rst, section 5)
+   * - DR-59
+     - Release 1.1's record held that the layout tool gives no common path
+       credit, so that hold repair adds buffers sign-off does not need. The
+       tool does credit it; the flow's single mode gives both corners the
+       widest derates, so FF is timed with the SS late derate.
+     - Medium
+     - Measured on run A: 685 of 2,411 hold buffers are not needed at
+       sign-off. A mode for each corner (run D) cut the tree stage's hold
+       buffers but made its setup repair size 14,380 cells up and ended
+       with more hold buffers and 3.4% more cell area, so the grade keeps
+       one mode, with 2,411 hold buffers against release 1.2's 2,986. The
+       removal step freed 548 in a trial on a copy and is not in the flow
+       (section 20.7).
+     - Runs A, C and D; the hold buffer counts of the cell classes report
+   * - DR-60
+     - The release tags are local to one clone: v1.0 and v1.1 had to be
+       made again in a new checkout.
+     - Low
+     - The README names the commit of every release beside its tag, and
+       how to rebuild each from that commit.
+     - README, release section

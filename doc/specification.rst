@@ -1208,11 +1208,11 @@ gets a buffer at the SRAM pins that drives them alone, stepped the same way,
 so that hold delay for the SRAM's 50 ps of hold stays off the other paths:
 write_count is both SRAM data and an operand of the forwarding adder, and
 hold buffers on its nets took setup slack, after which the tool's own setup
-repair resized about 20,000 cells (runs G26 to G28). The place-and-route
-tool times the derates without crediting the common part of the launch and
-capture clock paths, which sign-off's timer credits, so hold repair adds
-buffers that sign-off does not need; how many could go is not known (run
-records, release 1.1, section 6). LVT is the base library, and SLVT cells are at most 32% of instances. A core_clk cycle
+repair resized about 20,000 cells (runs G26 to G28). The flow times
+both corners in one mode with the widest derates of the two, where sign-off
+gives each corner its own, so hold repair adds buffers that sign-off does
+not need (section 20.7; the release 1.1 run records, section 6, put this
+down to the common clock path, which both credit). LVT is the base library, and SLVT cells are at most 32% of instances. A core_clk cycle
 leaves 1,212 ps after the setup uncertainty, less the setup time of the
 capturing flop. The longest planned paths are listed below.
 
@@ -1666,3 +1666,390 @@ bench, coverage and mutant checks on the patched copy, in CI beside the
 base level's. The ECO level's whole sign-off run adds the equivalence of
 the routed ECO netlist with the patched RTL's netlist, the frozen table and
 the ECO's goals, and make signoff runs the project's checks on it.
+
+
+20. 900 MHz speed grade
+=======================
+
+The 900 MHz grade serves line cards with 115.2 Gb/s links, on which a
+256-byte cell lasts 17.78 ns. At 16 cycles a slot, core_clk runs at
+900 MHz (1.111 ns). To the chip the grade is the same block as release
+1.2: the same function, the same pins in the same order, the same outline
+and the same power bumps, so that the chip's floorplan takes either grade.
+Only the implementation changes. The grade is the level ``scheduler_900``
+(signoff/scheduler_900.toml), which includes the specification's limits
+for this grade, and make signoff-900 builds and signs it off.
+
+20.1 Limits and targets
+-----------------------
+
+Against release 1.2 the limits change in the three places listed below.
+Every other limit of this specification holds unchanged: uncertainties,
+the long-life derates in every mode, hold at SS and FF, the transition
+limits, trunk share, insertion delay and skew, the SLVT share, the shift
+mode at 100 MHz, the outline, the routing layers, the IR drop limit, the
+port budgets in nanoseconds, and the bench's goals of 32 updates and 32
+grants a slot with at most 30 cycles of uncontended latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Limit
+     - Release 1.2
+     - 900 MHz grade
+   * - core_clk period in the func mode
+     - 1.25 ns
+     - 1.111 ns
+   * - Bound on crossings and asynchronous inputs, both modes
+     - 1.25 ns
+     - 1.111 ns
+   * - SRAM power assumed for the IR drop
+     - 3 mW each
+     - 3.375 mW each (3 mW scaled with the clock)
+
+The grade is release 1.2's RTL, that is the frozen RTL with the ECO's patch
+(eco/eco1.patch) applied, synthesized and laid out in full at 900 MHz with
+the committed floorplan and flow. Its constraints are
+constraints/scheduler_900_func.sdc and scheduler_900_shift.sdc. They read
+the same interface files as release 1.2's and differ only in
+constraints/clocks_900.sdc, which sets the period and the crossing bound.
+The grade's own targets, beyond the limits, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - Setup at SS after the clock tree, before routing
+     - Within 5% of the period (55.6 ps) with scan, clock gates, OCV, aging
+       and uncertainty in, before detailed routing starts
+   * - Setup and hold repair
+     - 10 ps of slack, as for release 1.2 (section 15)
+   * - SLVT share
+     - Under 10% of instances, a third of the limit
+   * - Hold buffers
+     - No more than release 1.2's 2,986
+   * - Placed cells, cell area, standard-cell power
+     - Within 3%, 3% and 15% of release 1.2 (70,841, 9,636.3 um2,
+       19.31 mW)
+   * - A grade that misses
+     - The frequency at which the best layout would sign off is the
+       period less its worst setup slack at SS, and is recorded with the
+       path that limits it
+
+20.2 Paths at 1.111 ns
+----------------------
+
+Release 1.2's routed layout (run R14) was timed by sign-off's timer at
+1.111 ns (run T1). It misses setup at SS in the func mode by 91.7 ps. The
+timer's summary gives 781 of 20,726 endpoints under zero and 31.2 ns of
+negative slack. The table below groups the timer's endpoint list (22,526
+rows, one for each D, SI and output pin, with each crossing endpoint also
+listed under its path delay) by path class, with the worst slack, the rows
+and the rows that miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 10 36
+
+   * - Class
+     - Slack
+     - Rows
+     - Missing
+     - Worst path
+   * - Update queue take and merge
+     - -91.7 ps
+     - 2,064
+     - 729
+     - port_data of an input through the index compare and the 24-bit
+       delta adder into entry_delta
+   * - Counter bank forwarding, the S3 flops that write the request
+       matrix
+     - -43.9 ps
+     - 265
+     - 25
+     - add_forward into write_check (-43.9 ps), write_request (-23.4 ps)
+       and write_last (-23.2 ps)
+   * - Matcher grant and accept steps
+     - -38.0 ps
+     - 3,714
+     - 27
+     - out_matched into granted, accept_pointer into out_matched
+   * - SRAM read and SEC-DED decode into S2
+     - +199.8 ps
+     - 4,788
+     - 0
+     - rdata_out through the decoder into add_corrected
+   * - Crossings, at the 1.111 ns bound
+     - +139.9 ps
+     - 1,944
+     - 0
+     - APB access address through the register file's read multiplexer
+       into access_read_data
+   * - Outputs, at their unchanged budgets
+     - +1.2 ps
+     - 1,058
+     - 0
+     - a bank's initialized flag into req_ready
+   * - Inputs, at their unchanged budgets
+     - +123.7 ps
+     - 1,561
+     - 0
+     - req_valid into the port register
+   * - All others
+     - +38.4 ps
+     - 7,132
+     - 0
+     - a bank's ecc_uncorrectable into UNCORRECTABLE_QUEUE
+
+The request matrix is written from the banks' write_request and write_last
+flops, which lie after the forwarding multiplexer and the saturating add,
+so the matrix's own inputs are in the forwarding class, not in the SRAM
+class. That chain carries the rule that a queue emptied by a grant is
+absent from the next slot's request matrix, so its slack is reported on
+its own for every layout of the grade. The port paths lose the whole 139 ps
+of the period, because their outside budgets stay in nanoseconds, and
+833 rows lie under the 10 ps repair margin, not only the 781 that miss.
+
+In the shift mode the worst path is the crossing from the APB address into
+access_read_data, bounded at 1.111 ns in both modes. In release 1.2 it
+ends in three cells of the ECO's read multiplexer (OA211x2, OA332x1 and
+INVx1, 139.3 ps together), which took its slack from +350.2 ps (release
+1.1) to +278.9 ps at the 1.25 ns bound, and to +139.9 ps at 1.111 ns.
+
+20.3 Levers and their cost
+--------------------------
+
+The levers are taken in the order below. An RTL change is made only for
+paths that well-founded layout runs leave failing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Lever
+     - Effect
+     - Cost
+   * - Synthesis at 1.111 ns
+     - The synthesis script reads the grade's constraints and maps the
+       update queue's adder and the matcher's steps for the shorter period.
+       Its own worst slack went from -64.8 ps at 1.25 ns to -45.5 ps at
+       1.111 ns, on the same path (port_data into entry_delta).
+     - 56,806 synthesized cells against 56,140 (+1.2%), 9,126.6 against
+       9,075.9 um2 (+0.6%). Its total negative slack grew from -6.6 ns to
+       -8.0 ns.
+   * - SLVT swaps in repair
+     - An SLVT cell is about 16% faster than its LVT twin (INVx2 at SS).
+       In R14 the worst path already has 15 of its 33 logic cells in SLVT,
+       so swapping the other 620 ps of LVT delay gains about 99 ps, close
+       to the 101.7 ps needed with the margin. Release 1.2 uses SLVT on
+       3.9% of its cells, against the limit of 32%.
+     - Leakage (an SLVT INVx2 leaks about ten times as much as its LVT
+       twin at TT), which is 0.13 mW of 19.31 mW in release 1.2. Faster
+       early paths also need more hold delay.
+   * - Sizing in repair
+     - Upsizing the drivers along the failing paths. Registers are not
+       sized by the repair (section 15), so the launch flop's
+       clock-to-output (SDFHx1, 74.5 ps) stays.
+     - Area, and input capacitance that the transition limit of the
+       drivers before them bounds
+   * - Placement
+     - The committed floorplan and regions hold, and timing-driven
+       placement pulls each bank's update queue toward its port registers
+     - Crowding at the north edge, where the 1,248 north pins and the
+       clock trunks share M5 to M7, read as global routing overflow and
+       trunk share
+   * - Clock latency per branch
+     - The 702 failing paths that start at port registers start at 12
+       port_data flops on ordinary leaves (the worst at 256.6 ps, later
+       than its capture flop at 247.8 ps). Moving them to the early port
+       branches (section 13) would gain up to about 40 ps; both ends lie
+       inside the skew's span, so skew does not grow.
+     - Hold on the paths into the moved registers (at FF 131 port_data
+       hold ends are within 5 ps of the margin), and a branch takes at
+       most CLOCK_BRANCH_LIMIT (8) new loads for the clock transition
+       limit
+   * - RTL change
+     - Only a change that keeps every port's behaviour cycle for cycle.
+       A stage added to the update path makes a lone request visible at
+       s = 7 instead of 6, after the last grant step, and a stage added to
+       the forwarding moves the last decrement past s = 14, so neither is
+       possible as it stands.
+     - A patch beside eco/eco1.patch, with the model and the bench patched
+       and the ordering models run again
+
+20.4 Power and IR drop
+----------------------
+
+Dynamic power scales with the clock. Release 1.2 draws 19.31 mW in its
+standard cells at 800 MHz, so the grade was estimated at 19.31 x 1.125 =
+21.7 mW, plus what synthesis and repair add. Sign-off's IR analysis of
+release 1.2 drew 78.7 mW, with each SRAM at its Liberty power of 4.44 mW
+plus the assumed 3 mW, and its worst drop (11.5 mV, 1.64%) lay at the SRAM
+pins. Scaled with the clock, each SRAM draws 4.99 + 3.375 = 8.37 mW, and
+the drop becomes about 1.84% on VDD, under the 2% limit. Both figures rest
+on the typical-only SRAM model and are estimates. The grid therefore stays
+as it is, and the grade's sign-off run measures the drop on both rails
+(section 20.6).
+
+20.5 Resets
+-----------
+
+The reset steps of section 2.2 take 47.8 ns for core_rst_n at 900 MHz
+(4 and 3 core_clk of 1.111 ns in place of 1.25 ns). The minimum low time of
+core_rst_n is 64 core_clk in this grade, 71.1 ns and 7 apb_clk edges,
+23.3 ns over the need, and the bench holds the core reset for exactly 64
+cycles. The 80 ns of release 1.2 serves both grades. apb_rst_n keeps its
+40 ns (4 apb_clk, 36 core_clk).
+
+20.6 Implementation and results
+-------------------------------
+
+The grade builds with the committed floorplan, scan, clock tree and repair
+scripts in a build folder of its own (flow/grade900.mk). One step is its
+own: after the setup repair of global routing, design repair runs once
+more (flow/global_route_900.tcl), because at 900 MHz the setup repair sized
+some loads beyond what their drivers carry within the 70 ps limit (run A:
+an AO32x1 into an INVx13 at 92.9 ps, 18 pins over the limit). After the
+clock tree, run A's setup at SS read -36.0 ps on placement estimates
+(3.2% of the period), within the 5% target. The table below gives run B,
+the grade as built, beside release 1.2 (run R14).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (R14)
+     - 900 MHz grade (run B)
+   * - Setup slack, SS, func
+     - +47.3 ps at 1.25 ns
+     - +52.5 ps at 1.111 ns
+   * - Setup slack, SS, shift
+     - +278.9 ps
+     - +279.4 ps
+   * - Hold slack, FF and SS
+     - +10.2 ps, +29.3 ps
+     - +8.3 ps, +28.2 ps
+   * - SLVT share
+     - 3.9%
+     - 6.8% (4,853 of 70,895)
+   * - Placed cells, as sign-off counts them
+     - 70,841
+     - 70,895
+   * - Synthesized cells
+     - 56,140
+     - 56,806
+   * - Cell area
+     - 9,636.3 um2
+     - 9,839.8 um2
+   * - Standard-cell power
+     - 19.31 mW
+     - 21.68 mW
+   * - IR drop, VDD and VSS
+     - 1.64%, 1.60%
+     - 1.84%, 1.80%
+   * - Worst data and clock transition, SS
+     - 66.3 ps, 38.7 ps
+     - 67.4 ps, 37.9 ps
+   * - core_clk insertion delay, SS
+     - 290.8 ps
+     - 299.5 ps
+   * - core_clk skew, SS and FF
+     - 71.1 ps, 44.4 ps
+     - 76.7 ps, 44.5 ps
+   * - Trunk share on M5 to M7
+     - 96.7%
+     - 95.6%
+   * - Hold buffers
+     - 2,986
+     - 2,411
+
+The worst setup path of run B is the forwarding class (add_forward into
+write_check, +52.5 ps); the update queue's worst is +52.9 ps and the
+matcher's +65.3 ps. The earliest core_clk sink at SS is the port register
+g_input[8].u_ingress.port_data[13] at 222.8 ps and the latest is
+u_matcher.out_first[29] at 299.5 ps. The worst hold at FF is the APB input
+apb_paddr[4] into access_address[2], 8.3 ps, under the flow's 10 ps margin
+and over the limit. Skew at SS, 76.7 ps, is 3.3 ps under the limit.
+
+20.7 Hold repair and the common clock path
+------------------------------------------
+
+Release 1.1's record put part of its hold buffers down to a layout tool
+that times the long-life derates without crediting the common part of the
+launch and capture clock paths. That is not so. In the flow's own session
+on a routed database the common path is credited (sta_crpr_enabled is 1,
+and a path between matcher flops shows 34.5 ps of credit), and hold repair
+with a 10 ps margin on release 1.2's routed base layout found exactly the
+56 ends that lie under 10 ps with the credit, against 15,611 without it.
+The tool's message that skew holds the derates' difference without credit
+comes from its skew report, not from path timing.
+
+The extra hold delay comes from the form of the derates. The flow times
+both corners in one mode, so both take the widest derates of SS and FF
+(cells 0.912 early and 1.113 late), where sign-off gives each corner its
+own (FF 0.912 and 1.05, SS 0.95 and 1.113). At FF the capture clock is
+then derated 1.113 late in place of 1.05. On run A's routed layout, with
+sign-off's extraction and timing each corner and mode as sign-off does,
+685 of the 2,411 hold buffers were found not to be needed: removed
+together and routed again, they left no end newly under 10 ps at either
+corner in either mode (worst hold at FF 9.44 ps before and after). By
+setting, the derates account for about 350 of them, the tool's timing of a
+gate's inputs on one net as switching together for 42 to 47, and the
+repair's own surplus in its view for the rest. No buffer is needed at SS
+alone, and placement estimates are not a cause. The 685 are mostly the
+smallest cells (83% of the BUFx2 and 62% of the HB1 hold buffers).
+
+Run D gave each corner a mode of its own in the flow, with its own
+derates, from the clock tree on. The tree stage then inserted 1,926 hold
+buffers in place of 2,225, but its setup repair, which started from a
+worst miss of 3.4% of the period in place of 4.5%, sized 14,380 cells up
+where run C's had sized none, and the repair after global routing then inserted
+400 hold buffers in place of 186. Run D ended with 2,471 hold buffers and
+10,178.9 um2 of cells, against 2,411 and 9,839.8 um2, so the grade keeps
+the single mode. Removing the buffers that sign-off timing shows are not
+needed, in a scripted step on the routed database, freed 548 of run A's
+buffers with no end newly under the margin in a trial on a copy. That step
+was not made part of the grade's flow, whose 2,411 hold buffers are 575
+fewer than release 1.2's 2,986 (section 20.6).
+
+20.8 Frozen table
+-----------------
+
+The grade keeps release 1.2's abstract and grid against its routed DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Kept
+     - Reason
+   * - ports, pins, pin_order
+     - The chip's floorplan takes either grade
+   * - outline
+     - The die is fixed at RTL freeze
+   * - layers M8, M9, V7 and V8
+     - The power grid above M7 and the bumps' straps stay, as the IR drop
+       stays under the limit (section 20.4)
+
+Placement, routing, the clock tree and the netlist are the grade's own.
+The grade's abstract (views/scheduler_900/scheduler.lef) equals release
+1.2's.
+
+20.9 Verification
+-----------------
+
+The grade's bench is release 1.2's with the grade's own patch
+(eco/scheduler_900.patch), which changes only how the bench plans its ecc
+and random runs against the slot schedule. Release 1.2's bench planned
+them at slot phases that follow the APB writes, which repeat only while
+one APB period is exactly eight core cycles, and its ecc run failed at
+1.111 ns where the RTL and the reference model agreed. make bench-900 runs
+the lock, design and bench checks at 1.111 ns in make ci. The grade's whole
+sign-off run adds the equivalence of its routed netlist with its
+synthesized netlist and with the RTL, the frozen table, and the rest of
+the limits, and make signoff-900 runs the project's checks (four-state run,
+scan shift, layout figures) and the read-back of the views on it.

@@ -531,6 +531,72 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - 0
      - 9,636
      - eco-1
+   * - R16
+     - make signoff of release 1.2 in a clean clone, SIGNOFF PASS at both
+       levels, DEFs equal to R14's
+     - +47.3
+     - 0
+     - +10.2
+     - 0
+     - 70,841
+     - 0
+     - 9,636
+     - eco-1
+   * - T1
+     - sign-off timing of R14's ECO layout at 1.111 ns
+     - -91.7
+     - -31,190
+     - +10.2
+     - n/a
+     - 70,841
+     - n/a
+     - 9,636
+     - grade-900
+   * - A
+     - 900 MHz grade, routed; 18 pins over the transition limit
+     - +42.9
+     - 0
+     - +9.5
+     - 0
+     - 70,872
+     - 0
+     - 9,839
+     - grade-900
+   * - B
+     - A with design repair after the setup repair of global routing
+     - +52.5
+     - 0
+     - +8.3
+     - 0
+     - 70,895
+     - 0
+     - 9,840
+     - grade-900
+   * - C
+     - B from an empty grade folder, committed settings; DEF equal to B's
+     - +52.5
+     - 0
+     - +8.3
+     - 0
+     - 70,895
+     - 0
+     - 9,840
+     - grade-900
+   * - D
+     - C with a mode for each corner behind the tree (not kept)
+     - +26.9
+     - 0
+     - +4.2
+     - 0
+     - 70,844
+     - n/a
+     - 10,179
+     - grade-900
+
+T1 and the grade's runs A to C give sign-off's slack (setup at SS in the
+func mode, hold at FF) at 1.111 ns; D gives the flow's final report, as
+sign-off did not time it. Overflow is the count of gcell edges short of
+tracks after global routing.
 
 The E runs are the trial ECOs of release 1.2 on R12's database, with slack
 from the ECO script's global-route estimate where no sign-off run timed them

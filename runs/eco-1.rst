@@ -278,13 +278,46 @@ and the 18 recorded figures.
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS scheduler_eco1: 31 passed; not applicable: antenna, levels, faults
 
+4.3 R16: clean make signoff of release 1.2
+------------------------------------------
+
+R14's ECO level ran its project checks only afterwards, on its own build
+(section 4.1). R16 is make signoff in a clean clone at 5c6abb2 (release
+1.2 with the limits of the 900 MHz grade added to signoff/), with an empty
+HOME and an empty build folder, on seven flow threads, in 93 minutes. Both
+levels rebuilt R14's DEFs exactly, and both whole sign-off runs passed with
+the recorded figures compared.
+
+::
+
+    SIGNOFF PASS scheduler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS scheduler_eco1: 31 passed; not applicable: antenna, levels, faults
+
+The project's checks passed on both levels, from make's own run this time.
+
+::
+
+    xcheck rtl: PASS control outputs unknown in 0 checks over 662 core_clk and 82 apb_clk cycles after reset
+    xcheck netlist: PASS control outputs unknown in 0 checks over 662 core_clk and 82 apb_clk cycles after reset
+    scan_shift placed: PASS 16 of 16 chains shift a pattern in exactly their length, 9788 flops
+    layout_figures: PASS in 5 sessions
+    handoff-check: PASS, every view read back
+
+On the ECO level the layout figures equal R14's (setup +47.3 ps at SS,
+hold +10.0 ps at FF, skew 71.1 ps, SLVT 3.9%), and the read-back of the
+views agreed with flat timing within 1.47 ps at both corners.
+
 5. Not run or not checked
 =========================
 
 The 12 new registers are on chain 0 and shift in the scan shift run, but no
 test pattern set was written for them. The ECO's patch is proved only by
 sign-off's equivalence check, and the patch's own check on random vectors
-is a screen, which missed the false match of E2. The CRPR gap of release 1.1
-(the layout tool times without common path credit) applies to the ECO's
-repair too. The power figure rests on the typical-only SRAM views, as in
+is a screen, which missed the false match of E2. Release 1.1's record put
+part of its hold buffers down to a layout tool that gives no common path
+credit; the 900 MHz grade's runs showed that it does give it, and that the
+extra hold delay comes from the flow's derates (specification, section
+20.7). The power figure rests on the typical-only SRAM views, as in
 release 1.1.
