@@ -6,17 +6,39 @@ Pontarlier-SCH scheduler: hand-off note
 ========
 
 ``scheduler`` is one flat ASAP7 block of 210.06 by 106.11 um with eight
-64x64 SRAM macros, 70,841 placed cells (release 1.2). Release 1.2 is
-release 1.1's layout with the functional ECO of UNCORRECTABLE_QUEUE
-("Pontarlier-SCH scheduler: specification", section 19). The views below
-are built by ``make handoff`` from the ECO's routed database of run R14
-(checkout 166b294), and the committed ones (views/) equal them, as
-sign-off's rebuilt check of the ECO level showed in R14. The block's
-outline, pins and pin order, and power grid are those of release 1.1, as
-the ECO's frozen check holds them, so only the Liberty models, the netlist,
-the SPEF, the SDC's reference pins and the GDS change. Release 1.1 (tag
-v1.1, runs R12 and R13, 70,477 placed cells) and release 1.0 (tag v1.0)
-have their views in their tags.
+64x64 SRAM macros, delivered in two speed grades that the chip's floorplan
+takes alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - 
+     - Release 1.2, 800 MHz
+     - Release 1.3, 900 MHz grade
+   * - Layout
+     - Release 1.1's layout with the functional ECO of UNCORRECTABLE_QUEUE
+       ("Pontarlier-SCH scheduler: specification", section 19)
+     - Release 1.2's RTL laid out in full at 900 MHz (specification,
+       section 20)
+   * - Run, checkout
+     - R14, 166b294
+     - R17 (see the README for its checkout)
+   * - Placed cells
+     - 70,841
+     - 70,895
+   * - Views
+     - views/
+     - views/scheduler_900/
+
+The views below are built by ``make handoff`` (release 1.2) and ``make
+signoff-900`` (the 900 MHz grade) from each routed layout, and the
+committed ones equal them, as sign-off's rebuilt check of each level
+showed. Both grades have the same outline, pins, pin order and power grid,
+and their abstracts (LEF) are equal. The Liberty models, the netlist, the
+SPEF, the SDC's reference pins and the GDS differ. Release 1.1 (tag v1.1,
+runs R12 and R13) and release 1.0 (tag v1.0) have their views in their
+tags.
 
 .. list-table::
    :header-rows: 1
@@ -45,33 +67,58 @@ have their views in their tags.
 2. Measured figures
 ===================
 
-The figures below come from the project's layout figures on run R14's
-ECO layout and from sign-off's report of the ECO level in R14.
+The figures below come from the project's layout figures on each grade's
+routed layout and from sign-off's report of its level: run R14 for release
+1.2 (core_clk at 1.25 ns) and run R17 for the 900 MHz grade (1.111 ns).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 15 15 15 15
 
    * - Figure
-     - func
-     - shift
+     - 800 MHz func
+     - 800 MHz shift
+     - 900 MHz func
+     - 900 MHz shift
    * - Setup slack at SS, derated
      - +47.3 ps
      - +278.9 ps
+     - +52.5 ps
+     - +279.4 ps
    * - Hold slack at SS, derated
      - +29.3 ps
      - +29.3 ps
+     - +28.2 ps
+     - +28.2 ps
    * - Hold slack at FF, derated
      - +10.0 ps
      - +10.0 ps
+     - +8.8 ps
+     - +8.8 ps
    * - Worst transition, data, at SS (limit 70 ps)
      - 66.3 ps
      - 66.3 ps
+     - 67.4 ps
+     - 67.4 ps
    * - Worst transition, clock, at SS (limit 40 ps)
      - 38.7 ps
      - 38.7 ps
+     - 37.9 ps
+     - 37.9 ps
    * - Clock trunk length on M5 to M7 (at least 90%)
      - 96.7% of 5,553 um
+     -
+     - 95.6% of 5,372 um
+     -
+   * - core_clk insertion and skew at SS
+     - 290.8 ps, 71.1 ps
+     -
+     - 299.5 ps, 76.7 ps
+     -
+   * - Static IR drop, VDD and VSS
+     - 1.64%, 1.60%
+     -
+     - 1.84%, 1.80%
      -
 
 3. Outline, pins and supply
@@ -100,4 +147,10 @@ out the scan_out bounds that the SDC sets with exceptions. The DRC deck is
 sampled on 49 of 242 windows, and LVS traces the metal only, because the
 kit has no device extraction for the cells. Five compare points of
 sign-off's RTL comparison (the parity error sum) rest on random runs. The
-hold margin at FF is the flow's 10 ps (10.0 ps).
+hold margin at FF is the flow's 10 ps (10.0 ps) in release 1.2. In the
+900 MHz grade the worst hold at FF, 8.8 ps in the layout figures and 8.3 ps
+in sign-off's report, is the APB input apb_paddr[4] into the bridge, under
+the flow's 10 ps and over the limit. The
+read-back of the models times both sides with core_clk at 1.25 ns in both
+grades. It compares the model with flat timing on the same clock, which
+the period does not enter, but its slack figures are not those of 900 MHz.

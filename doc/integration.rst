@@ -11,8 +11,15 @@ the cell crossbar to the east. Its behaviour at the ports is specified in
 "Pontarlier-SCH scheduler: ports and registers", and its structure in
 "Pontarlier-SCH scheduler: specification".
 
+The block comes in two speed grades, release 1.2 at 800 MHz and the grade
+of release 1.3 at 900 MHz ("Pontarlier-SCH scheduler: specification",
+section 20). To the chip they are the same block: the same function,
+outline, pins, pin order, abstract and power grid, so the chip's floorplan
+takes either. Their timing views, clock arrivals and netlists differ.
+
 The block is delivered with the views listed below, built by ``make
-handoff``. "Pontarlier-SCH scheduler: hand-off note" gives their run and
+handoff`` (views/ for release 1.2, views/scheduler_900/ for the 900 MHz
+grade). "Pontarlier-SCH scheduler: hand-off note" gives their runs and
 the measured figures.
 
 .. list-table::
@@ -49,7 +56,7 @@ south edge.
      - shift
      - Notes
    * - core_clk
-     - 800 MHz
+     - 800 MHz, or 900 MHz in the 900 MHz grade
      - 100 MHz
      - Drives all logic except the APB bridge
    * - apb_clk
@@ -60,22 +67,33 @@ south edge.
 Both clocks must run while either reset is asserted. The insertion delay of
 each clock inside the block is at most 350 ps, with at most 80 ps of skew.
 The measured arrivals at the registers, with the derates, are listed below
-(layout figures of run R14, release 1.2). The chip clock tree is balanced to
-them.
+(layout figures of run R14 for release 1.2, of run R17 for the 900 MHz
+grade). The chip clock tree is balanced to the grade that it takes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 20 20 30 30
 
    * - Clock
+     - Grade
      - SS
      - FF
    * - core_clk
+     - 800 MHz
      - 219.6 to 290.8 ps, 9,720 sinks
      - 125.1 to 169.5 ps
+   * - core_clk
+     - 900 MHz
+     - 222.8 to 299.5 ps, 9,720 sinks
+     - 126.7 to 171.2 ps
    * - apb_clk
+     - 800 MHz
      - 72.9 to 75.7 ps, 84 sinks
      - 40.0 to 42.6 ps
+   * - apb_clk
+     - 900 MHz
+     - 75.0 to 76.3 ps, 84 sinks
+     - 41.0 to 43.2 ps
 
 The port budgets in section 4 count from the mean clock arrival at the
 block's port registers. The chip clock tree must therefore be balanced to
@@ -87,7 +105,8 @@ block's port registers see the same edge together.
 
 Both resets are active low and may be asserted and released at any time.
 Each is synchronized inside the block, and its path from the pin to the
-first synchronizer stage is held within 1.25 ns. The minimum lengths and
+first synchronizer stage is held within one core_clk period (1.25 ns, or
+1.111 ns in the 900 MHz grade). The minimum lengths and
 the effect of each reset are listed below.
 
 .. list-table::
@@ -98,7 +117,8 @@ the effect of each reset are listed below.
      - Minimum low time
      - Effect
    * - core_rst_n
-     - 80 ns (64 core_clk, 8 apb_clk)
+     - 80 ns (64 core_clk at 800 MHz, 8 apb_clk), which serves both
+       grades; the 900 MHz grade needs 64 core_clk (71.1 ns)
      - Clears every core_clk register that has a reset. req_ready is low
        from the first cycle in which the core domain is in reset, and
        grant_valid, grant_data and cell_bus_out are 0 from the next. APB
@@ -171,6 +191,9 @@ it. Every port is timed with a BUFx2_ASAP7_75t_L driver and a 5 fF load.
      - Out
      - 4 ns
      - core_clk, chain 15 on apb_clk, shift mode
+
+The budgets are the same in nanoseconds in both grades, so the neighbours'
+clock-to-output and wire delays need not shrink with the 900 MHz clock.
 
 Every request, grant, credit and cell bus port is registered inside the
 block, so no path runs through it from one port to another.

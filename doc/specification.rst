@@ -1837,8 +1837,8 @@ paths that well-founded layout runs leave failing.
        update queue's adder and the matcher's steps for the shorter period.
        Its own worst slack went from -64.8 ps at 1.25 ns to -45.5 ps at
        1.111 ns, on the same path (port_data into entry_delta).
-     - 56,806 synthesized cells against 56,140 (+1.2%), 9,126.6 against
-       9,075.9 um2 (+0.6%). Its total negative slack grew from -6.6 ns to
+     - 56,806 synthesized cells against 56,148 (+1.2%), 9,126.6 against
+       9,075.9 um2 (+0.6%), by the synthesis reports. Its total negative slack grew from -6.6 ns to
        -8.0 ns.
    * - SLVT swaps in repair
      - An SLVT cell is about 16% faster than its LVT twin (INVx2 at SS).
@@ -1914,8 +1914,10 @@ more (flow/global_route_900.tcl), because at 900 MHz the setup repair sized
 some loads beyond what their drivers carry within the 70 ps limit (run A:
 an AO32x1 into an INVx13 at 92.9 ps, 18 pins over the limit). After the
 clock tree, run A's setup at SS read -36.0 ps on placement estimates
-(3.2% of the period), within the 5% target. The table below gives run B,
-the grade as built, beside release 1.2 (run R14).
+(3.2% of the period), within the 5% target. The table below gives run
+R17, the grade's clean rebuild by make signoff-900, whose layout equals
+runs B and C, beside release 1.2 (run R14), with sign-off's figures where
+sign-off gives them and the layout figures for the rest.
 
 .. list-table::
    :header-rows: 1
@@ -1923,7 +1925,7 @@ the grade as built, beside release 1.2 (run R14).
 
    * - Figure
      - Release 1.2 (R14)
-     - 900 MHz grade (run B)
+     - 900 MHz grade (R17)
    * - Setup slack, SS, func
      - +47.3 ps at 1.25 ns
      - +52.5 ps at 1.111 ns
@@ -1941,10 +1943,10 @@ the grade as built, beside release 1.2 (run R14).
      - 70,895
    * - Synthesized cells
      - 56,140
-     - 56,806
+     - 56,798
    * - Cell area
      - 9,636.3 um2
-     - 9,839.8 um2
+     - 9,841.2 um2
    * - Standard-cell power
      - 19.31 mW
      - 21.68 mW
@@ -1967,7 +1969,7 @@ the grade as built, beside release 1.2 (run R14).
      - 2,986
      - 2,411
 
-The worst setup path of run B is the forwarding class (add_forward into
+The worst setup path of the grade is the forwarding class (add_forward into
 write_check, +52.5 ps); the update queue's worst is +52.9 ps and the
 matcher's +65.3 ps. The earliest core_clk sink at SS is the port register
 g_input[8].u_ingress.port_data[13] at 222.8 ps and the latest is
@@ -2009,7 +2011,7 @@ buffers in place of 2,225, but its setup repair, which started from a
 worst miss of 3.4% of the period in place of 4.5%, sized 14,380 cells up
 where run C's had sized none, and the repair after global routing then inserted
 400 hold buffers in place of 186. Run D ended with 2,471 hold buffers and
-10,178.9 um2 of cells, against 2,411 and 9,839.8 um2, so the grade keeps
+10,178.9 um2 of cells by the flow's reports, against 2,411 and 9,839.8 um2, so the grade keeps
 the single mode. Removing the buffers that sign-off timing shows are not
 needed, in a scripted step on the routed database, freed 548 of run A's
 buffers with no end newly under the margin in a trial on a copy. That step

@@ -106,7 +106,9 @@ layout figures (skew 76.7 ps at SS, insertion 299.5 ps, trunk share 95.6%,
 SLVT 6.8%). The read-back of B's views passed at both corners, every
 compared path within 0.05 ps of flat timing.
 
-.. image:: pictures/final-900b-small.png
+.. image:: pictures/final-r17-small.png
+
+The picture is of run R17, whose layout equals B's (section 8).
 
 5. The ecc run at other clock ratios
 ====================================
@@ -245,3 +247,42 @@ tree stage's setup repair then sized up 14,380 cells, where C's had left
 the 4.5% miss to the repair after global routing, and the faster paths
 took 214 more hold buffers there. D was not timed by sign-off, and the
 flow keeps one mode.
+
+8. R17 and R18: release 1.3
+===========================
+
+R17 is make signoff-900 with --record in a clean clone at 6ab56f9, with an
+empty HOME and an empty build folder, on seven flow threads, in 60
+minutes. It first built release 1.1's layout and release 1.2's ECO, whose
+DEFs equal R14's, then the grade, whose DEF equals runs B and C. The whole
+sign-off run of the grade passed, with the committed views rebuilt equal
+and the frozen table held against release 1.2's routed DEF; its figures
+were written to runs/signoff.csv.
+
+::
+
+    PASS  rebuilt      7 of 7 items passed, 4 s
+    PASS  frozen       8 of 8 items passed, 182 s
+    PASS  equiv        6 of 6 items passed, 449 s
+    PASS  slack        36 of 36 items passed, 486 s
+    PASS  ir           2 of 2 items passed, 1144 s
+    PASS  bench        16 of 16 items passed, 1150 s
+    PASS  drc          3 of 3 items passed, 1652 s
+    PASS  clocks       16 of 16 items passed, 2229 s
+    SIGNOFF PASS scheduler_900: 30 passed; not applicable: antenna, levels, faults, record
+
+The project's checks and the read-back passed::
+
+    xcheck rtl: PASS control outputs unknown in 0 checks over 662 core_clk and 82 apb_clk cycles after reset
+    xcheck netlist: PASS control outputs unknown in 0 checks over 662 core_clk and 82 apb_clk cycles after reset
+    scan_shift placed: PASS 16 of 16 chains shift a pattern in exactly their length, 9788 flops
+    layout_figures: PASS in 5 sessions
+    PASS  SS output_setup  model   293.04 ps, flat   294.62 ps, difference  -1.59 ps, limit 5.0 ps
+    handoff-check: PASS, every view read back
+
+Sign-off's figures: setup +52.5 ps (SS func), +279.4 ps (SS shift); hold
++8.3 ps (FF), +28.2 ps (SS); 70,895 placed cells, 56,798 synthesized,
+9,841.2 um2; 88.455 mW, of which 66.771 mW is the SRAMs' and 21.68 mW the
+standard cells'; IR drop 1.84% (12.9 mV); 32 grants and 32 updates a slot,
+28 cycles of uncontended latency. The layout figures give skew 76.7 ps at
+SS and 44.5 ps at FF, insertion 299.5 ps, trunk share 95.6% and SLVT 6.8%.

@@ -15,6 +15,22 @@ scheduler,setup_slack_ns,0.047208
 scheduler,synth_cells,56486
 scheduler,timed_endpoints,53374
 scheduler,wire_length_um,540788
+scheduler_900,bench_grants_per_slot,32
+scheduler_900,bench_uncontended_latency_cycles,28
+scheduler_900,bench_updates_per_slot,32
+scheduler_900,cell_area_um2,9841.19
+scheduler_900,core_area_um2,21611.2
+scheduler_900,die_area_um2,22289.5
+scheduler_900,excepted_endpoints,2976
+scheduler_900,exceptions,13
+scheduler_900,hold_slack_ns,0.008255
+scheduler_900,max_delays_ns,1.111
+scheduler_900,period_ns,1.111
+scheduler_900,power_mw,88.455
+scheduler_900,setup_slack_ns,0.052472
+scheduler_900,synth_cells,56798
+scheduler_900,timed_endpoints,53434
+scheduler_900,wire_length_um,561875
 scheduler_eco1,bench_grants_per_slot,32
 scheduler_eco1,bench_uncontended_latency_cycles,28
 scheduler_eco1,bench_updates_per_slot,32
