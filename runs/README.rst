@@ -592,6 +592,28 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - n/a
      - 10,179
      - grade-900
+   * - R17
+     - make signoff-900 with --record in a clean clone, SIGNOFF PASS; DEF
+       equal to B's
+     - +52.5
+     - 0
+     - +8.3
+     - 0
+     - 70,895
+     - 0
+     - 9,841
+     - grade-900
+   * - R18
+     - sign-off of the 900 MHz grade with --release on R17's build,
+       SIGNOFF PASS
+     - +52.5
+     - 0
+     - +8.3
+     - 0
+     - 70,895
+     - 0
+     - 9,841
+     - grade-900
 
 T1 and the grade's runs A to C give sign-off's slack (setup at SS in the
 func mode, hold at FF) at 1.111 ns; D gives the flow's final report, as

@@ -286,3 +286,23 @@ Sign-off's figures: setup +52.5 ps (SS func), +279.4 ps (SS shift); hold
 standard cells'; IR drop 1.84% (12.9 mV); 32 grants and 32 updates a slot,
 28 cycles of uncontended latency. The layout figures give skew 76.7 ps at
 SS and 44.5 ps at FF, insertion 299.5 ps, trunk share 95.6% and SLVT 6.8%.
+
+R18 is the whole sign-off run of the grade with --release on R17's build,
+with the clone at 63acfeb (R17's commit with the recorded figures), in 39
+minutes. It compared the committed views and the 18 recorded figures.
+
+::
+
+    PASS  rebuilt      7 of 7 items passed, 6 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS scheduler_900: 31 passed; not applicable: antenna, levels, faults
+
+9. Not run or not checked
+=========================
+
+Run D was not timed by sign-off. The removal of unneeded hold buffers ran
+on copies of run A only and not through sign-off's whole run. No test pattern
+set was written for the grade, as for the earlier releases. make signoff was not run as one call at the release commit; its
+parts ran as R16 and R17. The read-back of the models times both sides at
+1.25 ns.

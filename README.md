@@ -2,7 +2,8 @@
 
 Pontarlier-SCH is the request-grant scheduler of a 32-port scheduled fabric
 element, hardened as one flat block named `scheduler` on ASAP7 for a 15-year
-central-office grade at 800 MHz. Inputs report new cells as increments of
+central-office grade at 800 MHz, with a 900 MHz speed grade that the
+chip's floorplan takes in its place. Inputs report new cells as increments of
 1,024 virtual output queue counts, held with SEC-DED in eight SRAM counter
 banks. Once per 16-cycle cell slot an iterative round-robin matcher (four
 grant and accept iterations) pairs inputs with outputs that hold egress
@@ -10,7 +11,87 @@ credit, and each match leaves as a grant. A 576-bit cell bus crosses the
 block in exactly two cycles, and an APB port on its own clock holds control
 and status.
 
-![Routed layout of release 1.2, run R14](runs/pictures/final-r14-small.png)
+![Routed layout of the 900 MHz grade, run R17](runs/pictures/final-r17-small.png)
+
+## Release 1.3: the 900 MHz speed grade
+
+Release 1.3 adds a 900 MHz speed grade of the block for 115.2 Gb/s links
+(specification, section 20). It is release 1.2's RTL, with
+UNCORRECTABLE_QUEUE, synthesized and laid out in full at a core_clk period
+of 1.111 ns with the committed floorplan and flow, and it has the same
+pins in the same order, the same outline, the same abstract and the same
+power grid as release 1.2. It signs off at the level `scheduler_900`
+(signoff/scheduler_900.toml), whose limits change only the period, the
+crossing bound and the SRAM power of the IR analysis, and whose [frozen]
+table keeps release 1.2's ports, pins, pin order, outline and grid. The
+800 MHz levels are built and signed off as released.
+
+The grade closed timing with the implementation alone, without an RTL
+change: synthesis at the shorter period and one flow step of the grade's
+own, a second design repair after the setup repair of global routing,
+which the first layout needed for 18 pins over the 70 ps transition limit.
+Its bench is release 1.2's with a patch that plans the ecc and random
+runs against the slot schedule (`eco/scheduler_900.patch`), because
+release 1.2's bench passed only while one APB period was exactly eight
+core cycles. The runs are recorded in [runs/grade-900.rst](runs/grade-900.rst).
+
+The grade's figures are those of run R17, a clean `make signoff-900`
+with its figures recorded, and its release run R18 on the same build,
+beside release 1.2's of run R14. Figures that touch the SRAMs are
+estimates from their typical-only views.
+
+| Figure | Release 1.2 (R14, 166b294) | 900 MHz grade (R17, 6ab56f9) | Limit or target |
+|---|---|---|---|
+| core_clk period, func | 1.25 ns | 1.111 ns | |
+| Setup slack, SS, func / shift | +47.3 / +278.9 ps | +52.5 / +279.4 ps | >= 0, repaired to 10 ps |
+| Setup slack, FF, func / shift | +411.3 / +756.7 ps | +319.9 / +672.9 ps | >= 0 |
+| Hold slack, FF / SS | +10.2 / +29.3 ps | +8.3 / +28.2 ps | >= 0, repaired to 10 ps |
+| SLVT share | 3.9% | 6.8% (4,853 of 70,895) | at most 32%, target under 10% |
+| Placed cells, as sign-off counts them | 70,841 | 70,895 | within 3% of release 1.2 |
+| Synthesized cells | 56,140 | 56,798 | |
+| Cell area | 9,636.3 um2 | 9,841.2 um2 | within 3% of release 1.2 |
+| Standard-cell power (power_mw less macro_power_mw) | 19.31 mW | 21.68 mW | within 15% of release 1.2 |
+| Static IR drop, VDD / VSS | 1.64% / 1.60% | 1.84% / 1.80% (SRAMs at 3.375 mW) | at most 2% |
+| Worst data / clock transition, SS | 66.3 / 38.7 ps | 67.4 / 37.9 ps | 70 / 40 ps |
+| core_clk insertion delay, SS | 290.8 ps | 299.5 ps | at most 350 ps |
+| core_clk skew, SS (earliest and latest sink) | 71.1 ps (credit_registered[38] 219.6 ps, bank 7 SRAM wclk 290.8 ps) | 76.7 ps (port_data[13] of input 8 at 222.8 ps, matcher out_first[29] at 299.5 ps) | at most 80 ps |
+| core_clk skew, FF | 44.4 ps | 44.5 ps | at most 80 ps |
+| Clock trunks on M5 to M7 | 96.7% | 95.6% | at least 90% |
+| Hold buffers | 2,986 | 2,411 | at most release 1.2's |
+| Grants and updates a slot, uncontended latency | 32, 32, 28 cycles | 32, 32, 28 cycles | 32, 32, at most 30 |
+
+## Releases
+
+Each release is named by its commit below. A tag of the same name marks
+it in the repository where the release was made, but tags do not travel
+with every clone, so the commit is the reference.
+
+| Release | Tag | Commit | Runs | What it is |
+|---|---|---|---|---|
+| 1.3 | v1.3 | 63acfeb019c5 (signed off by R18; the tag adds its run records) | R17, R18 | the 900 MHz grade beside release 1.2 |
+| 1.2 | v1.2 | c1a4290758a5 | R14, R15 (R16 rebuilt it) | UNCORRECTABLE_QUEUE by ECO on release 1.1 |
+| 1.1 | v1.1 | dceed6bc9c9f | R12, R13 | release 1.0 with fewer cells |
+| 1.0 | v1.0 | 8e8341a88cf7 | R8, R9 | first release |
+
+A release is rebuilt from a clean clone with its commit checked out and an
+empty build folder:
+
+    git clone REPOSITORY pontarlier && cd pontarlier
+    git checkout COMMIT
+    make signoff
+
+At release 1.3's commit `make signoff` rebuilds and signs off all three
+levels in turn, each with the project's checks and the read-back of its
+views. It was not run as one make call at that commit. Its parts were:
+release 1.1's and release 1.2's levels in run R16 (93 minutes, at
+5c6abb2; R17 rebuilt both of their DEFs equal at release 1.3's code), and the
+900 MHz grade in run R17 (60 minutes for `make signoff-900`, which builds
+release 1.2's layout first where it is missing), so the whole takes about
+two and a half hours on seven cores. Each grade also has a command of its
+own: `make signoff-eco` after a build of release 1.1, and `make
+signoff-900`. At release 1.2's commit `make signoff` rebuilds its two
+levels, and at 1.1's and 1.0's that release alone.
+
 
 ## Release 1.2
 
@@ -49,14 +130,16 @@ passes at both corners on both (runs/eco-1.rst).
 | Nets rerouted by the ECO | | 1,098 | at most 2,700 |
 | ECO's own run time | | 2 min 47 s (a rebuild to GDS: 6 min 57 s) | |
 
-Each release is rebuilt from its tag: `git checkout v1.2` (or `v1.1`,
-`v1.0`) in a clean clone, then `make signoff`. At v1.2 that rebuilds
-release 1.1's database, signs it off, runs the ECO on it and signs off the
-ECO level, each with the project's checks and the read-back of its views.
-At v1.1 and v1.0 it rebuilds that release alone (at v1.1 it ends with the
-failed read-back of input hold at FF that the tag lists). The committed
-hand-off views (views/) are release 1.2's, and release 1.1's are in its
-tag. The ECO's trial runs E1 to E6 and the runs of release 1.2 are
+At release 1.2's commit (c1a4290758a5) `make signoff` rebuilds release
+1.1's database, signs it off, runs the ECO on it and signs off the ECO
+level, each with the project's checks and the read-back of its views. Run
+R16 did so in a clean clone at 5c6abb2, which adds only the 900 MHz
+grade's limits to release 1.2: both levels passed with R14's DEFs and
+figures again, and the project's checks of the ECO level, which R14 had
+run only afterwards, passed within make's own run (runs/eco-1.rst, section
+4.3). At release 1.1's commit `make signoff` ends with the failed read-back
+of input hold at FF that that release lists. The committed hand-off views
+in views/ are release 1.2's, and release 1.1's are at its commit. The ECO's trial runs E1 to E6 and the runs of release 1.2 are
 recorded in [runs/eco-1.rst](runs/eco-1.rst).
 
 ## Release 1.1
@@ -129,20 +212,15 @@ SIGNOFF PASS in 41 minutes: 30 checks passed, the recorded figures compared
 (18 of 18), the views rebuilt equal to the committed ones, and the project's
 checks and the read-back of the views passed, every figure as above.
 
-Each release is tagged (`v1.0`, `v1.1`). A release is rebuilt from a clean
-clone with its tag checked out and an empty build folder:
-
-    git clone REPOSITORY pontarlier && cd pontarlier
-    git checkout v1.1
-    make signoff
-
-`make signoff` compares every figure with the runs/signoff.csv of that tag,
-and the rebuilt views with those committed in views/.
+`make signoff` compares every figure with the runs/signoff.csv of the
+commit checked out, and the rebuilt views with those committed in views/
+(see Releases for each release's commit).
 
 ## Targets and results
 
-The targets of the specification are listed below against the figures of
-the routed design of release 1.2, the ECO level of run R14 (sign-off's
+The 900 MHz grade's figures stand against its targets in the release 1.3
+table above. The targets of the specification are listed below against the
+figures of the routed design of release 1.2, the ECO level of run R14 (sign-off's
 report, runs/signoff.csv and the layout figures), and its release run R15
 on the same build. Release 1.1's figures are in the release table above
 and in its tag. Figures that
@@ -173,21 +251,31 @@ estimates.
 
 ## Status
 
-Release 1.2 is signed off. Run R14, a clean `make record` at 166b294,
-ended in SIGNOFF PASS at both levels: `scheduler` (28 passed, release
-1.1's figures again) and `scheduler_eco1` (30 passed, with the committed
-views rebuilt, the frozen table and the ECO's goals). Run R15, the whole
-sign-off run of the ECO level with `--release` on R14's build at e253c86,
-ended in SIGNOFF PASS (31 passed, the committed views and the 18 recorded
-figures compared, in 40.5 minutes). The project's checks (four-state reset run, scan shift through
-all 16 chains, layout figures) and the read-back of the views passed on
-both levels. On the ECO level the four-state run failed in R14 because its
-list of the patched RTL was read too early, and make stopped ahead of the
-other checks. With the list fixed, `make eco-checks` ran all three on R14's
-build and they passed (runs/eco-1.rst, section 4). No item is pending, so
-signoff/pending holds no row. The RTL of release 1.1 is frozen with the
-outline of 210.06 by 106.11 um, and release 1.2 changes it only through
-the ECO's patch.
+Release 1.3 is signed off at all three levels. The 900 MHz grade:
+run R17, a clean `make signoff-900` with its figures recorded at 6ab56f9,
+ended in SIGNOFF PASS at `scheduler_900` (30 passed, with the committed
+views rebuilt and the frozen table held against release 1.2's routed DEF),
+and its project checks (four-state reset run, scan shift through all 16
+chains, layout figures) and the read-back of its views passed. Run R18,
+the whole sign-off run of the grade with `--release` on R17's build,
+at 63acfeb, ended in SIGNOFF PASS (31 passed, the committed views and the 18 recorded figures compared, in 39 minutes). Release 1.2's levels: run R16, a clean `make signoff` at
+5c6abb2, ended in SIGNOFF PASS at `scheduler` (29 passed) and
+`scheduler_eco1` (31 passed), each with the recorded figures compared and
+its project checks and read-back passed, and R17 rebuilt both of their
+DEFs equal to R14's at the code of release 1.3. No item is pending, so
+signoff/pending holds no row.
+
+Open: the worst hold at FF of the 900 MHz grade is 8.3 ps, under the
+flow's 10 ps repair margin (an APB input); 685 of the grade's 2,411 hold
+buffers were found not to be needed at sign-off, and neither a mode for
+each corner in the flow (run D, more buffers and 3.4% more cell area) nor
+the removal step tried on a copy is part of the flow (specification,
+section 20.7); skew at SS is 76.7 ps against 80 ps; the read-back of the
+Liberty models compares at a 1.25 ns clock in both grades; the SRAM
+figures are estimates from typical-only views; five compare points of
+sign-off's RTL comparison rest on random runs; the DRC deck is sampled
+and LVS traces metal only. Release 1.2's own bench keeps its dependence on
+the 1.25 ns clock ratio, which the grade's bench patch removes.
 
 ## Using the repository
 
@@ -197,7 +285,8 @@ The test command, which continuous integration runs, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on the RTL, and again on the patched copy of release 1.2 (`make
-bench-eco`), synthesis and the layout flow through global placement
+bench-eco`), the lock, design and bench checks of the 900 MHz grade at
+1.111 ns (`make bench-900`), synthesis and the layout flow through global placement
 with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies, floorplan and scan targets), the equivalence
 proof of the placed netlist against the RTL, and the early sign-off of the
@@ -209,7 +298,9 @@ read-back of the views. `make record` does the same and writes the figures
 instead. `make handoff` builds the views alone.
 `make eco` applies release 1.2's patch to a built release 1.1 and routes
 it, and `make signoff-eco` redoes the ECO on it and signs off the ECO level
-alone.
+alone. `make g900` lays out the 900 MHz grade in build/flow900, and `make
+signoff-900` rebuilds and signs off that grade alone, with its views,
+project checks and read-back.
 `make model` runs the ordering models (outside CI). `make help` lists the
 other targets.
 
