@@ -10,6 +10,7 @@ include $(PROJECT_DIR)/flow/flow.mk
 include $(PROJECT_DIR)/scripts/checks.mk
 include $(PROJECT_DIR)/flow/eco.mk
 include $(PROJECT_DIR)/flow/grade900.mk
+include $(PROJECT_DIR)/flow/lowpower.mk
 include $(PROJECT_DIR)/flow/handoff.mk
 include $(PROJECT_DIR)/tests/tests.mk
 

@@ -1,0 +1,65 @@
+# ============================================================================
+# lowpower.mk : the scheduler's 800 MHz part with recovered power
+# ============================================================================
+
+# Release 1.2's RTL (the patched copy that eco.mk makes under build/eco1/src)
+# is synthesized and laid out in full at 800 MHz with the committed floorplan,
+# constraints and flow, in a build folder of its own, with the power settings
+# below. Every default of the released levels stays as it is: each setting
+# here is passed on make's command line of this part's targets only.
+
+LP_NAME          = lp
+LP_CONFIG        = signoff/scheduler_lp.toml
+LP_WORK          = $(PROJECT_DIR)/build/flowlp
+LP_DIR           = $(PROJECT_DIR)/build/lp
+LP_SYNTH_DIR     = $(LP_DIR)/synth
+LP_RESULTS       = $(LP_WORK)/results/asap7/scheduler/base
+LP_LOGS          = $(LP_WORK)/logs/asap7/scheduler/base
+LP_REPORTS       = $(LP_WORK)/reports/asap7/scheduler/base
+LP_SIGNOFF_OUT   = build/signoff/scheduler_lp
+LP_EXTRACT_OUT   = build/signoff/lp_extract
+
+# Sources: release 1.2's patched copy, with this part's own RTL patch on top
+# where one is named. The bench and the model stay release 1.2's.
+LP_PATCH        ?=
+LP_SOURCE_DIR    = $(LP_DIR)/src
+LP_SOURCES       = $(LP_SOURCE_DIR)/.patched
+
+.PHONY: lp-sources
+lp-sources: $(LP_SOURCES)
+
+$(LP_SOURCES): $(ECO_SOURCES) $(LP_PATCH)
+	rm -rf $(LP_SOURCE_DIR)
+	mkdir -p $(LP_SOURCE_DIR)
+	cp -r $(ECO_SOURCE_DIR)/rtl $(ECO_SOURCE_DIR)/model $(ECO_SOURCE_DIR)/tb $(LP_SOURCE_DIR)
+	$(if $(LP_PATCH),cd $(LP_SOURCE_DIR) && patch -p1 --no-backup-if-mismatch < $(LP_PATCH))
+	touch $@
+
+# The settings that make the flow's targets build this part. The RTL list is
+# expanded when the recipe runs, once the patched copy exists.
+LP_FLOW_VARS    ?=
+LP_VARS          = FLOW_WORK=$(LP_WORK) SYNTH_DIR=$(LP_SYNTH_DIR) \
+                   SYNTH_NETLIST_FILES=$(LP_SYNTH_DIR)/scheduler.v \
+                   RTL_SOURCES="$$(echo $(LP_SOURCE_DIR)/rtl/*.sv)" \
+                   $(LP_FLOW_VARS)
+
+.PHONY: lp-synth lp-place lp-cts lp-global-route lp lp-pictures
+lp-synth: lp-sources
+	$(MAKE) synth $(LP_VARS)
+lp-place: lp-sources
+	$(MAKE) place $(LP_VARS)
+lp-cts: lp-sources
+	$(MAKE) cts $(LP_VARS)
+lp-global-route: lp-sources
+	$(MAKE) global-route $(LP_VARS)
+lp: lp-sources
+	$(MAKE) place gds cell-classes $(LP_VARS) CELL_CLASSES_RUN=$(LP_NAME)
+lp-pictures: lp
+	$(MAKE) pictures $(LP_VARS)
+
+# This part's bench checks on its copy of the sources, at 1.25 ns
+.PHONY: bench-lp
+bench-lp: lp-sources
+	$(SIGNOFF) run $(LP_CONFIG) --only $(LP_BENCH_CHECKS) --out build/signoff/bench_lp
+
+LP_BENCH_CHECKS ?= lock,design,bench
