@@ -8,6 +8,7 @@ CONFIG        = signoff/scheduler.toml
 
 include $(PROJECT_DIR)/flow/flow.mk
 include $(PROJECT_DIR)/scripts/checks.mk
+include $(PROJECT_DIR)/scripts/power.mk
 include $(PROJECT_DIR)/flow/eco.mk
 include $(PROJECT_DIR)/flow/grade900.mk
 include $(PROJECT_DIR)/flow/lowpower.mk
@@ -35,11 +36,15 @@ help:
 	@echo "make xcheck      four-state run: no control output unknown after reset"
 	@echo "make scan-shift  shift simulation through every scan chain"
 	@echo "make layout-figures  trunk share, clocks, Vt share, utilization, slews, slack"
+	@echo "make power-breakdown POWER_RUN=<sign-off run folder>  power by group, unit and component"
+	@echo "make power-estimate  the same before extraction, from a placed DEF and its activity"
 	@echo "make ci          what continuous integration runs"
 	@echo "make eco         release 1.2: the patch applied to the routed layout of release 1.1"
 	@echo "make g900        the 900 MHz grade: release 1.2's RTL laid out at 900 MHz"
 	@echo "make signoff-900 the 900 MHz grade from a clean build, its views and its sign-off"
-	@echo "make signoff     every level from a clean build to GDS, the ECO and the 900 MHz grade too"
+	@echo "make lp          the low-power part: release 1.2's RTL laid out at 800 MHz for power"
+	@echo "make signoff-lp  the low-power part from a clean build, its views and its sign-off"
+	@echo "make signoff     every level from a clean build to GDS: release 1.1, the ECO, the 900 MHz grade, the low-power part"
 	@echo "make record      as make signoff, and record its figures in runs/signoff.csv"
 
 # ----------------------------------------------------------------------------
@@ -70,7 +75,7 @@ early: ci-flow
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb.def --out build/signoff/early
 
 .PHONY: ci
-ci: bench bench-eco bench-900 unit depths ci-flow equivalence early
+ci: bench bench-eco bench-900 bench-lp unit depths ci-flow equivalence early early-lp
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -122,6 +127,19 @@ G900_HANDOFF    = HANDOFF_DIR=$(G900_DIR)/handoff HANDOFF_DEF=$(G900_RESULTS)/6_
                   HANDOFF_PARASITICS=$(PROJECT_DIR)/$(G900_EXTRACT_OUT)/parasitics \
                   VIEWS_DIR=$(PROJECT_DIR)/views/scheduler_900
 
+# The same for the low-power part
+LP_CHECKS       = CHECK_CPUS=$(FLOW_CPUS) CHECKS_DIR=$(LP_DIR)/checks \
+                  RTL_SOURCES="$$(echo $(LP_SOURCE_DIR)/rtl/*.sv)" \
+                  XCHECK_NETLIST=$(LP_RESULTS)/6_final.v SCAN_DB=$(LP_RESULTS)/6_final.odb \
+                  SCAN_REPORT=$(LP_REPORTS)/scan_chains.rpt \
+                  FIGURES_DEF=$(LP_RESULTS)/6_final.def FIGURES_START_DEF=$(LP_RESULTS)/2_floorplan.odb.def \
+                  FIGURES_SPEF_SS=$(PROJECT_DIR)/$(LP_SIGNOFF_OUT)/parasitics/SS.spef \
+                  FIGURES_SPEF_FF=$(PROJECT_DIR)/$(LP_SIGNOFF_OUT)/parasitics/FF.spef
+LP_HANDOFF      = HANDOFF_DIR=$(LP_DIR)/handoff HANDOFF_DEF=$(LP_RESULTS)/6_final.def \
+                  HANDOFF_GDS_SOURCE=$(LP_RESULTS)/6_final.gds \
+                  HANDOFF_PARASITICS=$(PROJECT_DIR)/$(LP_EXTRACT_OUT)/parasitics \
+                  VIEWS_DIR=$(PROJECT_DIR)/views/scheduler_lp
+
 .PHONY: signoff clean-flow
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(addprefix $(FLOW_WORK)/,results logs reports objects)
@@ -146,6 +164,7 @@ signoff: clean-flow
 	$(MAKE) handoff-check HANDOFF_PARASITICS=$(PROJECT_DIR)/$(EXTRACT_OUT)/parasitics || status=1; \
 	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) signoff-900 || status=1; \
+	$(MAKE) signoff-lp || status=1; \
 	exit $$status
 
 .PHONY: signoff-eco
@@ -181,6 +200,24 @@ signoff-900:
 
 g900-checks: g900-sources
 	$(MAKE) -k $(PROJECT_CHECKS) $(G900_CHECKS)
+
+# The low-power part from a clean build of its own, as the 900 MHz grade
+.PHONY: signoff-lp lp-checks
+signoff-lp:
+	rm -rf $(LP_DIR) $(LP_WORK)
+	$(MAKE) gds
+	$(MAKE) eco
+	$(MAKE) lp lp-pictures
+	$(PIN_CPUS) $(SIGNOFF) run $(LP_CONFIG) --only parasitics --out $(LP_EXTRACT_OUT)
+	$(MAKE) handoff $(LP_HANDOFF)
+	status=0; \
+	$(PIN_CPUS) $(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(LP_SIGNOFF_OUT) || status=1; \
+	$(MAKE) lp-checks || status=1; \
+	$(MAKE) handoff-check $(LP_HANDOFF) || status=1; \
+	exit $$status
+
+lp-checks: lp-sources
+	$(MAKE) -k $(PROJECT_CHECKS) $(LP_CHECKS)
 
 # The project's checks on the ECO's layout alone. The patched RTL is listed
 # when the checks run, as the copy does not exist when make reads this file.

@@ -19,9 +19,10 @@ LP_REPORTS       = $(LP_WORK)/reports/asap7/scheduler/base
 LP_SIGNOFF_OUT   = build/signoff/scheduler_lp
 LP_EXTRACT_OUT   = build/signoff/lp_extract
 
-# Sources: release 1.2's patched copy, with this part's own RTL patch on top
-# where one is named. The bench and the model stay release 1.2's.
-LP_PATCH        ?=
+# Sources: release 1.2's patched copy, with this part's clock gating on top
+# (eco/scheduler_lp.patch, RTL only). The bench and the model stay release
+# 1.2's.
+LP_PATCH        ?= $(PROJECT_DIR)/eco/scheduler_lp.patch
 LP_SOURCE_DIR    = $(LP_DIR)/src
 LP_SOURCES       = $(LP_SOURCE_DIR)/.patched
 
@@ -62,4 +63,10 @@ lp-pictures: lp
 bench-lp: lp-sources
 	$(SIGNOFF) run $(LP_CONFIG) --only $(LP_BENCH_CHECKS) --out build/signoff/bench_lp
 
-LP_BENCH_CHECKS ?= lock,design,bench
+LP_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+
+# Early sign-off of this part's constraints and taps, after global placement
+.PHONY: early-lp
+early-lp: lp-sources
+	$(MAKE) ci-flow $(LP_VARS)
+	$(SIGNOFF) run $(LP_CONFIG) --early $(LP_RESULTS)/3_3_place_gp.odb.def --out build/signoff/early_lp

@@ -301,8 +301,11 @@ it, and `make signoff-eco` redoes the ECO on it and signs off the ECO level
 alone. `make g900` lays out the 900 MHz grade in build/flow900, and `make
 signoff-900` rebuilds and signs off that grade alone, with its views,
 project checks and read-back.
-`make model` runs the ordering models (outside CI). `make help` lists the
-other targets.
+`make model` runs the ordering models (outside CI). `make power-breakdown
+POWER_RUN=<sign-off run folder>` writes the run's power by group, unit and
+component to build/power/<run folder name>, with register power split into
+clock pins and the rest, and `make power-estimate` gives the same tables for
+a placed layout before extraction. `make help` lists the other targets.
 
 Three equivalence runs cover different netlists. The proof in `make ci`
 covers the netlist after global placement, ahead of the clock tree, the
