@@ -2055,3 +2055,366 @@ sign-off run adds the equivalence of its routed netlist with its
 synthesized netlist and with the RTL, the frozen table, and the rest of
 the limits, and make signoff-900 runs the project's checks (four-state run,
 scan shift, layout figures) and the read-back of the views on it.
+
+21. 800 MHz part with recovered power
+=====================================
+
+The part with recovered power is the 800 MHz part that ships in volume,
+with its standard-cell power 10% under release 1.2's on the sustained
+workload. To the chip it is release 1.2: the same function cycle for cycle
+at the ports, the same pins in the same order, the same outline and the
+same power grid. Only the implementation and the RTL's clocking inside the
+block change. The part is the level ``scheduler_lp``
+(signoff/scheduler_lp.toml), which includes the specification's limits for
+it, and make signoff-lp builds and signs it off.
+
+21.1 Limits and targets
+-----------------------
+
+Every limit of release 1.2 holds unchanged: the clocks, uncertainties,
+long-life derates, transition limits, IR drop with each SRAM at 3 mW, the
+cell ceiling, the outline, the routing layers, the port budgets and the
+bench's goals of 32 grants and 32 updates a slot with at most 30 cycles of
+uncontended latency. One goal is added, and the part's own targets are
+listed with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Goal or target
+     - Value
+   * - Power on the workload (goal power_mw)
+     - At most 76.87 mW, that is at most 17.38 mW of standard cells beside
+       the SRAMs' 59.49 mW
+   * - Cell area
+     - At most release 1.2's 9,636.3 um2
+   * - Setup and hold repair
+     - 10 ps of slack at SS and FF in both modes, as for release 1.2
+       (section 15)
+   * - Clock tree
+     - Skew at most 80 ps, insertion delay at most 350 ps, trunk share at
+       least 90% on M5 to M7 (section 13)
+   * - SLVT share
+     - At most 32% of instances
+
+The workload of the power figure is release 1.2's, unchanged. It is the
+bench run ``+test=workload`` with the bench's default seed, 2,475 core_clk
+cycles of 1.25 ns (3,093.75 ns) from the start of reset, timed in the func
+mode at the typical corner, with the activity of every pin taken from that
+run on the routed netlist. Sign-off's power check annotated 100% of the
+265,682 pins of release 1.2's layout. Each SRAM is counted at its Liberty
+power plus the 3 mW that the limits assume. Release 1.2's routed layout
+(run R14), measured at this level's settings with the layout's folder
+given on the command line, reads 78.802 mW (run P1), the figure of its own
+sign-off, so the two parts' figures compare.
+
+21.2 Power of release 1.2
+-------------------------
+
+make power-breakdown divides sign-off's table of instance power into
+groups and units. Register power is split into the internal power that the
+clock pins draw, found by a second power session in which no data pin of a
+register toggles, and the rest. A synthesized cell that carries no unit's
+name takes the unit of the registers, SRAMs, clock gates or output ports
+that its output reaches first. Leaf clock buffers take the unit of their
+sinks, and the buffers above them are the clock trunk. Release 1.2's power
+on the workload is given below by group (run P1, in mW).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 14 13 13
+
+   * - Group
+     - Cells
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - Clock tree buffers and gates
+     - 766
+     - 2.014
+     - 2.473
+     - 0.004
+     - 4.491
+   * - Register clock pins
+     - 9,788
+     - 6.981
+     - 0
+     - 0
+     - 6.981
+   * - Other register power
+     - (the same)
+     - 1.113
+     - 0.515
+     - 0.041
+     - 1.669
+   * - Combinational logic
+     - 46,540
+     - 0.827
+     - 0.819
+     - 0.064
+     - 1.709
+   * - Repair buffers (transition, load, ports, SRAM inputs)
+     - 10,761
+     - 1.318
+     - 2.905
+     - 0.016
+     - 4.239
+   * - Hold buffers
+     - 2,986
+     - 0.140
+     - 0.079
+     - 0.001
+     - 0.220
+   * - SRAMs, Liberty
+     - 8
+     - 34.452
+     - 0.010
+     - 1.031
+     - 35.493
+   * - SRAMs, assumed (8 x 3 mW)
+     -
+     -
+     -
+     -
+     - 24.000
+   * - Total
+     - 70,849
+     - 46.844
+     - 6.801
+     - 1.158
+     - 78.802
+
+The clock reaches 11.47 mW of the 19.31 mW of standard cells: 4.49 mW in
+the tree and 6.98 mW at the registers' clock pins, which a register draws
+every cycle whatever its data does. The 5,689 registers behind no clock
+gate draw 1.0 uW each at their clock pins alone, and 2,423 registers do not
+toggle at all on the workload. The same power by unit follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 14 13 13
+
+   * - Unit
+     - Cells
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - Ingress
+     - 3,469
+     - 1.119
+     - 0.300
+     - 0.005
+     - 1.424
+   * - Banks with their update queues
+     - 18,881
+     - 3.533
+     - 1.688
+     - 0.035
+     - 5.256
+   * - Request matrix
+     - 12,025
+     - 1.114
+     - 0.397
+     - 0.019
+     - 1.529
+   * - Matcher
+     - 19,980
+     - 1.399
+     - 0.614
+     - 0.042
+     - 2.055
+   * - Egress (credit and grant)
+     - 5,300
+     - 0.703
+     - 0.202
+     - 0.008
+     - 0.914
+   * - Cell bus
+     - 7,377
+     - 3.425
+     - 3.025
+     - 0.009
+     - 6.459
+   * - Control and APB
+     - 3,619
+     - 0.541
+     - 0.102
+     - 0.009
+     - 0.652
+   * - Clock trunk
+     - 157
+     - 0.556
+     - 0.459
+     - 0.001
+     - 1.015
+   * - Cells that reach no unit (scan links to scan_out)
+     - 33
+     - 0.002
+     - 0.005
+     - 0.000
+     - 0.007
+   * - Standard cells
+     - 70,841
+     - 12.392
+     - 6.790
+     - 0.126
+     - 19.309
+
+Internal power is 64% of the standard cells' power, switching 35% and
+leakage 0.7% (0.126 mW at the typical corner). The cell bus is the largest
+unit, as its 1,152 registers and their repair buffers change every cycle,
+and it has no qualifier to gate them by. Each SRAM's Liberty power is
+almost all internal power of its two clock pins (1.345 pJ an edge), which
+the model draws on every cycle whether or not the SRAM is read or written.
+
+21.3 Levers and their cost
+--------------------------
+
+The levers are weighed against the power that each acts on, in the order
+of the implementation's own first. The expected savings are taken from the
+tables above and from the duties measured in section 21.4, before any
+layout of the part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 18 40
+
+   * - Lever
+     - Power it acts on
+     - Expected saving
+     - Cost
+   * - 1. Hold repair with each corner's own derates
+     - Hold buffers, 0.22 mW
+     - Under 0.1 mW (a third of the buffers, the smallest)
+     - None in power. Fewer buffers give back area. The repairs after the
+       tree must not then upsize the design, as in the 900 MHz grade's run
+       D (section 21.5)
+   * - 2. Clock tree
+     - Tree, 4.49 mW
+     - 0.8 mW with lever 4, from the leaf buffers below new gates; a few
+       tenths from settings
+     - Gated branches are balanced against free ones, so skew and hold at
+       the gates' sinks move. Fewer or smaller buffers lengthen transitions
+       against the 40 ps limit
+   * - 3. Threshold voltage and size
+     - Leakage of standard cells, 0.126 mW; clock pin load of the 1,895
+       SDFHx4 registers
+     - Under 0.1 mW each
+     - Setup slack on the paths that took SLVT or x4 cells
+   * - 4. Clock gating of registers that hold behind an enable (RTL)
+     - Clock pins of 3,792 registers, 3.8 mW, and their leaf buffers
+     - 3.3 to 3.5 mW
+     - 68 clock gates; the enables' timing at the gates; an RTL patch
+       beside release 1.2's, with its bench, equivalence, mutants,
+       coverage, four-state and scan shift runs
+   * - 5. SRAM accesses the function does not need
+     - SRAMs, 59.49 mW
+     - None
+     - Reads go only to issued operations and writes only to completed
+       ones and to initialization (section 21.4)
+
+Lever 4 carries the goal. The other levers are taken where they cost
+nothing in the limits. A gate for the SRAMs' clocks on idle cycles is not
+a lever of the function: the SRAM's model draws its clock pins' power
+whether or not it is accessed, the saving would rest on that typical-only
+model, and the macro's clock would leave the register tree that holds its
+hold margin. It is not taken.
+
+21.4 Clock gating
+-----------------
+
+The part's RTL is release 1.2's with eco/scheduler_lp.patch applied to a
+copy (build/lp/src), as release 1.2's is the frozen RTL with
+eco/eco1.patch. The patch gates registers that hold their value behind an
+enable with the kit's clock gate through the clock_gate wrapper, with
+scan_en on each gate's test enable, so that every gate is open while
+shifting. No port is added, every register stays a register and joins a
+scan chain, and the cell bus, which has no qualifier, stays ungated. The
+groups, their enables and the share of the workload's cycles in which
+each gate is open are listed below. The duties were measured on the
+workload run, with 68 cycles of reset and 64 of bank initialization in
+it, and in 800 ns of sustained traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 8 30 10 10
+
+   * - Registers
+     - Count
+     - Gates
+     - Enable
+     - Duty, run
+     - Duty, steady
+   * - Ingress port_data
+     - 768
+     - 32
+     - capture
+     - 5.9%
+     - 6.3%
+   * - Update queue entry_index and entry_delta
+     - 992
+     - 8
+     - any entry valid or any message valid
+     - 45.5%
+     - 56.3%
+   * - Bank S1 decode registers
+     - 256
+     - 8
+     - issue_valid
+     - 39.6%
+     - 50.0%
+   * - Bank S2 add registers
+     - 472
+     - 8
+     - decode_valid
+     - 39.5%
+     - 50.0%
+   * - Bank S3 write registers
+     - 312
+     - 8
+     - add_valid or reset
+     - 42.2%
+     - 50.0%
+   * - Egress credit outstanding counts
+     - 256
+     - 1
+     - reset, a grant cycle with a match, or a returned credit
+     - 14.4%
+     - 12.5%
+   * - Corrected and uncorrectable counters
+     - 256
+     - 1
+     - reset, a write to the counters, or an ECC event
+     - 2.8%
+     - 0%
+   * - Matcher match state (in_matched, out_matched, match_output,
+       match_last)
+     - 256
+     - 1
+     - accept step, slot end or reset
+     - 33.2%
+     - 31.3%
+   * - Matcher first flags and grant_pointer_next
+     - 224
+     - 1
+     - first accept step or reset
+     - 8.8%
+     - 6.3%
+
+Every group but the bank pipeline stages S1 to S3 holds exactly the value
+that release 1.2 would hold whenever its gate is closed. The S1 to S3
+registers now keep their last value while their stage is idle, where
+release 1.2 loaded new values every cycle; every reader of them is
+qualified by the stage's valid flag. The S3 gate opens in reset, so that
+its registers hold the zero codeword that bank initialization writes, as
+add_valid is low in reset. After power-up the S1 to S3 registers are
+unknown until their stage's first operation. The counters of all eight
+banks share one gate, since a gate for each bank would put one array on
+eight clocks. The SRAMs' read enable is high in 39.6% of the workload's
+cycles and the write enable in 42.0% (50% each in sustained traffic).
+Left ungated are the credit port registers (credit_registered), whose
+enable would come from a 600 ps input and which have an early clock branch
+of their own, the request matrix by row, and groups under 32 registers.
