@@ -75,7 +75,7 @@ early: ci-flow
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb.def --out build/signoff/early
 
 .PHONY: ci
-ci: bench bench-eco bench-900 bench-lp unit depths ci-flow equivalence early early-lp
+ci: bench bench-eco bench-900 bench-lp unit depths lockstep ci-flow equivalence early early-lp
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -86,3 +86,88 @@ $(CREDIT_CASES):
 	patch -s -d $(TESTS_DIR)/$@ -p1 < $(TEST_CASES_DIR)/$(CREDIT_PATCH).patch
 	cd $(TESTS_DIR)/$@ && $(TEST_PIN) $(SIM_CHECK) $(BENCH_FILES) $(SIM_TOP) scheduler_tb +test=random > random.log 2>&1; \
 	  grep -E '^(BENCH|INFO (a return|after a return))' random.log; tail -1 random.log | grep -qx 'BENCH PASS'
+
+# ----------------------------------------------------------------------------
+# Lockstep run of release 1.2 and the gated part
+# ----------------------------------------------------------------------------
+
+# Release 1.2's RTL and a renamed copy of the part's RTL run side by side on
+# one stimulus, every output compared in every cycle. The part's patch must
+# be named, or its copy would be release 1.2 itself.
+LOCKSTEP_DIR      = $(TESTS_DIR)/lockstep
+LOCKSTEP_SEEDS   ?= 1 2 3 4
+LOCKSTEP_CYCLES  ?= 1000000
+LOCKSTEP_FLAGS   ?=
+LOCKSTEP_BENCH    = $(PROJECT_DIR)/tests/lockstep_tb.sv
+LOCKSTEP_COPY     = sh $(PROJECT_DIR)/tests/lockstep_copy.sh lp
+LOCKSTEP_NEEDS    = test -n "$(LP_PATCH)" || { echo "lockstep: FAIL no LP_PATCH is named"; exit 1; }
+
+# Arguments: folder, seeds, cycles. A seed passes on exit 0 with LOCKSTEP PASS
+# as its last line.
+define lockstep_seeds
+	cd $(1) && failed=0; for seed in $(2); do \
+	  start=$$(date +%s); \
+	  $(TEST_PIN) $(SIM_CHECK) $(ECO_SOURCE_DIR)/rtl/sim/*.sv $(ECO_SOURCE_DIR)/rtl/*.sv rtl_lp/*.sv \
+	    $(LOCKSTEP_BENCH) $(SIM_TOP) lockstep_tb +seed=$$seed +cycles=$(3) $(LOCKSTEP_FLAGS) > seed$$seed.log 2>&1; \
+	  status=$$?; \
+	  grep '^LOCKSTEP' seed$$seed.log | head -20; \
+	  echo "lockstep: seed $$seed ran $$(( $$(date +%s) - start )) s"; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -1 seed$$seed.log)" != "LOCKSTEP PASS" ]; then failed=$$((failed + 1)); fi; \
+	done; \
+	echo "lockstep: $$(( $(words $(2)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+.PHONY: lockstep lockstep-case
+lockstep: lp-sources
+	@$(LOCKSTEP_NEEDS)
+	rm -rf $(LOCKSTEP_DIR)
+	$(LOCKSTEP_COPY) $(LOCKSTEP_DIR)/rtl_lp $(LP_SOURCE_DIR)/rtl/*.sv
+	$(call lockstep_seeds,$(LOCKSTEP_DIR),$(LOCKSTEP_SEEDS),$(LOCKSTEP_CYCLES))
+
+# Arguments: folder, patch. A copy of the part's RTL with the patch applied,
+# renamed into the folder's rtl_lp.
+define lockstep_patched
+	rm -rf $(1); mkdir -p $(1)/patched; \
+	cp -r $(LP_SOURCE_DIR)/rtl $(1)/patched && \
+	patch -s -d $(1)/patched -p1 < $(2) && \
+	$(LOCKSTEP_COPY) $(1)/rtl_lp $(1)/patched/rtl/*.sv > /dev/null
+endef
+
+# Damaged copies of the part's RTL. Each run must stop on a mismatch, an
+# unknown output, SRAM write or counter, a queue that is no thermometer code
+# or a gate that stays shut while shifting. The first case's scan shift comes
+# within 100,000 cycles, because every kind of event comes once in each round
+# of five.
+LOCKSTEP_CASES   ?= lockstep_write_gate_without_reset lockstep_add_gate_without_test_enable lockstep_queue_gap
+LOCKSTEP_SHORT    = 100000
+
+lockstep-case: lp-sources
+	@$(LOCKSTEP_NEEDS)
+	failed=0; for case in $(LOCKSTEP_CASES); do \
+	  folder=$(LOCKSTEP_DIR)_case/$$case; \
+	  { $(call lockstep_patched,$$folder,$(TEST_CASES_DIR)/$$case.patch); } || { failed=$$((failed + 1)); continue; }; \
+	  if ( $(call lockstep_seeds,$$folder,1,$(LOCKSTEP_SHORT)) ) > $$folder/runs.txt; then \
+	    echo "lockstep-case: FAIL $$case passed"; failed=$$((failed + 1)); \
+	  elif line=$$(grep -m1 -E '^LOCKSTEP FAIL (core|apb|unknown|queue|scan) ' $$folder/seed1.log); then \
+	    echo "lockstep-case: $$case stopped: $$line"; \
+	  else \
+	    echo "lockstep-case: FAIL $$case ended without a mismatch line"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The two mutants that survived the sign-off mutant check, each on the part's
+# copy. An equivalent mutant passes every seed.
+LOCKSTEP_MUTANTS ?= queue_gate_entry2 counter_gate_open
+
+.PHONY: lockstep-mutants
+lockstep-mutants: lp-sources
+	@$(LOCKSTEP_NEEDS)
+	failed=0; for mutant in $(LOCKSTEP_MUTANTS); do \
+	  folder=$(LOCKSTEP_DIR)_mutants/$$mutant; \
+	  { $(call lockstep_patched,$$folder,$(PROJECT_DIR)/tests/mutants/$$mutant.patch); } || { failed=$$((failed + 1)); continue; }; \
+	  echo "lockstep-mutants: $$mutant"; \
+	  ( $(call lockstep_seeds,$$folder,$(LOCKSTEP_SEEDS),$(LOCKSTEP_CYCLES)) ) || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
