@@ -87,3 +87,38 @@ equivalence: $(EQCHECK_DB) $(SYNTH_NETLIST)
 	sh $(PROJECT_DIR)/tools/eqcheck_job.sh $(EQCHECK_LIBS) > $(EQCHECK_DIR)/in/job.yaml
 	cd $(EQCHECK_DIR) && $(PIN_CPUS) $(EQCHECK) --config in/job.yaml \
 	  > eqcheck.out 2>&1; status=$$?; tail -5 eqcheck.out; exit $$status
+
+# ----------------------------------------------------------------------------
+# Equivalence of the gated 800 MHz part with release 1.2
+# ----------------------------------------------------------------------------
+
+# Each changed unit of the part is synthesized alone and proved against
+# release 1.2's unit, and the part's whole netlist against release 1.2's RTL.
+# A unit of release 1.2 that lacks the part's test_enable input gets it,
+# unread, in the job's copy. The two mutants that survived sign-off run as
+# patched units. The target fails unless every job ends EQUIVALENT.
+EQCHECK_LP_DIR      = $(BUILD_DIR)/lp/eqcheck
+EQCHECK_LP_CPUS    ?= 0-3
+EQCHECK_LP_THREADS ?= 4
+EQCHECK_LP_BUDGET  ?= 1800
+EQCHECK_LP_JOBS    ?=
+EQCHECK_LP_MUTANTS  = update_queue_in_bank+entry2=$(PROJECT_DIR)/tests/mutants/queue_gate_entry2.patch \
+                      control_registers+open=$(PROJECT_DIR)/tests/mutants/counter_gate_open.patch
+EQCHECK_LP_RUN      = python3 $(PROJECT_DIR)/tools/eqcheck_lp.py --release $(ECO_SOURCE_DIR)/rtl \
+                      --part $(LP_SOURCE_DIR)/rtl $(addprefix --lib ,$(EQCHECK_LIBS)) \
+                      --cpus $(EQCHECK_LP_CPUS) --threads $(EQCHECK_LP_THREADS) --budget $(EQCHECK_LP_BUDGET)
+
+.PHONY: equivalence-lp equivalence-lp-case
+equivalence-lp: lp-sources
+	@test -n "$(LP_PATCH)" || { echo "equivalence-lp: FAIL no LP_PATCH is named"; exit 1; }
+	$(MAKE) lp-synth FLOW_CPUS=$(EQCHECK_LP_CPUS) FLOW_THREADS=$(EQCHECK_LP_THREADS)
+	$(EQCHECK_LP_RUN) --work $(EQCHECK_LP_DIR) --netlist $(LP_SYNTH_DIR)/scheduler.v \
+	  --stages $(LP_SYNTH_DIR)/stages $(addprefix --patch ,$(EQCHECK_LP_MUTANTS)) \
+	  $(if $(EQCHECK_LP_JOBS),--jobs $(EQCHECK_LP_JOBS))
+
+# The part's credit count gate without its return term must be refuted.
+equivalence-lp-case: lp-sources
+	@test -n "$(LP_PATCH)" || { echo "equivalence-lp-case: FAIL no LP_PATCH is named"; exit 1; }
+	! $(EQCHECK_LP_RUN) --work $(EQCHECK_LP_DIR)_case --jobs egress_credit+case \
+	  --patch egress_credit+case=$(PROJECT_DIR)/tests/cases/egress_credit_gate_without_returns.patch
+	grep -E '^egress_credit\+case +NOT-EQUIVALENT +1 ' $(EQCHECK_LP_DIR)_case/summary.txt
