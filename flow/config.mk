@@ -122,6 +122,9 @@ export CLOCK_BRANCH_LIMIT     = 8
 export CLOCK_SLEW_MARGIN      = 10
 export POST_CTS_TCL           = $(FLOW_DIR)cts_repair.tcl
 
+# File of the modes that the repairs time behind the tree
+export REPAIR_MODES_TCL      ?= $(FLOW_DIR)modes.tcl
+
 # Setup and hold are repaired 10 ps past their limits, which covers the
 # difference between the flow's estimates and sign-off's extraction.
 export HOLD_SLACK_MARGIN      = 10

@@ -235,8 +235,9 @@ puts "Clock: $trunk_count trunk nets on the trunk rule"
 
 # The project's constraints are read again with the tree built, so that port
 # budgets count from the mean clock arrival and the scan exceptions, which
-# match only once the chains are stitched, take effect.
-source [file join [file dirname [info script]] modes.tcl]
+# match only once the chains are stitched, take effect. REPAIR_MODES_TCL
+# names the file of modes (modes.tcl by default).
+source $::env(REPAIR_MODES_TCL)
 
 # ----------------------------------------------------------------------------
 # Repair at both corners

@@ -118,8 +118,9 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(addprefix $(PROJ
 # Clock tree: tree from the ports, repair at both corners
 # ----------------------------------------------------------------------------
 
+REPAIR_MODES_TCL ?= $(PROJECT_DIR)/flow/modes.tcl
 CTS_TCL        = $(addprefix $(PROJECT_DIR)/flow/,clock_tree.tcl cts_repair.tcl scan_reorder.tcl \
-                   driver_sizing.tcl sram_inputs.tcl port_hold.tcl modes.tcl)
+                   driver_sizing.tcl sram_inputs.tcl port_hold.tcl modes.tcl) $(REPAIR_MODES_TCL)
 REPORT_STAGE   = $(FLOW_MAKE) RUN_SCRIPT=$(PROJECT_DIR)/flow/report_stage.tcl
 
 .PHONY: cts
@@ -138,12 +139,22 @@ global-route: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(addprefix $(PROJECT_DIR)/flow/,fastroute.tcl global_route.tcl modes.tcl \
-                                driver_sizing.tcl flop_downsizing.tcl port_hold.tcl)
+                                driver_sizing.tcl flop_downsizing.tcl port_hold.tcl) $(REPAIR_MODES_TCL) \
+                                $(POST_GLOBAL_ROUTE_TCL)
 	$(FLOW_MAKE) do-5_1_grt
 	$(REPORT_STAGE) REPORT_STAGE=5_1_grt REPORT_PARASITICS=global_routing RUN_LOG_NAME_STEM=5_1_report run
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(PROJECT_DIR)/flow/decap.tcl
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Worst slack of each mode at each corner, each with its own derates, after
+# the tree and after global routing
+REPORT_CORNERS = $(FLOW_MAKE) RUN_SCRIPT=$(PROJECT_DIR)/flow/report_corners.tcl
+
+.PHONY: corner-reports
+corner-reports: $(FLOW_RESULTS)/5_1_grt.odb $(PROJECT_DIR)/flow/report_corners.tcl
+	$(REPORT_CORNERS) REPORT_STAGE=4_cts REPORT_PARASITICS=placement RUN_LOG_NAME_STEM=4_corners run
+	$(REPORT_CORNERS) REPORT_STAGE=5_1_grt REPORT_PARASITICS=global_routing RUN_LOG_NAME_STEM=5_1_corners run
 
 # ----------------------------------------------------------------------------
 # Final: fill, final database and DEF ahead of extraction, GDS

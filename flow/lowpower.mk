@@ -36,15 +36,25 @@ $(LP_SOURCES): $(ECO_SOURCES) $(LP_PATCH)
 	$(if $(LP_PATCH),cd $(LP_SOURCE_DIR) && patch -p1 --no-backup-if-mismatch < $(LP_PATCH))
 	touch $@
 
+# The repairs behind the tree and after global routing time each mode at each
+# corner with that corner's own derates, as sign-off does. Setup repair
+# leaves out its finish, which from a near miss upsized some 14,000 cells for
+# about 1 ps of slack. The hold margin stays at 10 ps: 15 ps took the cell
+# area over release 1.2's (runs L5 and L6). Global routing reads the layers
+# alone before it routes, and the repair after it is this part's own step in
+# place of the flow's.
+LP_FLOW_VARS    ?= REPAIR_MODES_TCL=$(PROJECT_DIR)/flow/modes_corners.tcl SKIP_LAST_GASP=1 \
+                   PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/fastroute.tcl \
+                   POST_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/global_route_lp.tcl SKIP_INCREMENTAL_REPAIR=1
+
 # The settings that make the flow's targets build this part. The RTL list is
 # expanded when the recipe runs, once the patched copy exists.
-LP_FLOW_VARS    ?=
 LP_VARS          = FLOW_WORK=$(LP_WORK) SYNTH_DIR=$(LP_SYNTH_DIR) \
                    SYNTH_NETLIST_FILES=$(LP_SYNTH_DIR)/scheduler.v \
                    RTL_SOURCES="$$(echo $(LP_SOURCE_DIR)/rtl/*.sv)" \
                    $(LP_FLOW_VARS)
 
-.PHONY: lp-synth lp-place lp-cts lp-global-route lp lp-pictures
+.PHONY: lp-synth lp-place lp-cts lp-global-route lp-corners lp lp-pictures
 lp-synth: lp-sources
 	$(MAKE) synth $(LP_VARS)
 lp-place: lp-sources
@@ -53,6 +63,8 @@ lp-cts: lp-sources
 	$(MAKE) cts $(LP_VARS)
 lp-global-route: lp-sources
 	$(MAKE) global-route $(LP_VARS)
+lp-corners: lp-sources
+	$(MAKE) corner-reports $(LP_VARS)
 lp: lp-sources
 	$(MAKE) place gds cell-classes $(LP_VARS) CELL_CLASSES_RUN=$(LP_NAME)
 lp-pictures: lp

@@ -187,3 +187,19 @@ built     = "build/lp/handoff/*.lib"
 [[rebuilt]]
 committed = "views/scheduler_lp/*.sdc"
 built     = "build/lp/handoff/*.sdc"
+
+# ============================================================================
+# Part's own goals
+# ============================================================================
+
+# The power goal of the limits counts the SRAMs at their typical-only model.
+# The part's aim is the standard cells' share, and its cells may take no more
+# area than release 1.2's.
+[[goal]]
+figure = "standard_cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 17.38
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 9636.3

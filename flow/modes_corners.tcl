@@ -1,0 +1,31 @@
+# ============================================================================
+# modes_corners.tcl : functional and shift modes at each corner
+# ============================================================================
+
+# Derates belong to a mode, so each mode is timed at each corner in a mode of
+# its own, with that corner's derates as sign-off gives them. FF hold is then
+# repaired with FF's late derate, not with SS's. Scan is handled as in
+# modes.tcl.
+set ::clock_tree_built 1
+set ::env(SCAN_EN_FREE) 1
+
+# The scenes slow and fast that the flow defined at the start cannot be
+# removed, and a scene defined again under one of their names is timed
+# beside the old one. Their mode is taken over with its constraints dropped,
+# so that they hold no clock and time nothing.
+set_mode unused
+
+# Modes and scenes by corner
+foreach {mode constraints} [list func $::env(SCHEDULER_SDC) shift $::env(SCHEDULER_SHIFT_SDC)] {
+  foreach {corner libraries derates} [list slow $::env(SLOW_LIB_FILES) SS fast $::env(FAST_LIB_FILES) FF] {
+    set_mode ${mode}_$corner
+    define_scene ${mode}_$corner -mode ${mode}_$corner -liberty $libraries
+    set ::longlife_corner $derates
+    read_sdc $constraints
+  }
+}
+unset ::longlife_corner
+
+# The flow writes the current mode's constraints after each step, so the
+# written file carries SS's derates.
+set_mode func_slow
