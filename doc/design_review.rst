@@ -16,7 +16,10 @@ release 1.0, DR-33 to DR-39 from a review of the ECO of release 1.2
 (specification section 19), DR-40 from its first sign-off runs, DR-41
 and DR-42 from a reading of release 1.1, DR-43 to DR-57 from a review of
 the 900 MHz speed grade's plan (specification section 20), DR-58 from the
-grade's first bench run, and DR-59 and DR-60 from a reading of release 1.2.
+grade's first bench run, DR-59 and DR-60 from a reading of release 1.2,
+DR-61 to DR-73 from a review of the plan of the 800 MHz part with
+recovered power (specification section 21), and DR-74 to DR-76 from a
+reading of release 1.3.
 Section numbers refer to "Pontarlier-SCH scheduler: specification".
 
 .. list-table::
@@ -541,3 +544,140 @@ Section numbers refer to "Pontarlier-SCH scheduler: specification".
      - The README names the commit of every release beside its tag, and
        how to rebuild each from that commit.
      - README, release section
+   * - DR-61
+     - The plan gated the ingress port registers, 510 of whose 768 sit on
+       early clock branches for input hold, and gave no figure for hold at
+       the request inputs behind the new gates.
+     - High
+     - The gates stay. The early branches are placed one level above the
+       leaf inside each gated branch, which stays behind its gate.
+       Sign-off's hold of the part is given for the request inputs with
+       the worst hold paths (section 21.6).
+     - Runs L2 and R20, sign-off's slack check
+   * - DR-62
+     - The bank pipeline stages S1 to S3 hold their last value while idle
+       in the part where release 1.2 loaded new values, so a
+       register-for-register proof of the two RTLs cannot pass on them,
+       and the plan did not say how they are shown equal.
+     - High
+     - Section 21.4 says which groups are register-equal and which are
+       equal only at the ports; the equivalence checker's results and a
+       lockstep simulation of both RTLs cover them (section 21.8).
+     - make equivalence-lp and make lockstep (section 21.8)
+   * - DR-63
+     - The plan did not find why run D's tree-stage setup repair sized
+       14,380 cells up, and put the cost of lever 1 at nothing while run
+       D ended 3.4% larger.
+     - High
+     - The cause is the layout tool's finish of setup repair, which runs
+       once the few-cell steps have met the margin from a miss under 4% of
+       the period. It recurs in the single mode: the part's first layout
+       (run L0) upsized 14,341 cells for 0.9 ps. The part leaves the finish
+       out (SKIP_LAST_GASP), and setup repair after global routing runs
+       only where a mode misses its margin.
+     - Runs L0, L1, L3, L4 and R20 and the tree-stage trials (section 21.5)
+   * - DR-64
+     - Hold between registers on different gates and skew with the new
+       gated branches were not estimated, where release 1.2's skew was 8.9
+       ps under the limit.
+     - Medium
+     - The part's sign-off gives hold at SS and FF in both modes and the
+       layout figures give skew with its earliest and latest sinks
+       (section 21.6).
+     - Sign-off's slack and clocks checks; make lp-checks
+   * - DR-65
+     - The enables of the new gates had no timing budget: the gates sit
+       about 150 ps earlier on the tree than the registers, and some
+       enables come from a 500 ps input or a 128-input OR.
+     - Medium
+     - Sign-off times the clock-gating setup checks of every gate with the
+       rest; its worst gating slack is given in section 21.6.
+     - Sign-off's slack check, gating items
+   * - DR-66
+     - Only the total power was a goal, while the part's aim is the
+       standard cells' share, and the plan's reason against gating the
+       SRAMs' clocks was the wrong way round: the model would have shown
+       a large saving.
+     - High
+     - The level has its own goals on standard-cell power (power_mw less
+       macro_power_mw, at most 17.38 mW) and on cell area (at most
+       9,636.3 um2). Section 21.3 gives the SRAM saving that the model
+       would show and why it is not taken, and every figure with SRAM
+       power is marked as an estimate.
+     - Sign-off's goals check at scheduler_lp
+   * - DR-67
+     - The expected saving of lever 4 counted the leaf buffers that lever
+       2 counted again; at the clock pins alone it is 2.75 mW.
+     - Medium
+     - Section 21.3 gives each lever's share once.
+     - Section 21.3; runs L1 and L2
+   * - DR-68
+     - Repair buffers, 4.24 mW, were not weighed as a lever.
+     - Low
+     - Section 21.3 weighs them; 3.23 mW of them are on the cell bus,
+       whose registers switch every cycle.
+     - Section 21.2, by unit
+   * - DR-69
+     - The saving of taking SDFHx4 registers back to smaller sizes was put
+       under 0.1 mW where it is up to 0.4 mW.
+     - Low
+     - Section 21.3 gives 0.4 mW; the flow's flop downsizing and the
+       part's power recovery after global routing act on them.
+     - Runs L4 and R20
+   * - DR-70
+     - The plan gave no method for judging an idea before routing, and
+       lever 4 cannot show at placement.
+     - Medium
+     - Section 21.3 gives the stage at which each lever is judged and what
+       counts as timing nearly met; the part's runs were taken to routing
+       and measured by sign-off's power check.
+     - Section 21.5
+   * - DR-71
+     - The cost column named no area or IR figure for the levers, against
+       an area target with no margin.
+     - Medium
+     - Section 21.3 gives the gates' area and the IR direction; the part's
+       area and IR are in section 21.6.
+     - Sign-off's goals and IR checks
+   * - DR-72
+     - The claim that every reader of S1 to S3 is qualified by its stage's
+       valid flag was loose: the read codeword is selected by
+       decode_index[0], forwarding is qualified by the later stage's
+       valid, and write_index is unknown after power-up.
+     - Medium
+     - Section 21.4 states each reader and its qualifier. Unknown values
+       after power-up reach no port, counter or SRAM write: the four-state
+       run passes on the part's RTL and routed netlist, and the lockstep
+       run resets in mid-traffic.
+     - make xcheck at the part; make lockstep
+   * - DR-73
+     - The split of register power into clock pins and the rest is
+       approximate, as the kit's clock-pin power depends on the other
+       pins' states, and the plan did not say so.
+     - Low
+     - Section 21.2 says so.
+     - Section 21.2
+   * - DR-74
+     - flow/global_route_900.tcl renames and redefines the flow's own
+       procedure repair_timing_helper, so the grade's build depends on the
+       flow scripts' internals.
+     - Medium
+     - The part's repair after global routing is a step of its own in
+       plain commands (flow/global_route_lp.tcl, with
+       SKIP_INCREMENTAL_REPAIR). The grade with that step in place of its
+       own did not rebuild R17's DEF (run X1), so the grade's file stays
+       (section 21.5).
+     - Run X1
+   * - DR-75
+     - The 900 MHz grade holds 8.3 ps at FF, under the flow's 10 ps hold
+       margin.
+     - Medium
+     - The part repairs hold with each corner's own derates, and its worst
+       hold at FF and SS are given with their paths (section 21.6).
+     - Sign-off's slack check at scheduler_lp
+   * - DR-76
+     - A power figure depends on its workload, and the records did not
+       give the run, seed, cycles and annotated share beside it.
+     - Low
+     - Each power figure of the part's records names them.
+     - runs/lowpower.rst

@@ -2063,8 +2063,9 @@ The part with recovered power is the 800 MHz part that ships in volume,
 with its standard-cell power 10% under release 1.2's on the sustained
 workload. To the chip it is release 1.2: the same function cycle for cycle
 at the ports, the same pins in the same order, the same outline and the
-same power grid. Only the implementation and the RTL's clocking inside the
-block change. The part is the level ``scheduler_lp``
+same power grid. Inside the block the implementation changes, and so do
+the RTL's clocking and the values that idle pipeline registers hold
+(section 21.4). The part is the level ``scheduler_lp``
 (signoff/scheduler_lp.toml), which includes the specification's limits for
 it, and make signoff-lp builds and signs it off.
 
@@ -2084,10 +2085,13 @@ listed with it.
 
    * - Goal or target
      - Value
-   * - Power on the workload (goal power_mw)
+   * - Power on the workload (goal power_mw of the limits)
      - At most 76.87 mW, that is at most 17.38 mW of standard cells beside
        the SRAMs' 59.49 mW
-   * - Cell area
+   * - Standard-cell power on the workload (the level's own goal
+       standard_cell_power_mw, power_mw less macro_power_mw)
+     - At most 17.38 mW, 10% under release 1.2's 19.31 mW
+   * - Cell area (the level's own goal cell_area_um2)
      - At most release 1.2's 9,636.3 um2
    * - Setup and hold repair
      - 10 ps of slack at SS and FF in both modes, as for release 1.2
@@ -2104,9 +2108,10 @@ cycles of 1.25 ns (3,093.75 ns) from the start of reset, timed in the func
 mode at the typical corner, with the activity of every pin taken from that
 run on the routed netlist. Sign-off's power check annotated 100% of the
 265,682 pins of release 1.2's layout. Each SRAM is counted at its Liberty
-power plus the 3 mW that the limits assume. Release 1.2's routed layout
+power plus the 3 mW that the limits assume, and every figure that holds
+SRAM power is an estimate, as the SRAM's views are typical only. Release 1.2's routed layout
 (run R14), measured at this level's settings with the layout's folder
-given on the command line, reads 78.802 mW (run P1), the figure of its own
+given on the command line, reads 78.802 mW (run M1), the figure of its own
 sign-off, so the two parts' figures compare.
 
 21.2 Power of release 1.2
@@ -2115,11 +2120,13 @@ sign-off, so the two parts' figures compare.
 make power-breakdown divides sign-off's table of instance power into
 groups and units. Register power is split into the internal power that the
 clock pins draw, found by a second power session in which no data pin of a
-register toggles, and the rest. A synthesized cell that carries no unit's
+register toggles, and the rest. The split is approximate: the kit's
+register draws clock-pin power that depends on the states of its data and
+output pins, which that session holds at their duty. A synthesized cell that carries no unit's
 name takes the unit of the registers, SRAMs, clock gates or output ports
 that its output reaches first. Leaf clock buffers take the unit of their
 sinks, and the buffers above them are the clock trunk. Release 1.2's power
-on the workload is given below by group (run P1, in mW).
+on the workload is given below by group (run M1, in mW).
 
 .. list-table::
    :header-rows: 1
@@ -2274,13 +2281,14 @@ the model draws on every cycle whether or not the SRAM is read or written.
 --------------------------
 
 The levers are weighed against the power that each acts on, in the order
-of the implementation's own first. The expected savings are taken from the
-tables above and from the duties measured in section 21.4, before any
-layout of the part.
+of the implementation's own first. The expected savings below were taken
+from the tables of section 21.2 and from the duties of section 21.4,
+before the part's first layout. The clock-pin figure of a gated register
+is its clock-pin power times the duty of its gate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 20 18 40
+   :widths: 20 20 18 42
 
    * - Lever
      - Power it acts on
@@ -2288,40 +2296,65 @@ layout of the part.
      - Cost
    * - 1. Hold repair with each corner's own derates
      - Hold buffers, 0.22 mW
-     - Under 0.1 mW (a third of the buffers, the smallest)
-     - None in power. Fewer buffers give back area. The repairs after the
-       tree must not then upsize the design, as in the 900 MHz grade's run
-       D (section 21.5)
+     - Under 0.1 mW (the buffers not needed are mostly the smallest)
+     - None in power or IR. Fewer buffers give back area, which the part
+       needs (target 9,636.3 um2). The repairs behind the tree must not
+       then upsize the design, as in the 900 MHz grade's run D, whose
+       cause is given in section 21.5
    * - 2. Clock tree
-     - Tree, 4.49 mW
-     - 0.8 mW with lever 4, from the leaf buffers below new gates; a few
-       tenths from settings
-     - Gated branches are balanced against free ones, so skew and hold at
-       the gates' sinks move. Fewer or smaller buffers lengthen transitions
-       against the 40 ps limit
+     - Tree, 4.49 mW, of which 1.69 mW in the leaf buffers that feed the
+       registers of lever 4
+     - Up to 1.2 mW with lever 4, from those leaf buffers weighted by
+       their gates' duties; a few tenths from settings
+     - Gated branches are balanced against free ones, so skew (71.1 ps of
+       80 in release 1.2) and hold between registers on different gates
+       move. Leaves that mix gated and ungated registers are split
    * - 3. Threshold voltage and size
-     - Leakage of standard cells, 0.126 mW; clock pin load of the 1,895
-       SDFHx4 registers
-     - Under 0.1 mW each
-     - Setup slack on the paths that took SLVT or x4 cells
+     - Leakage of standard cells, 0.126 mW; clock pins of the 1,895 SDFHx4
+       registers, which draw 1.39 uW against 0.95 uW for SDFHx1 ungated
+     - Under 0.03 mW from SLVT; up to 0.4 mW from the SDFHx4 registers,
+       about 0.1 mW of it outside lever 4
+     - Setup slack on the paths that took SLVT or x4 cells; the flow
+       already takes scan registers back to smaller sizes after global
+       routing where slack allows
    * - 4. Clock gating of registers that hold behind an enable (RTL)
-     - Clock pins of 3,792 registers, 3.8 mW, and their leaf buffers
-     - 3.3 to 3.5 mW
-     - 68 clock gates; the enables' timing at the gates; an RTL patch
-       beside release 1.2's, with its bench, equivalence, mutants,
-       coverage, four-state and scan shift runs
-   * - 5. SRAM accesses the function does not need
-     - SRAMs, 59.49 mW
+     - Clock pins of 3,792 registers, 3.84 mW
+     - 2.6 to 2.8 mW at the clock pins, less 0.07 mW for the 68 gates
+     - 68 gates of 0.26 um2 and more, and the split leaves, against an
+       area target with no margin; the enables' setup at the gates, which
+       sit about 150 ps earlier on the tree than the registers; an RTL
+       patch with its bench, equivalence, mutants, coverage, four-state
+       and scan shift runs. IR moves with power, downwards
+   * - 5. Repair buffers
+     - 4.24 mW, of which 3.23 mW in 3,601 buffers on the cell bus
+     - Not estimated
+     - The bus's registers and repeaters switch every cycle, and the 70 ps
+       transition limit sets their number and size. Not taken
+   * - 6. SRAM accesses the function does not need
+     - SRAMs, 59.49 mW (estimates from the typical-only model)
      - None
      - Reads go only to issued operations and writes only to completed
        ones and to initialization (section 21.4)
 
-Lever 4 carries the goal. The other levers are taken where they cost
-nothing in the limits. A gate for the SRAMs' clocks on idle cycles is not
-a lever of the function: the SRAM's model draws its clock pins' power
-whether or not it is accessed, the saving would rest on that typical-only
-model, and the macro's clock would leave the register tree that holds its
-hold margin. It is not taken.
+Lever 4 carries the goal, with lever 2's leaf share. The other levers are
+taken where they cost nothing in the limits. A gate on the SRAMs' clocks
+in idle cycles would remove about 60% of their modelled clock-pin power
+(some 20 mW of the 59.49 mW), because the model charges 1.345 pJ on every
+edge whatever the access. That saving would rest entirely on the
+typical-only model, it would pass the power goal while adding standard
+cells, and the macros' clocks would leave the register tree that holds
+their hold margin. It is not taken, and the part's own goal on
+standard-cell power (section 21.1) keeps it out of the figure.
+
+The stage at which an idea is judged depends on what it changes. Levers 1
+and 3 show in the flow's reports and the project's corner report
+(make lp-corners) after the tree and after global routing, with setup and
+hold for each mode at each corner. Lever 4 and its leaf share show only
+once the tree is built and the netlist is simulated for its activity, so
+the part's runs were taken to routing, which takes about 15 minutes, and
+measured by sign-off's power check on the routed layout. Timing counts as
+nearly met when the corner report's worst setup and hold lie within 10 ps
+of the margin at both corners.
 
 21.4 Clock gating
 -----------------
@@ -2407,14 +2440,198 @@ it, and in 800 ns of sustained traffic.
 Every group but the bank pipeline stages S1 to S3 holds exactly the value
 that release 1.2 would hold whenever its gate is closed. The S1 to S3
 registers now keep their last value while their stage is idle, where
-release 1.2 loaded new values every cycle; every reader of them is
-qualified by the stage's valid flag. The S3 gate opens in reset, so that
-its registers hold the zero codeword that bank initialization writes, as
-add_valid is low in reset. After power-up the S1 to S3 registers are
-unknown until their stage's first operation. The counters of all eight
+release 1.2 loaded new values every cycle, so the two RTLs are equal at
+the ports but not register for register there. Their readers are
+qualified directly or through the stage they feed. S1's index, the read
+codeword that decode_index[0] selects and the forwarding compare reach
+only S2's registers, which load only with decode_valid. S3's index, count
+and check reach the request matrix with write_valid, the SRAM with its
+write enable, and the forwarding compares with write_valid or add_valid.
+The S3 gate opens in reset, and as add_valid is low in reset, S3 then
+loads the zero count and its check, which bank initialization writes.
+S3's index loads an unknown value in reset after power-up; it reaches
+the matrix's write ports only while write_valid is low, and the SRAM's
+write address only through the initialization multiplexer. After a core
+reset in traffic, S1 and S2 keep their last values behind valid flags that
+reset clears. The counters of all eight
 banks share one gate, since a gate for each bank would put one array on
 eight clocks. The SRAMs' read enable is high in 39.6% of the workload's
 cycles and the write enable in 42.0% (50% each in sustained traffic).
 Left ungated are the credit port registers (credit_registered), whose
 enable would come from a 600 ps input and which have an early clock branch
 of their own, the request matrix by row, and groups under 32 registers.
+
+21.5 Implementation
+-------------------
+
+The part builds with the committed floorplan, scan, clock tree and repair
+scripts in a build folder of its own (flow/lowpower.mk), with three
+settings of its own passed on its targets only.
+
+1. The repairs behind the tree and after global routing time each mode at
+   each corner in a mode of its own, with that corner's derates as
+   sign-off gives them (flow/modes_corners.tcl). The flow's first scenes
+   cannot be removed, and a scene defined again under their names is timed
+   beside them, which left run D of the 900 MHz grade timing FF with SS's
+   derates. Their mode is taken over with no constraints.
+2. Setup repair leaves out its finish (SKIP_LAST_GASP). Once its few-cell
+   steps had met the margin, the finish upsized 14,341 cells for 0.9 ps on
+   the part's first layout (run L0) in the flow's single mode, and 14,380
+   cells in run D. That, not the modes, is the cause of run D's upsizing.
+3. The repair after global routing is the part's own step in plain
+   commands (flow/global_route_lp.tcl, after global routing with the
+   flow's own repair turned off), and renames no procedure of the flow. It
+   sizes drivers, repairs transitions, repairs hold, and repairs setup only
+   where a mode misses its margin at a corner: from a worst slack of
+   15.2 ps the repair sized 4,684 cells up to reach 49.1 ps (run L3).
+   Transitions are repaired once more behind it.
+
+The released levels keep their builds. REPAIR_MODES_TCL defaults to
+flow/modes.tcl, and the 900 MHz grade's tree stage rebuilt with the
+committed scripts equals R17's database. The grade's own step
+(flow/global_route_900.tcl) redefines the flow's procedure, and stays: the
+grade with the part's plain step in its place (run X1) built the same tree
+but not R17's DEF, as the step runs after the flow's antenna repair and
+route guides, and its final report read setup +20.6 ps and hold -0.7 ps
+against R17's +36.5 and +7.6 ps. A margin of 15 ps for hold, behind the
+tree or after global routing only, took the cell area over release 1.2's
+(runs L5 and L6, 9,682.2 and 9,696.4 um2), and 1,500 of the added buffers
+went to scan links, so the margin stays at 10 ps.
+
+21.6 Results
+------------
+
+The table below gives the part (run L7, the committed flow) beside release
+1.2 (runs R14 and M1), with sign-off's figures from its power, slack and
+electrical checks and the flow's reports for the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2
+     - Part (L7)
+   * - power_mw (goal at most 76.87)
+     - 78.802
+     - 74.652
+   * - Standard-cell power (goal at most 17.38)
+     - 19.309 mW
+     - 15.158 mW
+   * - Setup slack, SS, func and shift
+     - +47.3 ps, +278.9 ps
+     - +39.6 ps, +389.1 ps
+   * - Setup slack, FF, func and shift
+     -
+     - +472.8 ps, +804.8 ps
+   * - Hold slack, FF and SS
+     - +10.2 ps, +29.3 ps
+     - +3.5 ps, +19.0 ps
+   * - Worst data transition, SS
+     - 66.3 ps
+     - 72.2 ps (one pin over the 70 ps limit)
+   * - Cell area (goal at most 9,636.3 um2)
+     - 9,636.3 um2
+     - 9,562.6 um2
+   * - Placed cells, as sign-off counts them
+     - 70,841
+     - 69,460
+   * - Synthesized cells
+     - 56,140
+     - 54,726
+   * - Hold buffers
+     - 2,986
+     - 3,207 (2,463 on functional paths, 744 on scan links)
+   * - Clock gates, gated registers
+     - 46, 4,099
+     - 114, 7,891
+
+The worst setup path at SS is a port_data register into an update queue
+entry_delta register (+39.6 ps). The worst hold at FF, in both modes, is
+the APB input apb_pwdata[25] into u_apb_bridge.access_write_data[25]
+(+3.5 ps); at SS it is the same path in the func mode (+20.0 ps) and
+scan_in[6] into u_matcher.match_output[19] in the shift mode (+19.0 ps).
+At FF 141 ends lie under the flow's 10 ps margin, most of them register
+inputs from ports (cell_bus_in into u_cell_bus_west, req_data into
+port_data, the APB write data). With FF no longer timed with SS's late
+derate, the flow's estimates on global routes read these ends up to 7 ps
+better than sign-off's extraction, and the 10 ps margin at sign-off is not
+kept. One data pin, the A input of an AND4x1 driven over a long net by a
+BUFx5, reads 72.2 ps at SS, which the flow's repairs did not see; with a
+20% margin on the last transition repair (run L8) it read 75.9 ps. Both are
+open (section 21.9).
+
+21.7 Frozen table
+-----------------
+
+The part keeps release 1.2's abstract and grid against its routed DEF, as
+the 900 MHz grade does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Kept
+     - Reason
+   * - ports, pins, pin_order
+     - The chip's floorplan takes either part
+   * - outline
+     - The die is fixed at RTL freeze
+   * - layers M8, M9, V7 and V8
+     - The power grid above M7 and the bumps' straps stay, as the drop
+       falls with the power
+
+Placement, routing, the clock tree and the netlist are the part's own.
+
+21.8 Verification
+-----------------
+
+The part's bench is release 1.2's, unchanged, on the patched copy of the
+RTL; make bench-lp runs sign-off's lock, design, bench, coverage and
+mutant checks on it in make ci. On the patched copy all 12 runs pass,
+coverage is 100% of lines and 98.9% of branches (the two branches that
+release 1.2 misses too), and the mutant check catches 29 of 30 and 19 of
+20 with one proved equivalent. The two survivors are equivalent mutants:
+the counter gate's enable held open (proved by the equivalence checker)
+and entry_valid[2] held at 0 in the update queue's gate, which is equal
+while the queue's valid entries are a thermometer code from entry 0. The
+checker did not decide the second; the lockstep run checks the
+thermometer code in every cycle of both designs, and passes with each
+mutant applied (make lockstep-mutants).
+
+make equivalence-lp proves the part's changed units against release
+1.2's: the ingress, egress credit, matcher and control registers are
+proved equal register for register, and the update queue inside release
+1.2's counter bank. The counter bank (S1 to S3) and the whole block are
+refuted, at exactly the 130 S1 to S3 registers of each bank, as section
+21.4 expects; the checker compares an SRAM at each pin in every cycle,
+whatever its write enable, so it cannot show these equal at the ports. The
+part's own netlists are proved equal to the part's RTL by sign-off's
+equiv and rtl checks. Equality of the two RTLs at the ports rests on the
+lockstep run (make lockstep, in make ci): release 1.2 and the part side
+by side from an unknown state on one random stimulus, with resets, scan
+shifts, ECC injection and counter clears, every output compared every
+cycle with scan_en low, and every gate seen open while scan_en is high.
+Eight seeds of 5 million cycles each passed, and three damaged copies of
+the part stop as they must (make lockstep-case). While scan_en is high the
+part's gated registers load where release 1.2's hold, so the two are equal
+only with scan_en low, which is the functional mode.
+
+The four-state run, the scan shift run, the layout figures and the
+read-back of the views run on the part's layout by make lp-checks and make
+handoff-check.
+
+21.9 Open items
+---------------
+
+The part is not signed off. Two limits miss on run L7: hold at FF is
++3.5 ps, under the 10 ps margin that the flow keeps (141 ends, mostly from
+input ports), and one data pin reads 72.2 ps against the 70 ps transition
+limit. Both come from the difference between the flow's estimates on
+global routes and sign-off's extraction, which a wider margin in the flow
+did not close within the area target (runs L5, L6 and L8). The fix
+planned is a scripted ECO stage on the routed database, timed with
+sign-off's extraction, which buffers the ends under the hold margin and
+resizes the driver over the transition limit. The power goal, the part's
+own goals on standard-cell power and area, setup and the other timing
+checks pass on L7.

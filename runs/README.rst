@@ -109,7 +109,7 @@ and the other figures are sign-off's, at the worst corner of the main mode.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 18 9 9 9 10 10 12 15
+   :widths: 7 18 8 8 8 9 8 6 10 12
 
    * - Run
      - Stage reached
@@ -117,6 +117,7 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - TNS ps
      - Hold ps
      - Overflow
+     - Cells
      - DRC
      - Cell area um2
      - Record
@@ -126,6 +127,7 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - 0
      - -63.2 (shift)
      - log lost
+     - n/a
      - not run
      - n/a
      - route-r1
@@ -135,6 +137,7 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - 0
      - +9.8
      - 623
+     - n/a
      - 55
      - 10,480
      - route-r2
@@ -144,6 +147,7 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - 0
      - +9.9
      - 734
+     - n/a
      - 0
      - 10,454
      - route-r3
@@ -153,6 +157,7 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - 0
      - +9.9
      - 734
+     - n/a
      - 0
      - 10,454
      - route-r3
@@ -614,11 +619,133 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - 0
      - 9,841
      - grade-900
+   * - R19
+     - make signoff of release 1.3 in a clean clone, SIGNOFF PASS at all three levels, DEFs equal to R14's and R17's
+     - +47.3
+     - 0
+     - +10.2
+     - 0
+     - 70,841
+     - 0
+     - 9,636
+     - lowpower
+   * - M1
+     - sign-off power of R14's layout at the level scheduler_lp (78.802 mW)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 70,841
+     - n/a
+     - 9,636
+     - lowpower
+   * - L0
+     - low-power part, committed flow, no clock gating
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 71,336
+     - n/a
+     - 10,209
+     - lowpower
+   * - L1
+     - L0 with the setup repair's finish left out
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 71,647
+     - n/a
+     - 9,740
+     - lowpower
+   * - L2
+     - L1 with the RTL's clock gating
+     - +43.8
+     - 0
+     - +10.2
+     - n/a
+     - 70,163
+     - n/a
+     - 9,639
+     - lowpower
+   * - L3
+     - a mode for each corner, the part's own step after global routing
+     - +65.1
+     - 0
+     - +5.3
+     - n/a
+     - 69,755
+     - n/a
+     - 9,701
+     - lowpower
+   * - L4
+     - L3 with setup repaired after global routing only where a mode misses
+     - +40.4
+     - 0
+     - +2.9
+     - n/a
+     - 69,406
+     - n/a
+     - 9,559
+     - lowpower
+   * - L5
+     - L4 with a 15 ps hold margin throughout
+     - +38.3
+     - 0
+     - -0.3
+     - n/a
+     - 71,196
+     - n/a
+     - 9,682
+     - lowpower
+   * - L6
+     - L4 with a 15 ps hold margin after global routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 71,229
+     - n/a
+     - 9,696
+     - lowpower
+   * - L7
+     - the committed flow of the part; one pin at 72.2 ps
+     - +39.6
+     - 0
+     - +3.5
+     - n/a
+     - 69,460
+     - n/a
+     - 9,563
+     - lowpower
+   * - L8
+     - L7 with a 20% margin on the last transition repair
+     - +20.7
+     - 0
+     - -1.2
+     - n/a
+     - 69,725
+     - n/a
+     - 9,582
+     - lowpower
+   * - X1
+     - the 900 MHz grade with the part's step after global routing; DEF not R17's
+     - +20.6 (flow)
+     - 0
+     - -0.7 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - 9,895
+     - lowpower
 
 T1 and the grade's runs A to C give sign-off's slack (setup at SS in the
 func mode, hold at FF) at 1.111 ns; D gives the flow's final report, as
 sign-off did not time it. Overflow is the count of gcell edges short of
-tracks after global routing.
+tracks after global routing. The runs of the part with recovered power (M1
+and L0 to L8) give sign-off's slack from --only runs where one timed them,
+and n/a where only power was measured; X1 gives the flow's final report.
 
 The E runs are the trial ECOs of release 1.2 on R12's database, with slack
 from the ECO script's global-route estimate where no sign-off run timed them

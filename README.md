@@ -13,6 +13,46 @@ and status.
 
 ![Routed layout of the 900 MHz grade, run R17](runs/pictures/final-r17-small.png)
 
+## Release 1.4, in progress: the 800 MHz part with recovered power
+
+The part with recovered power is the 800 MHz part with its standard-cell
+power on the sustained workload 10% under release 1.2's, with the same
+function cycle for cycle at the ports, the same pins in the same order,
+the same outline and the same power grid (specification, section 21). It
+is the level `scheduler_lp` (signoff/scheduler_lp.toml): release 1.2's
+limits, the goal power_mw of at most 76.87 mW, and the level's own goals of
+at most 17.38 mW of standard cells and at most release 1.2's 9,636.3 um2
+of cell area. **It is not signed off yet**: on its committed flow (run
+L7) hold at FF is +3.5 ps, under the flow's 10 ps margin, and one data pin
+reads 72.2 ps against the 70 ps transition limit. Release 1.4 is not
+tagged. The runs are recorded in [runs/lowpower.rst](runs/lowpower.rst).
+
+The power comes from clock gating in the RTL: a patch on release 1.2's RTL
+(`eco/scheduler_lp.patch`) gates 3,792 registers that hold behind an
+enable with 68 more clock gates, with scan_en on each gate's test enable.
+A lockstep run of both RTLs (`make lockstep`, in CI) and per-unit proofs
+(`make equivalence-lp`) show the ports unchanged. The flow gives each
+corner its own mode in the repairs, leaves out the setup repair's finish,
+which had upsized 14,341 cells for 0.9 ps, and repairs after global
+routing in a step of the part's own (flow/lowpower.mk).
+
+Power figures are sign-off's on the bench run `+test=workload` with its
+default seed, 2,475 cycles at 1.25 ns, 100% of pins annotated, at the
+typical corner. SRAM power is an estimate from the typical-only model.
+
+| Figure | Release 1.2 (R14, at this level: M1) | Part (L7, 8028760) | Limit or target |
+|---|---|---|---|
+| power_mw | 78.802 mW | 74.652 mW | at most 76.87 mW |
+| Standard-cell power | 19.309 mW | 15.158 mW | at most 17.38 mW |
+| Clock tree / register / other standard-cell power | 4.49 / 8.65 / 6.17 mW | 3.38 / 5.91 / 5.87 mW | |
+| Setup slack, SS, func / shift | +47.3 / +278.9 ps | +39.6 / +389.1 ps | >= 0, repaired to 10 ps |
+| Hold slack, FF / SS | +10.2 / +29.3 ps | +3.5 / +19.0 ps | >= 0, 10 ps kept: **missed at FF** |
+| Worst data transition, SS | 66.3 ps | 72.2 ps | **at most 70 ps: missed on one pin** |
+| Cell area | 9,636.3 um2 | 9,562.6 um2 | at most 9,636.3 um2 |
+| Placed / synthesized cells | 70,841 / 56,140 | 69,460 / 54,726 | |
+| Hold buffers | 2,986 | 3,207 | |
+| Clock gates / gated registers | 46 / 4,099 | 114 / 7,891 | |
+
 ## Release 1.3: the 900 MHz speed grade
 
 Release 1.3 adds a 900 MHz speed grade of the block for 115.2 Gb/s links
@@ -80,18 +120,19 @@ empty build folder:
     git checkout COMMIT
     make signoff
 
-At release 1.3's commit `make signoff` rebuilds and signs off all three
-levels in turn, each with the project's checks and the read-back of its
-views. It was not run as one make call at that commit. Its parts were:
-release 1.1's and release 1.2's levels in run R16 (93 minutes, at
-5c6abb2; R17 rebuilt both of their DEFs equal at release 1.3's code), and the
-900 MHz grade in run R17 (60 minutes for `make signoff-900`, which builds
-release 1.2's layout first where it is missing), so the whole takes about
-two and a half hours on seven cores. Each grade also has a command of its
-own: `make signoff-eco` after a build of release 1.1, and `make
-signoff-900`. At release 1.2's commit `make signoff` rebuilds its two
-levels, and at 1.1's and 1.0's that release alone.
-
+At release 1.3's commit (and at main's head until release 1.4)
+`make signoff` rebuilds and signs off all three released levels in turn,
+each with the project's checks and the read-back of its views. Run R19 did
+so as one make call in a clean clone at 2697124 (release 1.3 with the
+limits of the part with recovered power copied in), with an empty HOME and
+build folder, in 177 minutes on seven cores: SIGNOFF PASS at `scheduler`,
+`scheduler_eco1` and `scheduler_900`, with the DEFs equal to R14's and
+R17's. From 8028760 on, `make signoff` also builds and signs off the part
+with recovered power (`make signoff-lp`), which does not sign off yet.
+Each level also has a command of its own: `make signoff-eco` after a
+build of release 1.1, `make signoff-900` and `make signoff-lp`. At release
+1.2's commit `make signoff` rebuilds its two levels, and at 1.1's and
+1.0's that release alone.
 
 ## Release 1.2
 
@@ -251,6 +292,16 @@ estimates.
 
 ## Status
 
+Release 1.4, the part with recovered power, is not signed off (see its
+section above and specification, section 21.9): its power, area and setup
+goals are met on run L7, while hold at FF (+3.5 ps, 141 ends under the
+10 ps margin, most from input ports) and one transition (72.2 ps) miss.
+The fix planned is a scripted ECO stage on the routed database timed with
+sign-off's extraction. The equivalence checker proves the part's changed
+units but refutes the bank pipeline and the whole block, as expected for
+registers that now hold while idle, so their equality at the ports rests
+on the lockstep run.
+
 Release 1.3 is signed off at all three levels. The 900 MHz grade:
 run R17, a clean `make signoff-900` with its figures recorded at 6ab56f9,
 ended in SIGNOFF PASS at `scheduler_900` (30 passed, with the committed
@@ -286,7 +337,11 @@ The test command, which continuous integration runs, is
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on the RTL, and again on the patched copy of release 1.2 (`make
 bench-eco`), the lock, design and bench checks of the 900 MHz grade at
-1.111 ns (`make bench-900`), synthesis and the layout flow through global placement
+1.111 ns (`make bench-900`), the lock, design, bench, coverage and mutant
+checks of the part with recovered power on its patched copy (`make
+bench-lp`) and its early sign-off after global placement (`make
+early-lp`), the lockstep run of release 1.2 and that part (`make
+lockstep`), synthesis and the layout flow through global placement
 with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies, floorplan and scan targets), the equivalence
 proof of the placed netlist against the RTL, and the early sign-off of the
@@ -300,7 +355,9 @@ instead. `make handoff` builds the views alone.
 it, and `make signoff-eco` redoes the ECO on it and signs off the ECO level
 alone. `make g900` lays out the 900 MHz grade in build/flow900, and `make
 signoff-900` rebuilds and signs off that grade alone, with its views,
-project checks and read-back.
+project checks and read-back. `make lp` and `make signoff-lp` do the same
+for the part with recovered power in build/flowlp, and `make lp-corners`
+reports its slack for each mode at each corner.
 `make model` runs the ordering models (outside CI). `make power-breakdown
 POWER_RUN=<sign-off run folder>` writes the run's power by group, unit and
 component to build/power/<run folder name>, with register power split into
