@@ -31,6 +31,15 @@ takes alike.
      - views/
      - views/scheduler_900/
 
+A third part, the 800 MHz part with recovered power (level
+``scheduler_lp``, specification section 21), has its views in
+views/scheduler_lp/, written by make handoff from run L7. Its abstract
+equals release 1.2's, and its standard-cell power on the workload is
+15.16 mW against release 1.2's 19.31 mW. It is not signed off: hold at FF
+is 3.5 ps, under the block's 10 ps margin, and one data pin reads 72.2 ps
+against the 70 ps transition limit. Its views serve floorplanning only
+until the part is signed off.
+
 The views below are built by ``make handoff`` (release 1.2) and ``make
 signoff-900`` (the 900 MHz grade) from each routed layout, and the
 committed ones equal them, as sign-off's rebuilt check of each level

@@ -41,6 +41,11 @@ the measured figures.
    * - SDC
      - Constraints of the func and shift modes, with the derates
 
+The 800 MHz part with recovered power (views/scheduler_lp/, specification
+section 21) has release 1.2's clocks, resets, port timing, outline, pins
+and grid, and draws less power. It is not signed off yet (see the README),
+so release 1.2 stays the 800 MHz part to integrate.
+
 2. Clocks
 =========
 
