@@ -673,7 +673,9 @@ Section numbers refer to "Pontarlier-SCH scheduler: specification".
        margin.
      - Medium
      - The part repairs hold with each corner's own derates, and its worst
-       hold at FF and SS are given with their paths (section 21.6).
+       hold at FF and SS are given with their paths (section 21.6). The
+       margin is not kept: L7 holds 3.5 ps at FF on an APB input, and the
+       ECO stage that would keep it is open (section 21.9).
      - Sign-off's slack check at scheduler_lp
    * - DR-76
      - A power figure depends on its workload, and the records did not

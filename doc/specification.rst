@@ -2501,9 +2501,9 @@ went to scan links, so the margin stays at 10 ps.
 21.6 Results
 ------------
 
-The table below gives the part (run L7, the committed flow) beside release
-1.2 (runs R14 and M1), with sign-off's figures from its power, slack and
-electrical checks and the flow's reports for the rest.
+The table below gives the part (run L7, the committed flow, signed off as
+run R20) beside release 1.2 (runs R14 and M1), with sign-off's figures
+where sign-off gives them and the project's layout figures for the rest.
 
 .. list-table::
    :header-rows: 1
@@ -2532,19 +2532,34 @@ electrical checks and the flow's reports for the rest.
      - 72.2 ps (one pin over the 70 ps limit)
    * - Cell area (goal at most 9,636.3 um2)
      - 9,636.3 um2
-     - 9,562.6 um2
+     - 9,564.0 um2
    * - Placed cells, as sign-off counts them
      - 70,841
      - 69,460
    * - Synthesized cells
      - 56,140
-     - 54,726
+     - 54,718
    * - Hold buffers
      - 2,986
      - 3,207 (2,463 on functional paths, 744 on scan links)
    * - Clock gates, gated registers
      - 46, 4,099
      - 114, 7,891
+   * - IR drop
+     - 1.64%
+     - 1.62%
+   * - core_clk insertion delay, SS
+     - 290.8 ps
+     - 326.8 ps
+   * - core_clk skew, SS and FF
+     - 71.1 ps, 44.4 ps
+     - 69.4 ps, 36.7 ps
+   * - Worst clock transition, SS (layout figures)
+     - 38.7 ps
+     - 41.5 ps, over the 40 ps limit
+   * - Trunk share on M5 to M7, SLVT share
+     - 96.7%, 3.9%
+     - 93.9%, 2.9%
 
 The worst setup path at SS is a port_data register into an update queue
 entry_delta register (+39.6 ps). The worst hold at FF, in both modes, is
@@ -2558,8 +2573,14 @@ derate, the flow's estimates on global routes read these ends up to 7 ps
 better than sign-off's extraction, and the 10 ps margin at sign-off is not
 kept. One data pin, the A input of an AND4x1 driven over a long net by a
 BUFx5, reads 72.2 ps at SS, which the flow's repairs did not see; with a
-20% margin on the last transition repair (run L8) it read 75.9 ps. Both are
-open (section 21.9).
+20% margin on the last transition repair (run L8) it read 75.9 ps. The
+project's layout figures also read 41.5 ps at the input of a leaf buffer
+behind a clock gate (clkbuf_leaf_8__010361_), over the 40 ps clock limit:
+the repair after global routing leaves nets that are clocks in one mode
+and not in another to the tree builder, and the mode that holds the
+flow's first scenes has no clock. These are open (section 21.9). The
+earliest core_clk sink at SS is u_egress_credit.credit_registered[64]
+(257.4 ps) and the latest the write clock of bank 4's SRAM (326.8 ps).
 
 21.7 Frozen table
 -----------------
@@ -2624,14 +2645,20 @@ handoff-check.
 21.9 Open items
 ---------------
 
-The part is not signed off. Two limits miss on run L7: hold at FF is
-+3.5 ps, under the 10 ps margin that the flow keeps (141 ends, mostly from
-input ports), and one data pin reads 72.2 ps against the 70 ps transition
-limit. Both come from the difference between the flow's estimates on
-global routes and sign-off's extraction, which a wider margin in the flow
-did not close within the area target (runs L5, L6 and L8). The fix
-planned is a scripted ECO stage on the routed database, timed with
-sign-off's extraction, which buffers the ends under the hold margin and
-resizes the driver over the transition limit. The power goal, the part's
+The part is not signed off. On run L7 one data pin reads 72.2 ps against
+the 70 ps transition limit, which fails sign-off's electrical check, and
+hold at FF is +3.5 ps: it meets the limit but not the 10 ps margin that
+the flow keeps (141 ends under it, mostly from input ports). Both come from
+the difference between the flow's estimates on global routes and the
+extraction, which a wider margin in the flow did not close within the area
+target (runs L5, L6 and L8). Timed on the flow's own extraction of L7's
+routed database (report_corners.tcl with extraction), hold at FF reads
+3.48 ps, as at sign-off, so a repair on the routed database sees what
+sign-off sees. The fix planned is a scripted ECO stage there, which
+buffers the ends under the hold margin and resizes the driver over the
+transition limit, then routes the changed nets. The power goal, the part's
 own goals on standard-cell power and area, setup and the other timing
-checks pass on L7.
+checks pass on L7. The clock transition of 41.5 ps at one leaf buffer
+behind a clock gate fails the project's layout figures, and its fix is to
+give the flow's first scenes' mode the clocks, or to repair those nets in
+the part's step.

@@ -729,6 +729,16 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - n/a
      - 9,582
      - lowpower
+   * - R20
+     - whole sign-off of L7 at scheduler_lp, SIGNOFF FAIL (electrical, and rebuilt and record not yet possible)
+     - +39.6
+     - 0
+     - +3.5
+     - n/a
+     - 69,460
+     - 0
+     - 9,564
+     - lowpower
    * - X1
      - the 900 MHz grade with the part's step after global routing; DEF not R17's
      - +20.6 (flow)

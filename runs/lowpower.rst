@@ -286,6 +286,48 @@ scripts build the released tree stage unchanged. Its DEF differs from
 R17's: the flow's final report read setup +20.56 ps and hold -0.69 ps,
 against R17's +36.51 and +7.64 ps. The grade keeps its own step.
 
+
+8. R20: the whole sign-off run of L7
+====================================
+
+R20 is the part's chain of make signoff-lp on L7's build at 8028760, each
+step run by hand in one script: extraction, make handoff, the whole
+sign-off run of ``scheduler_lp`` (-j 4), make lp-checks and make
+handoff-check, in 52 minutes. The views were copied into views/scheduler_lp
+by make handoff-views only after the whole run had started, so its rebuilt
+check found no committed view; a run with --only rebuilt afterwards passed
+(7 of 7). runs/signoff.csv has no rows of the part yet, so its record check
+could not compare.
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 591 s
+            fail slew/func/SS: 1 pins over; worst _099665_/A 0.07219 ns (at most 0.07)
+    PASS  slack        36 of 36 items passed, 593 s
+    PASS  goals        8 of 8 items passed, 0 s
+    ERROR rebuilt      0 of 1 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL scheduler_lp (not signed off): 28 passed; failed: electrical, rebuilt, record; not applicable: antenna, levels, faults
+
+Every other check passed, among them bench, coverage, mutants, gatesim,
+equiv, rtl, frozen, drc, lvs, clocks, ir and the goals (power_mw 74.652 mW,
+standard-cell power 15.158 mW, cell area 9,564.0 um2). The four-state run,
+the scan shift through 16 chains and the read-back of the views passed.
+The layout figures failed in 2 of 5 sessions, on the data pin above and on
+a clock transition of 41.5 ps at clkbuf_leaf_8__010361_/A, a leaf buffer
+behind a clock gate (limit 40 ps); skew was 69.4 ps at SS and 36.7 ps at
+FF, insertion 326.8 ps, trunks 93.9% and SLVT 2.9%.
+
+9. Not run or not checked
+=========================
+
+The part is not signed off, and make signoff-lp was not run in one call
+from a clean clone. No ECO stage was written for the last transition and
+the hold margin. The removal of hold buffers that sign-off shows unneeded
+was not run on the part, so that figure is not given. Power was measured
+only on routed layouts, not at placement or global routing. Release 1.4's
+release run of all four levels was not started.
+
 The routed layout of L7 (runs/pictures/final-l7.png, drawn by
 flow/picture.tcl from its DEF):
 

@@ -24,7 +24,8 @@ limits, the goal power_mw of at most 76.87 mW, and the level's own goals of
 at most 17.38 mW of standard cells and at most release 1.2's 9,636.3 um2
 of cell area. **It is not signed off yet**: on its committed flow (run
 L7) hold at FF is +3.5 ps, under the flow's 10 ps margin, and one data pin
-reads 72.2 ps against the 70 ps transition limit. Release 1.4 is not
+reads 72.2 ps against the 70 ps transition limit, which fails sign-off's
+electrical check (run R20: SIGNOFF FAIL, 28 passed). Release 1.4 is not
 tagged. The runs are recorded in [runs/lowpower.rst](runs/lowpower.rst).
 
 The power comes from clock gating in the RTL: a patch on release 1.2's RTL
@@ -40,7 +41,7 @@ Power figures are sign-off's on the bench run `+test=workload` with its
 default seed, 2,475 cycles at 1.25 ns, 100% of pins annotated, at the
 typical corner. SRAM power is an estimate from the typical-only model.
 
-| Figure | Release 1.2 (R14, at this level: M1) | Part (L7, 8028760) | Limit or target |
+| Figure | Release 1.2 (R14, at this level: M1) | Part (L7 at 8028760, whole sign-off run R20) | Limit or target |
 |---|---|---|---|
 | power_mw | 78.802 mW | 74.652 mW | at most 76.87 mW |
 | Standard-cell power | 19.309 mW | 15.158 mW | at most 17.38 mW |
@@ -48,8 +49,13 @@ typical corner. SRAM power is an estimate from the typical-only model.
 | Setup slack, SS, func / shift | +47.3 / +278.9 ps | +39.6 / +389.1 ps | >= 0, repaired to 10 ps |
 | Hold slack, FF / SS | +10.2 / +29.3 ps | +3.5 / +19.0 ps | >= 0, 10 ps kept: **missed at FF** |
 | Worst data transition, SS | 66.3 ps | 72.2 ps | **at most 70 ps: missed on one pin** |
-| Cell area | 9,636.3 um2 | 9,562.6 um2 | at most 9,636.3 um2 |
-| Placed / synthesized cells | 70,841 / 56,140 | 69,460 / 54,726 | |
+| Cell area | 9,636.3 um2 | 9,564.0 um2 | at most 9,636.3 um2 |
+| Placed / synthesized cells | 70,841 / 56,140 | 69,460 / 54,718 | |
+| Static IR drop, VDD | 1.64% | 1.62% | at most 2% |
+| core_clk insertion delay, SS | 290.8 ps | 326.8 ps | at most 350 ps |
+| core_clk skew, SS / FF | 71.1 / 44.4 ps | 69.4 / 36.7 ps | at most 80 ps |
+| Worst clock transition, SS | 38.7 ps | 41.5 ps (layout figures) | **at most 40 ps: missed at one leaf buffer** |
+| Trunks on M5 to M7 / SLVT share | 96.7% / 3.9% | 93.9% / 2.9% | at least 90% / at most 32% |
 | Hold buffers | 2,986 | 3,207 | |
 | Clock gates / gated registers | 46 / 4,099 | 114 / 7,891 | |
 
