@@ -2662,3 +2662,14 @@ checks pass on L7. The clock transition of 41.5 ps at one leaf buffer
 behind a clock gate fails the project's layout figures, and its fix is to
 give the flow's first scenes' mode the clocks, or to repair those nets in
 the part's step.
+
+Three weaknesses of the clock gating were found by reading it and are
+listed here. The new gates of the ingress, the S1 and S2 stages and the
+update queue have no reset term in their enable, against the rule of DR-7
+that every gate's enable holds the synchronized reset; their registers
+have no reset, so the function does not change. The S3 gate gives the
+zero codeword to bank initialization only after a core reset of at least
+two cycles, where the specification's minimum is 64. While scan_en is
+high the gated registers load on every edge where release 1.2's hold, so
+the two RTLs are equal only with scan_en low, which is the functional
+mode.
