@@ -130,13 +130,13 @@ G900_HANDOFF    = HANDOFF_DIR=$(G900_DIR)/handoff HANDOFF_DEF=$(G900_RESULTS)/6_
 # The same for the low-power part
 LP_CHECKS       = CHECK_CPUS=$(FLOW_CPUS) CHECKS_DIR=$(LP_DIR)/checks \
                   RTL_SOURCES="$$(echo $(LP_SOURCE_DIR)/rtl/*.sv)" \
-                  XCHECK_NETLIST=$(LP_RESULTS)/6_final.v SCAN_DB=$(LP_RESULTS)/6_final.odb \
+                  XCHECK_NETLIST=$(LP_FINAL)/6_final.v SCAN_DB=$(LP_FINAL)/6_final.odb \
                   SCAN_REPORT=$(LP_REPORTS)/scan_chains.rpt \
-                  FIGURES_DEF=$(LP_RESULTS)/6_final.def FIGURES_START_DEF=$(LP_RESULTS)/2_floorplan.odb.def \
+                  FIGURES_DEF=$(LP_FINAL)/6_final.def FIGURES_START_DEF=$(LP_RESULTS)/2_floorplan.odb.def \
                   FIGURES_SPEF_SS=$(PROJECT_DIR)/$(LP_SIGNOFF_OUT)/parasitics/SS.spef \
                   FIGURES_SPEF_FF=$(PROJECT_DIR)/$(LP_SIGNOFF_OUT)/parasitics/FF.spef
-LP_HANDOFF      = HANDOFF_DIR=$(LP_DIR)/handoff HANDOFF_DEF=$(LP_RESULTS)/6_final.def \
-                  HANDOFF_GDS_SOURCE=$(LP_RESULTS)/6_final.gds \
+LP_HANDOFF      = HANDOFF_DIR=$(LP_DIR)/handoff HANDOFF_DEF=$(LP_FINAL)/6_final.def \
+                  HANDOFF_GDS_SOURCE=$(LP_FINAL)/6_final.gds \
                   HANDOFF_PARASITICS=$(PROJECT_DIR)/$(LP_EXTRACT_OUT)/parasitics \
                   VIEWS_DIR=$(PROJECT_DIR)/views/scheduler_lp
 

@@ -16,6 +16,8 @@ LP_SYNTH_DIR     = $(LP_DIR)/synth
 LP_RESULTS       = $(LP_WORK)/results/asap7/scheduler/base
 LP_LOGS          = $(LP_WORK)/logs/asap7/scheduler/base
 LP_REPORTS       = $(LP_WORK)/reports/asap7/scheduler/base
+# The layout that signs off: the routed layout after its closing repairs
+LP_FINAL         = $(LP_WORK)/results/asap7/scheduler/closure
 LP_SIGNOFF_OUT   = build/signoff/scheduler_lp
 LP_EXTRACT_OUT   = build/signoff/lp_extract
 
@@ -66,9 +68,57 @@ lp-global-route: lp-sources
 lp-corners: lp-sources
 	$(MAKE) corner-reports $(LP_VARS)
 lp: lp-sources
-	$(MAKE) place gds cell-classes $(LP_VARS) CELL_CLASSES_RUN=$(LP_NAME)
+	$(MAKE) place gds closure closure-classes $(LP_VARS) CELL_CLASSES_RUN=$(LP_NAME)
 lp-pictures: lp
-	$(MAKE) pictures $(LP_VARS)
+	$(MAKE) closure-pictures $(LP_VARS)
+
+# ----------------------------------------------------------------------------
+# Closing repairs on the routed layout
+# ----------------------------------------------------------------------------
+
+# The routed layout is read with the flow's extraction in every mode at each
+# corner. Clock nets over the clock transition limit less its margin get
+# stronger drivers and data pins over the limit less half the flow's margin
+# are repaired, in a first round, and hold is repaired 2 ps past the flow's
+# margin in the rounds after it. Each round routes only the nets on new or
+# resized cells (flow/closure_lp.tcl). The rules below run in this part's
+# build folder, through the lp targets, as a stage variant of their own.
+CLOSURE_NAME     = closure
+CLOSURE_RESULTS  = $(FLOW_WORK)/results/asap7/scheduler/$(CLOSURE_NAME)
+CLOSURE_REPORTS  = $(FLOW_WORK)/reports/asap7/scheduler/$(CLOSURE_NAME)
+CLOSURE_LOGS     = $(FLOW_WORK)/logs/asap7/scheduler/$(CLOSURE_NAME)
+
+.PHONY: closure closure-classes closure-pictures
+closure: $(CLOSURE_RESULTS)/6_final.gds
+
+$(CLOSURE_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/closure_lp.tcl $(REPAIR_MODES_TCL)
+	mkdir -p $(CLOSURE_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(CLOSURE_RESULTS)/6_0_base.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(CLOSURE_RESULTS)/6_0_base.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=$(CLOSURE_NAME) RUN_SCRIPT=$(PROJECT_DIR)/flow/closure_lp.tcl \
+	  RUN_LOG_NAME_STEM=5_closure run
+
+$(CLOSURE_RESULTS)/6_final.gds: $(CLOSURE_RESULTS)/5_route.odb
+	$(FLOW_MAKE) FLOW_VARIANT=$(CLOSURE_NAME) do-finish
+	$(FLOW_MAKE) FLOW_VARIANT=$(CLOSURE_NAME) do-gds
+	$(REPORT_STAGE) FLOW_VARIANT=$(CLOSURE_NAME) REPORT_STAGE=6_final REPORT_PARASITICS=extraction \
+	  RUN_LOG_NAME_STEM=6_report_stage run
+
+closure-classes: $(CLOSURE_RESULTS)/6_final.gds
+	python3 $(PROJECT_DIR)/scripts/cell_classes.py --synthesized $(FLOW_RESULTS)/1_synth.v \
+	  --def $(CLOSURE_RESULTS)/6_final.def --run $(CELL_CLASSES_RUN) | tee $(CLOSURE_REPORTS)/cell_classes.rpt
+
+closure-pictures: $(FLOW_WORK)/scheduler_closure.png $(FLOW_WORK)/scheduler_closure_small.png
+
+$(FLOW_WORK)/scheduler_closure.png: $(CLOSURE_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLOSURE_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.12 \
+	  FLOW_HOME=$(FLOW_HOME) $(PIN_CPUS) openroad -exit -no_splash $(PROJECT_DIR)/flow/picture.tcl \
+	  > $(CLOSURE_LOGS)/6_picture.log 2>&1
+
+$(FLOW_WORK)/scheduler_closure_small.png: $(CLOSURE_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLOSURE_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.35 \
+	  FLOW_HOME=$(FLOW_HOME) $(PIN_CPUS) openroad -exit -no_splash $(PROJECT_DIR)/flow/picture.tcl \
+	  > $(CLOSURE_LOGS)/6_picture_small.log 2>&1
 
 # This part's bench checks on its copy of the sources, at 1.25 ns
 .PHONY: bench-lp

@@ -15,11 +15,17 @@ set ::env(SCAN_EN_FREE) 1
 # so that they hold no clock and time nothing.
 set_mode unused
 
-# Modes and scenes by corner
+# Modes and scenes by corner. A caller that has read parasitics under a name
+# (read_spef -name) gives it in ::repair_modes_spef, and the scenes are timed
+# with them from the start.
+set scene_parasitics {}
+if {[info exists ::repair_modes_spef]} {
+  set scene_parasitics [list -spef $::repair_modes_spef]
+}
 foreach {mode constraints} [list func $::env(SCHEDULER_SDC) shift $::env(SCHEDULER_SHIFT_SDC)] {
   foreach {corner libraries derates} [list slow $::env(SLOW_LIB_FILES) SS fast $::env(FAST_LIB_FILES) FF] {
     set_mode ${mode}_$corner
-    define_scene ${mode}_$corner -mode ${mode}_$corner -liberty $libraries
+    define_scene ${mode}_$corner -mode ${mode}_$corner -liberty $libraries {*}$scene_parasitics
     set ::longlife_corner $derates
     read_sdc $constraints
   }

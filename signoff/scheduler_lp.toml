@@ -8,11 +8,12 @@ design  = "design_lp.json"
 # Release 1.2's RTL (the frozen RTL with the ECO's patch applied, under
 # build/eco1/src, and this part's own patch on top under build/lp/src),
 # synthesized and laid out in full at 800 MHz with the committed floorplan
-# and flow and this part's power settings (flow/lowpower.mk). The layout's
-# folder is a variable, so that another routed layout, such as release 1.2's,
-# can be measured against this part's limits with -D layout=FOLDER.
+# and flow and this part's power settings, then repaired on its routed
+# layout by the closing stage (flow/lowpower.mk). The layout's folder is a
+# variable, so that another routed layout, such as release 1.2's, can be
+# measured against this part's limits with -D layout=FOLDER.
 [vars]
-layout = "build/flowlp/results/asap7/scheduler/base"
+layout = "build/flowlp/results/asap7/scheduler/closure"
 
 [files]
 synth = "build/lp/synth/scheduler.v"
