@@ -47,3 +47,20 @@ scheduler_eco1,setup_slack_ns,0.047337
 scheduler_eco1,synth_cells,56140
 scheduler_eco1,timed_endpoints,53434
 scheduler_eco1,wire_length_um,550021
+scheduler_lp,bench_grants_per_slot,32
+scheduler_lp,bench_uncontended_latency_cycles,28
+scheduler_lp,bench_updates_per_slot,32
+scheduler_lp,cell_area_um2,9595.11
+scheduler_lp,core_area_um2,21611.2
+scheduler_lp,die_area_um2,22289.5
+scheduler_lp,excepted_endpoints,2980
+scheduler_lp,exceptions,13
+scheduler_lp,hold_slack_ns,0.011354
+scheduler_lp,max_delays_ns,1.25
+scheduler_lp,period_ns,1.25
+scheduler_lp,power_mw,74.6951
+scheduler_lp,setup_slack_ns,0.0396
+scheduler_lp,standard_cell_power_mw,15.2009
+scheduler_lp,synth_cells,54718
+scheduler_lp,timed_endpoints,53638
+scheduler_lp,wire_length_um,552302
