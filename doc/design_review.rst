@@ -18,8 +18,8 @@ and DR-42 from a reading of release 1.1, DR-43 to DR-57 from a review of
 the 900 MHz speed grade's plan (specification section 20), DR-58 from the
 grade's first bench run, DR-59 and DR-60 from a reading of release 1.2,
 DR-61 to DR-73 from a review of the plan of the 800 MHz part with
-recovered power (specification section 21), and DR-74 to DR-76 from a
-reading of release 1.3.
+recovered power (specification section 21), DR-74 to DR-76 from a
+reading of release 1.3, and DR-77 from the part's closing runs.
 Section numbers refer to "Pontarlier-SCH scheduler: specification".
 
 .. list-table::
@@ -674,12 +674,25 @@ Section numbers refer to "Pontarlier-SCH scheduler: specification".
      - Medium
      - The part repairs hold with each corner's own derates, and its worst
        hold at FF and SS are given with their paths (section 21.6). The
-       margin is not kept: L7 holds 3.5 ps at FF on an APB input, and the
-       ECO stage that would keep it is open (section 21.9).
-     - Sign-off's slack check at scheduler_lp
+       flow alone left 3.5 ps at FF (run L7); the closing stage on the
+       routed layout keeps the margin, +11.4 ps at FF and +27.7 ps at SS
+       (run R22).
+     - Sign-off's slack check at scheduler_lp (runs R20 and R22)
    * - DR-76
      - A power figure depends on its workload, and the records did not
        give the run, seed, cycles and annotated share beside it.
      - Low
      - Each power figure of the part's records names them.
      - runs/lowpower.rst
+   * - DR-77
+     - The closing stage's timing of the routed layout read hold at FF
+       2.8 ps better than sign-off's (run C2: +10.12 against +7.28 ps),
+       so the part signed off under the 10 ps margin. Its modes were made
+       before any parasitics, so the port budgets counted from another
+       register's clock arrival, 2.2 ps later, and its extraction read
+       some nets faster.
+     - Medium
+     - The stage makes its modes on the extracted parasitics and repairs
+       hold 2 ps past the margin, the largest remaining difference
+       measured over the 459 ends under 12 ps (section 21.5).
+     - Runs C2, R21, C4 and R22

@@ -33,12 +33,13 @@ takes alike.
 
 A third part, the 800 MHz part with recovered power (level
 ``scheduler_lp``, specification section 21), has its views in
-views/scheduler_lp/, written by make handoff from run L7. Its abstract
-equals release 1.2's, and its standard-cell power on the workload is
-15.16 mW against release 1.2's 19.31 mW. It is not signed off: hold at FF
-is 3.5 ps, under the block's 10 ps margin, and one data pin reads 72.2 ps
-against the 70 ps transition limit. Its views serve floorplanning only
-until the part is signed off.
+views/scheduler_lp/, written by make handoff from run C4 and compared by
+the rebuilt check of its sign-off run R22 (SIGNOFF PASS). Its abstract
+equals release 1.2's, its standard-cell power on the workload is
+15.20 mW against release 1.2's 19.31 mW, and its hold at FF is +11.4 ps.
+Its release run, one make signoff of all four levels, has not been made,
+so release 1.2 stays the 800 MHz part to integrate until release 1.4 is
+tagged.
 
 The views below are built by ``make handoff`` (release 1.2) and ``make
 signoff-900`` (the 900 MHz grade) from each routed layout, and the

@@ -43,8 +43,9 @@ the measured figures.
 
 The 800 MHz part with recovered power (views/scheduler_lp/, specification
 section 21) has release 1.2's clocks, resets, port timing, outline, pins
-and grid, and draws less power. It is not signed off yet (see the README),
-so release 1.2 stays the 800 MHz part to integrate.
+and grid, and draws less power. It signs off at its level (run R22), but
+its release run has not been made (see the README), so release 1.2 stays
+the 800 MHz part to integrate until release 1.4 is tagged.
 
 2. Clocks
 =========

@@ -2485,6 +2485,15 @@ settings of its own passed on its targets only.
    where a mode misses its margin at a corner: from a worst slack of
    15.2 ps the repair sized 4,684 cells up to reach 49.1 ps (run L3).
    Transitions are repaired once more behind it.
+4. A closing stage repairs the routed layout (flow/closure_lp.tcl). It
+   reads the layout with the flow's extraction and makes the modes after
+   it, so that the port budgets count from the same mean clock arrival as
+   sign-off's. A first round gives the clock net behind the matcher's gate,
+   whose far loads read 41.7 ps, a stronger tree buffer and repairs the
+   data pins over 66.5 ps. Later rounds repair hold 2 ps past the flow's
+   margin, the largest difference between the stage's timing and
+   sign-off's that was measured (run C2). Each round places only new and
+   resized cells and routes only their nets.
 
 The released levels keep their builds. REPAIR_MODES_TCL defaults to
 flow/modes.tcl, and the 900 MHz grade's tree stage rebuilt with the
@@ -2501,9 +2510,10 @@ went to scan links, so the margin stays at 10 ps.
 21.6 Results
 ------------
 
-The table below gives the part (run L7, the committed flow, signed off as
-run R20) beside release 1.2 (runs R14 and M1), with sign-off's figures
-where sign-off gives them and the project's layout figures for the rest.
+The table below gives the part (run C4, the committed flow with its
+closing stage, signed off as run R22) beside release 1.2 (runs R14 and
+M1), with sign-off's figures where sign-off gives them and the project's
+layout figures for the rest.
 
 .. list-table::
    :header-rows: 1
@@ -2511,43 +2521,44 @@ where sign-off gives them and the project's layout figures for the rest.
 
    * - Figure
      - Release 1.2
-     - Part (L7)
+     - Part (C4)
    * - power_mw (goal at most 76.87)
      - 78.802
-     - 74.652
+     - 74.695
    * - Standard-cell power (goal at most 17.38)
      - 19.309 mW
-     - 15.158 mW
+     - 15.201 mW
    * - Setup slack, SS, func and shift
      - +47.3 ps, +278.9 ps
      - +39.6 ps, +389.1 ps
    * - Setup slack, FF, func and shift
      -
-     - +472.8 ps, +804.8 ps
+     - +413.2 ps, +804.8 ps
    * - Hold slack, FF and SS
      - +10.2 ps, +29.3 ps
-     - +3.5 ps, +19.0 ps
+     - +11.4 ps, +27.7 ps
    * - Worst data transition, SS
      - 66.3 ps
-     - 72.2 ps (one pin over the 70 ps limit)
+     - 64.2 ps
    * - Cell area (goal at most 9,636.3 um2)
      - 9,636.3 um2
-     - 9,564.0 um2
+     - 9,595.1 um2
    * - Placed cells, as sign-off counts them
      - 70,841
-     - 69,460
+     - 69,995
    * - Synthesized cells
      - 56,140
      - 54,718
    * - Hold buffers
      - 2,986
-     - 3,207 (2,463 on functional paths, 744 on scan links)
+     - 3,730 (2,885 on functional paths, 845 on scan links), 992 of
+       them not needed at sign-off's timing
    * - Clock gates, gated registers
      - 46, 4,099
      - 114, 7,891
-   * - IR drop
-     - 1.64%
-     - 1.62%
+   * - IR drop, VDD and VSS
+     - 1.64%, 1.60%
+     - 1.62%, 1.58%
    * - core_clk insertion delay, SS
      - 290.8 ps
      - 326.8 ps
@@ -2556,31 +2567,28 @@ where sign-off gives them and the project's layout figures for the rest.
      - 69.4 ps, 36.7 ps
    * - Worst clock transition, SS (layout figures)
      - 38.7 ps
-     - 41.5 ps, over the 40 ps limit
+     - 39.1 ps
    * - Trunk share on M5 to M7, SLVT share
      - 96.7%, 3.9%
-     - 93.9%, 2.9%
+     - 93.8%, 2.9%
 
-The worst setup path at SS is a port_data register into an update queue
-entry_delta register (+39.6 ps). The worst hold at FF, in both modes, is
-the APB input apb_pwdata[25] into u_apb_bridge.access_write_data[25]
-(+3.5 ps); at SS it is the same path in the func mode (+20.0 ps) and
-scan_in[6] into u_matcher.match_output[19] in the shift mode (+19.0 ps).
-At FF 141 ends lie under the flow's 10 ps margin, most of them register
-inputs from ports (cell_bus_in into u_cell_bus_west, req_data into
-port_data, the APB write data). With FF no longer timed with SS's late
-derate, the flow's estimates on global routes read these ends up to 7 ps
-better than sign-off's extraction, and the 10 ps margin at sign-off is not
-kept. One data pin, the A input of an AND4x1 driven over a long net by a
-BUFx5, reads 72.2 ps at SS, which the flow's repairs did not see; with a
-20% margin on the last transition repair (run L8) it read 75.9 ps. The
-project's layout figures also read 41.5 ps at the input of a leaf buffer
-behind a clock gate (clkbuf_leaf_8__010361_), over the 40 ps clock limit:
+The worst setup path at SS is input 21's port_data[20] into bank 5's
+update queue entry_delta[61] (+39.6 ps). The worst hold at FF, in both
+modes, is the scan link from bank 2's update queue entry_index[17] into
+input 10's port_data[1] through one hold buffer (+11.4 ps); at SS it is
+the matcher's grant_pointer_next[86] into grant_pointer[86] (+27.7 ps), in
+both modes. The layout before the closing stage (run L7) held +3.5 ps at
+FF, under the flow's 10 ps margin, with 141 ends under it, read one data
+pin at 72.2 ps and one leaf clock input at 41.5 ps. The repairs on global
+routes read the far ends of long wires faster than extraction does, and
 the repair after global routing leaves nets that are clocks in one mode
-and not in another to the tree builder, and the mode that holds the
-flow's first scenes has no clock. These are open (section 21.9). The
-earliest core_clk sink at SS is u_egress_credit.credit_registered[64]
-(257.4 ps) and the latest the write clock of bank 4's SRAM (326.8 ps).
+and not in another to the tree builder. The closing stage mended the three
+with 535 cells and 20 resized ("Pontarlier-SCH: runs of the 800 MHz part with recovered power", section 9). Its 523 hold
+buffers cost 0.039 mW and 31 um2. By release 1.3's method, 992 of the
+3,730 hold buffers, 285 of them from the closing stage, could go with
+every end kept at 10 ps (the same runs, section 11). The earliest
+core_clk sink at SS is u_egress_credit.credit_registered[64] (257.4 ps)
+and the latest the write clock of bank 4's SRAM (326.8 ps).
 
 21.7 Frozen table
 -----------------
@@ -2645,23 +2653,15 @@ handoff-check.
 21.9 Open items
 ---------------
 
-The part is not signed off. On run L7 one data pin reads 72.2 ps against
-the 70 ps transition limit, which fails sign-off's electrical check, and
-hold at FF is +3.5 ps: it meets the limit but not the 10 ps margin that
-the flow keeps (141 ends under it, mostly from input ports). Both come from
-the difference between the flow's estimates on global routes and the
-extraction, which a wider margin in the flow did not close within the area
-target (runs L5, L6 and L8). Timed on the flow's own extraction of L7's
-routed database (report_corners.tcl with extraction), hold at FF reads
-3.48 ps, as at sign-off, so a repair on the routed database sees what
-sign-off sees. The fix planned is a scripted ECO stage there, which
-buffers the ends under the hold margin and resizes the driver over the
-transition limit, then routes the changed nets. The power goal, the part's
-own goals on standard-cell power and area, setup and the other timing
-checks pass on L7. The clock transition of 41.5 ps at one leaf buffer
-behind a clock gate fails the project's layout figures, and its fix is to
-give the flow's first scenes' mode the clocks, or to repair those nets in
-the part's step.
+The part signs off at its level (run R22). Release 1.4's release run, one
+make signoff of all four levels in a clean clone, has not been made, so
+the part is not released. Power was measured on routed layouts only, not
+at placement or global routing. The closing stage keeps 2 ps over the
+flow's hold margin in its own view, and 285 of its 523 hold buffers are
+not needed at sign-off's timing: the difference between the stage's
+extraction and sign-off's is not constant over the ends, and removing
+buffers by sign-off's timing leaves ends at exactly 10 ps that any later
+routing can move by about 1 ps.
 
 Three weaknesses of the clock gating were found by reading it and are
 listed here. The new gates of the ingress, the S1 and S2 stages and the

@@ -749,13 +749,74 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - n/a
      - 9,895
      - lowpower
+   * - C1
+     - the part's closing stage on L7's routed layout, one round
+     - +33.3 (flow)
+     - 0
+     - +9.9 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - 9,565 (flow)
+     - lowpower
+   * - C2
+     - C1 with rounds until the routed result meets the margins
+     - +39.6
+     - 0
+     - +7.3
+     - 0
+     - 69,506
+     - 0
+     - 9,567
+     - lowpower
+   * - R21
+     - whole sign-off of C2 at scheduler_lp, SIGNOFF PASS, hold under the 10 ps margin
+     - +39.6
+     - 0
+     - +7.3
+     - 0
+     - 69,506
+     - 0
+     - 9,567
+     - lowpower
+   * - C3
+     - C2 with hold repaired 4 ps past the margin; 740 buffers, clock net at 41.8 ps, dropped
+     - +33.3 (flow)
+     - 0
+     - +14.0 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - 9,606 (flow)
+     - lowpower
+   * - C4
+     - the committed closing stage: modes made on the extraction, transitions first, hold 2 ps past the margin
+     - +39.6
+     - 0
+     - +11.4
+     - 0
+     - 69,995
+     - 0
+     - 9,595
+     - lowpower
+   * - R22
+     - whole sign-off of C4 at scheduler_lp with --record, SIGNOFF PASS
+     - +39.6
+     - 0
+     - +11.4
+     - 0
+     - 69,995
+     - 0
+     - 9,595
+     - lowpower
 
 T1 and the grade's runs A to C give sign-off's slack (setup at SS in the
 func mode, hold at FF) at 1.111 ns; D gives the flow's final report, as
 sign-off did not time it. Overflow is the count of gcell edges short of
 tracks after global routing. The runs of the part with recovered power (M1
 and L0 to L8) give sign-off's slack from --only runs where one timed them,
-and n/a where only power was measured; X1 gives the flow's final report.
+and n/a where only power was measured; X1 gives the flow's final report,
+and C1 and C3 the closing stage's own figures on the flow's extraction.
 
 The E runs are the trial ECOs of release 1.2 on R12's database, with slack
 from the ECO script's global-route estimate where no sign-off run timed them

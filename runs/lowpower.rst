@@ -316,19 +316,259 @@ the scan shift through 16 chains and the read-back of the views passed.
 The layout figures failed in 2 of 5 sessions, on the data pin above and on
 a clock transition of 41.5 ps at clkbuf_leaf_8__010361_/A, a leaf buffer
 behind a clock gate (limit 40 ps); skew was 69.4 ps at SS and 36.7 ps at
-FF, insertion 326.8 ps, trunks 93.9% and SLVT 2.9%.
+FF, insertion 326.8 ps, trunks 93.9% and SLVT 2.9%. L7's routed layout is
+drawn in runs/pictures/final-l7.png.
 
-9. Not run or not checked
-=========================
+9. C1 to C4: closing repairs on the routed layout
+=================================================
 
-The part is not signed off, and make signoff-lp was not run in one call
-from a clean clone. No ECO stage was written for the last transition and
-the hold margin. The removal of hold buffers that sign-off shows unneeded
-was not run on the part, so that figure is not given. Power was measured
-only on routed layouts, not at placement or global routing. Release 1.4's
-release run of all four levels was not started.
+The closing stage (flow/closure_lp.tcl, a stage variant of its own that
+make lp runs after L7's GDS) reads the routed layout with the flow's
+extraction in all four scenes, repairs, places only new and resized cells
+with every other cell locked, and routes only the nets on them. Run C1 was
+one round. It stepped the tree buffer clkbuf_2_1__f__010361_, which drives
+four leaf buffers behind the matcher's clock gate over 51 um, from BUFx12
+to BUFx24 (far loads 41.7 to 34.7 ps), repaired the 13 data pins over
+66.5 ps (15 resized, 12 buffers) and inserted 33 hold buffers. After
+routing hold at FF read 9.91 ps, so C2 repeats a round while the routed
+result misses. C2 signed off (run R21, below), but sign-off read hold at
+FF +7.28 ps where the stage read +10.12 ps.
 
-The routed layout of L7 (runs/pictures/final-l7.png, drawn by
+Sign-off's timing of C2 was matched end by end in single-scene sessions
+of the layout tool with sign-off's SPEF (section 11), and the stage's
+sessions were compared with it. Two causes account for the difference.
+The stage read the constraints before any parasitics, so the port budgets
+counted from the mean clock arrival of another register, 2.2 ps later at
+FF (req_data[22] into g_input[0]'s port_data[22]: 145.95 ps at
+g_bank[4]'s decode_delta[10] against 143.73 ps at the matcher's
+granted[783]). With the scenes made on the extracted parasitics, the
+flow's extraction still read the 459 ends under 12 ps at FF up to 2.2 ps
+better than sign-off (median 1.0 ps). C3 repaired hold 4 ps past the
+margin in the old sessions and was dropped: it added 740 hold buffers,
+and the clock net above, routed again among 1,535 nets, read 41.8 ps. C4 is
+the committed stage. It makes the scenes after the extraction, repairs
+transitions in a first round of their own, and repairs hold 2 ps past the
+flow's margin in the rounds after it. The part's base layout rebuilt from
+its tree stage with the changed modes file was equal to L7's, DEF for DEF.
+
+The table below gives the stage's own figures (flow extraction, all four
+scenes) and sign-off's where a sign-off run was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 14 14
+
+   * - Figure
+     - L7
+     - C1
+     - C2
+     - C3
+     - C4
+   * - Cells added, resized
+     - 
+     - 45, 13
+     - 46, 13
+     - 748, 35
+     - 535, 20
+   * - Hold buffers
+     - 3,207
+     - 3,240
+     - 3,241
+     - 3,943
+     - 3,730
+   * - Cell area (flow's count), um2
+     - 9,562.6
+     - 9,565.1
+     - 9,565.2
+     - 9,606.1
+     - 9,593.7
+   * - Hold, FF, stage's view, ps
+     - +3.48
+     - +9.91
+     - +10.12
+     - +14.03
+     - +12.03
+   * - Hold, FF, sign-off, ps
+     - +3.5
+     - 
+     - +7.28
+     - 
+     - +11.35
+   * - Worst data transition, stage's view, ps
+     - 77.5
+     - 66.2
+     - 66.2
+     - 66.3
+     - 66.2
+   * - Worst clock transition, stage's view, ps
+     - 41.7
+     - 38.6
+     - 38.6
+     - 41.8
+     - 37.7
+
+C4's check with sign-off (--only parasitics,slack,electrical,power, in
+7.8 minutes) passed every item::
+
+    PASS  power        4 of 4 items passed, 447 s
+    PASS  electrical   13 of 13 items passed, 466 s
+    PASS  slack        36 of 36 items passed, 469 s
+    figures: power_mw=74.695 period_ns=1.25 setup_slack_ns=0.0396 hold_slack_ns=0.011354
+
+The stage takes 4 to 7 minutes after L7's GDS, of which detailed routing
+of the changed nets is a few seconds a round.
+
+10. R21 and R22: whole sign-off runs of C2 and C4
+=================================================
+
+R21 is the part's chain of make signoff-lp on C2's build, run by hand in
+one script at 32d1aad with C2's version of the stage in the working tree
+(that version differs from the committed one as section 9 says): sign-off's extraction, make handoff and
+make handoff-views (the views copied before the whole run), then the whole
+run with --record, and make lp-checks and make handoff-check beside it. It
+passed in 54 minutes, with hold at FF +7.28 ps, under the flow's 10 ps
+margin::
+
+    SIGNOFF PASS scheduler_lp: 30 passed; not applicable: antenna, levels, faults, record
+
+R22 is the same chain on C4's build, the layout that the committed stage
+makes (53d5230; later edits there were comments), from 22:35 to 23:25: 49
+minutes, with make lp-checks and make handoff-check beside the whole run.
+Its rebuilt check compared the views that make handoff-views had copied
+from C4 before the run, and --record wrote the level's 17 figures into
+runs/signoff.csv, which later runs of the level compare with::
+
+    PASS  slack        36 of 36 items passed, 950 s
+    PASS  electrical   13 of 13 items passed, 948 s
+    PASS  power        4 of 4 items passed, 1049 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  rebuilt      7 of 7 items passed, 6 s
+    figures: ... cell_area_um2=9595.1 ... power_mw=74.695 period_ns=1.25 setup_slack_ns=0.0396 hold_slack_ns=0.011354 ... standard_cell_power_mw=15.201
+    SIGNOFF PASS scheduler_lp: 30 passed; not applicable: antenna, levels, faults, record
+
+The four-state run, the scan shift through 16 chains (9,788 flops), the
+layout figures in all five sessions and the read-back of every view
+passed. The table below sets C4 beside L7, with sign-off's figures and
+the project's layout figures at sign-off's extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - L7 (R20)
+     - C4 (R22)
+   * - power_mw, standard-cell power
+     - 74.652, 15.158 mW
+     - 74.695, 15.201 mW
+   * - Cell area
+     - 9,564.0 um2
+     - 9,595.1 um2
+   * - Setup, SS, func and shift
+     - +39.6, +389.1 ps
+     - +39.6, +389.1 ps
+   * - Hold, FF and SS
+     - +3.5, +19.0 ps
+     - +11.4, +27.7 ps
+   * - Worst data transition, SS
+     - 72.2 ps
+     - 64.2 ps
+   * - Worst clock transition, SS
+     - 41.5 ps
+     - 39.1 ps (sram_wclk_buffer_0/Y)
+   * - Hold buffers
+     - 3,207
+     - 3,730
+   * - Placed cells, as sign-off counts them
+     - 69,460
+     - 69,995
+   * - IR drop, VDD and VSS
+     - 1.62%
+     - 1.62%, 1.58%
+
+Skew (69.4 ps at SS, 36.7 ps at FF), insertion (326.8 ps), trunks (93.8%)
+and the SLVT share (2.9%) are as on L7. The standard-cell power rose by
+0.043 mW, of which the 523 hold buffers take 0.039 mW (0.147 mW for
+all 3,730, make power-breakdown on C4's check run).
+
+11. Hold buffers that sign-off shows unneeded
+=============================================
+
+Release 1.3's method was repeated on C2 and on C4: each hold buffer timed
+as sign-off times it (sign-off's SPEF, one session for each mode and
+corner, each corner with its own derates), removed in trial steps by
+falling margin (slack at its output less its own delay), the removals
+kept only where no end fell newly under 10 ps, the kept set removed
+together from a copy, routed again, extracted by sign-off's recipe and
+timed. On C2 the sessions agreed with sign-off's own tables within
+0.34 ps at every end inside the block, output ports aside. On C4 the layout tool's timing of ends fed
+from input ports differed from sign-off's by up to 1 ps, as their budgets
+count from another register, so the routed copy was also timed in
+OpenROAD's timer, which matched sign-off's tables within 0.001 ps, and 9
+buffers went back on its reading. The trimmed copies were not signed off
+and are not the part's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Needed at
+     - Tree stage
+     - Global routing
+     - Closing stage
+     - Total (C4)
+   * - FF only
+     - 1,477
+     - 154
+     - 233
+     - 1,864
+   * - SS only
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Both
+     - 854
+     - 11
+     - 5
+     - 870
+   * - Transition limit at SS
+     - 4
+     - 0
+     - 0
+     - 4
+   * - Neither
+     - 587
+     - 120
+     - 285
+     - 992
+   * - All
+     - 2,922
+     - 285
+     - 523
+     - 3,730
+
+992 of C4's 3,730 hold buffers are not needed at sign-off's timing for the
+10 ps margin (678 of C2's 3,241), against 685 of 2,411 on the 900 MHz
+grade's run A. With the 992 removed and the nets routed again, hold at FF
+read +10.00 ps and at SS +23.02 ps, and setup moved by under 0.1 ps at SS.
+Of the closing stage's 523, 285 are not needed: its 2 ps margin in its own
+view covers the worst difference from sign-off, so it pads the ends where
+the difference is smaller. The 992 are mostly the smallest cells (525 of
+1,523 HB1xp67 and 194 of 364 BUFx2), and 141 of 845 sit on scan links. No
+buffer is needed at SS alone. The four BUFx2 of the transition row pass
+hold without them, but 17 pins then reach up to 84.7 ps at SS.
+
+12. Not run or not checked
+==========================
+
+Release 1.4's release run of all four levels in one make call was not
+started: after R22 too little of the session was left for its four hours.
+make signoff-lp was not run in one call from a clean clone; R21 and R22
+ran its steps by hand on the builds above. Power was measured only on
+routed layouts, not at placement or global routing.
+
+The routed layout of C4 (runs/pictures/final-c4.png, drawn by
 flow/picture.tcl from its DEF):
 
-.. image:: pictures/final-l7-small.png
+.. image:: pictures/final-c4-small.png

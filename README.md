@@ -22,11 +22,12 @@ the same outline and the same power grid (specification, section 21). It
 is the level `scheduler_lp` (signoff/scheduler_lp.toml): release 1.2's
 limits, the goal power_mw of at most 76.87 mW, and the level's own goals of
 at most 17.38 mW of standard cells and at most release 1.2's 9,636.3 um2
-of cell area. **It is not signed off yet**: on its committed flow (run
-L7) hold at FF is +3.5 ps, under the flow's 10 ps margin, and one data pin
-reads 72.2 ps against the 70 ps transition limit, which fails sign-off's
-electrical check (run R20: SIGNOFF FAIL, 28 passed). Release 1.4 is not
-tagged. The runs are recorded in [runs/lowpower.rst](runs/lowpower.rst).
+of cell area. **It signs off** (run R22: SIGNOFF PASS, 30 passed, on the
+layout that the committed flow builds, run C4), with hold at FF +11.4 ps,
+over the flow's 10 ps margin. **Release 1.4 is not released yet**: its
+release run, one clean `make signoff` of all four levels, has not been
+made, and v1.4 is not tagged. The runs are recorded in
+[runs/lowpower.rst](runs/lowpower.rst).
 
 The power comes from clock gating in the RTL: a patch on release 1.2's RTL
 (`eco/scheduler_lp.patch`) gates 3,792 registers that hold behind an
@@ -34,29 +35,31 @@ enable with 68 more clock gates, with scan_en on each gate's test enable.
 A lockstep run of both RTLs (`make lockstep`, in CI) and per-unit proofs
 (`make equivalence-lp`) show the ports unchanged. The flow gives each
 corner its own mode in the repairs, leaves out the setup repair's finish,
-which had upsized 14,341 cells for 0.9 ps, and repairs after global
-routing in a step of the part's own (flow/lowpower.mk).
+which had upsized 14,341 cells for 0.9 ps, repairs after global routing in
+a step of the part's own, and ends with a closing stage on the routed
+layout that mends the transitions and the hold margin that the repairs on
+global routes did not see (flow/lowpower.mk).
 
 Power figures are sign-off's on the bench run `+test=workload` with its
 default seed, 2,475 cycles at 1.25 ns, 100% of pins annotated, at the
 typical corner. SRAM power is an estimate from the typical-only model.
 
-| Figure | Release 1.2 (R14, at this level: M1) | Part (L7 at 8028760, whole sign-off run R20) | Limit or target |
+| Figure | Release 1.2 (R14, at this level: M1) | Part (C4 at 53d5230, whole sign-off run R22) | Limit or target |
 |---|---|---|---|
-| power_mw | 78.802 mW | 74.652 mW | at most 76.87 mW |
-| Standard-cell power | 19.309 mW | 15.158 mW | at most 17.38 mW |
-| Clock tree / register / other standard-cell power | 4.49 / 8.65 / 6.17 mW | 3.38 / 5.91 / 5.87 mW | |
+| power_mw | 78.802 mW | 74.695 mW | at most 76.87 mW |
+| Standard-cell power | 19.309 mW | 15.201 mW (-21.3%) | at most 17.38 mW |
+| Clock tree / register / other standard-cell power | 4.49 / 8.65 / 6.17 mW | 3.38 / 5.91 / 5.91 mW | |
 | Setup slack, SS, func / shift | +47.3 / +278.9 ps | +39.6 / +389.1 ps | >= 0, repaired to 10 ps |
-| Hold slack, FF / SS | +10.2 / +29.3 ps | +3.5 / +19.0 ps | >= 0, 10 ps kept: **missed at FF** |
-| Worst data transition, SS | 66.3 ps | 72.2 ps | **at most 70 ps: missed on one pin** |
-| Cell area | 9,636.3 um2 | 9,564.0 um2 | at most 9,636.3 um2 |
-| Placed / synthesized cells | 70,841 / 56,140 | 69,460 / 54,718 | |
-| Static IR drop, VDD | 1.64% | 1.62% | at most 2% |
+| Hold slack, FF / SS | +10.2 / +29.3 ps | +11.4 / +27.7 ps | >= 0, 10 ps kept |
+| Worst data transition, SS | 66.3 ps | 64.2 ps | at most 70 ps |
+| Cell area | 9,636.3 um2 | 9,595.1 um2 | at most 9,636.3 um2 |
+| Placed / synthesized cells | 70,841 / 56,140 | 69,995 / 54,718 | |
+| Static IR drop, VDD / VSS | 1.64% / 1.60% | 1.62% / 1.58% | at most 2% |
 | core_clk insertion delay, SS | 290.8 ps | 326.8 ps | at most 350 ps |
 | core_clk skew, SS / FF | 71.1 / 44.4 ps | 69.4 / 36.7 ps | at most 80 ps |
-| Worst clock transition, SS | 38.7 ps | 41.5 ps (layout figures) | **at most 40 ps: missed at one leaf buffer** |
-| Trunks on M5 to M7 / SLVT share | 96.7% / 3.9% | 93.9% / 2.9% | at least 90% / at most 32% |
-| Hold buffers | 2,986 | 3,207 | |
+| Worst clock transition, SS | 38.7 ps | 39.1 ps | at most 40 ps |
+| Trunks on M5 to M7 / SLVT share | 96.7% / 3.9% | 93.8% / 2.9% | at least 90% / at most 32% |
+| Hold buffers (not needed at sign-off's timing) | 2,986 | 3,730 (992) | |
 | Clock gates / gated registers | 46 / 4,099 | 114 / 7,891 | |
 
 ## Release 1.3: the 900 MHz speed grade
@@ -134,7 +137,9 @@ limits of the part with recovered power copied in), with an empty HOME and
 build folder, in 177 minutes on seven cores: SIGNOFF PASS at `scheduler`,
 `scheduler_eco1` and `scheduler_900`, with the DEFs equal to R14's and
 R17's. From 8028760 on, `make signoff` also builds and signs off the part
-with recovered power (`make signoff-lp`), which does not sign off yet.
+with recovered power (`make signoff-lp`). That part signs off from 53d5230
+on (run R22, its steps run by hand on the committed build), and release
+1.4's release run of all four levels in one call is still to be made.
 Each level also has a command of its own: `make signoff-eco` after a
 build of release 1.1, `make signoff-900` and `make signoff-lp`. At release
 1.2's commit `make signoff` rebuilds its two levels, and at 1.1's and
@@ -298,12 +303,14 @@ estimates.
 
 ## Status
 
-Release 1.4, the part with recovered power, is not signed off (see its
-section above and specification, section 21.9): its power, area and setup
-goals are met on run L7, while hold at FF (+3.5 ps, 141 ends under the
-10 ps margin, most from input ports) and one transition (72.2 ps) miss.
-The fix planned is a scripted ECO stage on the routed database timed with
-sign-off's extraction. The equivalence checker proves the part's changed
+Release 1.4, the part with recovered power, signs off at its level (run
+R22, on run C4's layout) with every limit and goal met and hold at FF
++11.4 ps, but is not released: the release run of all four levels in one
+clean `make signoff` has not been made and v1.4 is not tagged (see its
+section above and specification, section 21.9). 992 of the part's 3,730
+hold buffers are not needed at sign-off's timing, 285 of them from its
+closing stage, which keeps 2 ps over the margin in its own view. The
+equivalence checker proves the part's changed
 units but refutes the bank pipeline and the whole block, as expected for
 registers that now hold while idle, so their equality at the ports rests
 on the lockstep run.
