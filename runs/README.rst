@@ -809,6 +809,16 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - 0
      - 9,595
      - lowpower
+   * - R23
+     - make signoff-lp in a clean clone at 9bd15db, SIGNOFF PASS, DEF equal to C4's
+     - +39.6
+     - 0
+     - +11.4
+     - 0
+     - 69,995
+     - 0
+     - 9,595
+     - lowpower
 
 T1 and the grade's runs A to C give sign-off's slack (setup at SS in the
 func mode, hold at FF) at 1.111 ns; D gives the flow's final report, as

@@ -491,6 +491,24 @@ and the SLVT share (2.9%) are as on L7. The standard-cell power rose by
 0.043 mW, of which the 523 hold buffers take 0.039 mW (0.147 mW for
 all 3,730, make power-breakdown on C4's check run).
 
+C4's power by group, on the same workload (sign-off's power check of C4,
+make power-breakdown), in mW::
+
+    Group                                Cells  Internal  Switching  Leakage   Total
+    Clock tree buffers and gates           757    1.5118     1.8588   0.0081  3.3786
+    Register clock pins                   9788    4.2341     0.0000   0.0000  4.2341
+    Other register power                     0    1.1265     0.5087   0.0407  1.6759
+    Combinational logic                  44644    0.7694     0.7875   0.0579  1.6148
+    Repair buffers                       11076    1.2944     2.8404   0.0159  4.1508
+    Hold buffers                          3730    0.0877     0.0575   0.0016  0.1468
+    SRAMs, Liberty                           8   34.4518     0.0112   1.0312 35.4942
+    SRAMs, assumed by the configuration      0                                24.0000
+    Total                                70003   43.4757     6.0641   1.1554 74.6952
+
+By unit the ingress draws 0.38 mW, the banks and update queues 3.66 mW,
+the request matrix 1.42 mW, the matcher 1.47 mW, the egress 0.58 mW, the
+cell bus 6.40 mW, control and APB 0.34 mW and the clock trunk 0.95 mW.
+
 11. Hold buffers that sign-off shows unneeded
 =============================================
 
@@ -559,14 +577,30 @@ the difference is smaller. The 992 are mostly the smallest cells (525 of
 buffer is needed at SS alone. The four BUFx2 of the transition row pass
 hold without them, but 17 pins then reach up to 84.7 ps at SS.
 
-12. Not run or not checked
+12. R23: make signoff-lp in one call
+====================================
+
+R23 is make signoff-lp in a clean clone at 9bd15db, with an empty HOME and
+an empty build folder, on seven flow threads, in 88 minutes. It built
+release 1.1's layout and release 1.2's ECO for the frozen table, then the
+part from synthesis through the closing stage, and signed it off. Its
+closing stage's DEF equals C4's byte for byte, and the part's base layout
+equals L7's. The record check compared the figures that R22 wrote::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS scheduler_lp: 31 passed; not applicable: antenna, levels, faults
+
+The four-state run, the scan shift of 16 chains (9,788 flops), the layout
+figures in five sessions and the read-back of every view passed. .ci/run
+passed on a clean clone of 9bd15db with an empty HOME in 18.2 minutes.
+
+13. Not run or not checked
 ==========================
 
 Release 1.4's release run of all four levels in one make call was not
-started: after R22 too little of the session was left for its four hours.
-make signoff-lp was not run in one call from a clean clone; R21 and R22
-ran its steps by hand on the builds above. Power was measured only on
-routed layouts, not at placement or global routing.
+started: its four hours did not fit in what was left of the session after
+R22 and R23. Power was measured only on routed layouts, not at placement
+or global routing.
 
 The routed layout of C4 (runs/pictures/final-c4.png, drawn by
 flow/picture.tcl from its DEF):

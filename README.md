@@ -23,8 +23,9 @@ is the level `scheduler_lp` (signoff/scheduler_lp.toml): release 1.2's
 limits, the goal power_mw of at most 76.87 mW, and the level's own goals of
 at most 17.38 mW of standard cells and at most release 1.2's 9,636.3 um2
 of cell area. **It signs off** (run R22: SIGNOFF PASS, 30 passed, on the
-layout that the committed flow builds, run C4), with hold at FF +11.4 ps,
-over the flow's 10 ps margin. **Release 1.4 is not released yet**: its
+layout that the committed flow builds, run C4, and run R23: a clean `make
+signoff-lp` in a fresh clone, 31 passed, DEF equal to C4's), with hold at
+FF +11.4 ps, over the flow's 10 ps margin. **Release 1.4 is not released yet**: its
 release run, one clean `make signoff` of all four levels, has not been
 made, and v1.4 is not tagged. The runs are recorded in
 [runs/lowpower.rst](runs/lowpower.rst).
@@ -138,8 +139,9 @@ build folder, in 177 minutes on seven cores: SIGNOFF PASS at `scheduler`,
 `scheduler_eco1` and `scheduler_900`, with the DEFs equal to R14's and
 R17's. From 8028760 on, `make signoff` also builds and signs off the part
 with recovered power (`make signoff-lp`). That part signs off from 53d5230
-on (run R22, its steps run by hand on the committed build), and release
-1.4's release run of all four levels in one call is still to be made.
+on: run R23, a clean `make signoff-lp` in a fresh clone at 9bd15db, passed
+in 88 minutes. Release 1.4's release run of all four levels in one call is
+still to be made.
 Each level also has a command of its own: `make signoff-eco` after a
 build of release 1.1, `make signoff-900` and `make signoff-lp`. At release
 1.2's commit `make signoff` rebuilds its two levels, and at 1.1's and
