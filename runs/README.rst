@@ -168,6 +168,7 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - 0
      - +10.3
      - 798
+     - 78,366
      - not run
      - n/a
      - route-r5
@@ -177,6 +178,7 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - 0
      - +10.3
      - 665
+     - n/a
      - not run
      - n/a
      - route-r5
@@ -186,6 +188,7 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - n/a
      - n/a
      - 668
+     - n/a
      - not run
      - n/a
      - route-r5
@@ -195,6 +198,7 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - 0
      - +10.1
      - 668
+     - 78,435
      - not run
      - n/a
      - route-r5
@@ -204,16 +208,18 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - 0
      - +10.1
      - 668
+     - 78,435
      - 0
      - 10,383
      - route-r8
    * - R9
      - SIGNOFF PASS, --release on R8's build
      - +43.8
-     - 
-     - 
+     - 0
+     - +10.1
      - 668
-     - 
+     - 78,435
+     - 0
      - 10,383
      - route-r8
    * - R10
