@@ -6,46 +6,56 @@ Pontarlier-SCH scheduler: hand-off note
 ========
 
 ``scheduler`` is one flat ASAP7 block of 210.06 by 106.11 um with eight
-64x64 SRAM macros, delivered in two speed grades that the chip's floorplan
-takes alike.
+64x64 SRAM macros, delivered as three parts that the chip's floorplan
+takes alike: two at 800 MHz, of which release 1.4's draws less power, and
+a 900 MHz grade.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 16 28 28 28
 
    * - 
      - Release 1.2, 800 MHz
+     - Release 1.4, 800 MHz with recovered power
      - Release 1.3, 900 MHz grade
    * - Layout
      - Release 1.1's layout with the functional ECO of UNCORRECTABLE_QUEUE
        ("Pontarlier-SCH scheduler: specification", section 19)
+     - Release 1.2's RTL with clock gating of registers that hold behind
+       an enable, laid out in full with the part's repairs and closing
+       stage (specification, section 21)
      - Release 1.2's RTL laid out in full at 900 MHz (specification,
        section 20)
    * - Run, checkout
      - R14, 166b294
+     - C4 (built by make lp, 53d5230), signed off by R22 and by the
+       release run R24 at 4e69548
      - R17 (see the README for its checkout)
    * - Placed cells
      - 70,841
+     - 69,995
      - 70,895
+   * - Standard-cell power on the workload
+     - 19.31 mW
+     - 15.20 mW
+     - 21.68 mW (at 900 MHz)
    * - Views
      - views/
+     - views/scheduler_lp/
      - views/scheduler_900/
 
-A third part, the 800 MHz part with recovered power (level
-``scheduler_lp``, specification section 21), has its views in
-views/scheduler_lp/, written by make handoff from run C4 and compared by
-the rebuilt check of its sign-off run R22 (SIGNOFF PASS). Its abstract
-equals release 1.2's, its standard-cell power on the workload is
-15.20 mW against release 1.2's 19.31 mW, and its hold at FF is +11.4 ps.
-Its release run, one make signoff of all four levels, has not been made,
-so release 1.2 stays the 800 MHz part to integrate until release 1.4 is
-tagged.
+Release 1.4's part takes release 1.2's place as the 800 MHz part to
+integrate: the same function cycle for cycle at the ports with scan_en
+low, the same pins, pin order, outline, grid and abstract, with its own
+Liberty models, netlist, SPEF, clock arrivals and scan chains. Release 1.2
+stays in views/ for chips already built on it.
 
-The views below are built by ``make handoff`` (release 1.2) and ``make
-signoff-900`` (the 900 MHz grade) from each routed layout, and the
-committed ones equal them, as sign-off's rebuilt check of each level
-showed. Both grades have the same outline, pins, pin order and power grid,
-and their abstracts (LEF) are equal. The Liberty models, the netlist, the
+The views below are built by ``make handoff`` (release 1.2), ``make
+signoff-lp`` (release 1.4's part) and ``make signoff-900`` (the 900 MHz
+grade) from each routed layout, and the committed ones equal them, as
+sign-off's rebuilt check of each level showed. The three parts have the
+same outline, pins, pin order and power grid, and their abstracts (LEF)
+are equal. The Liberty models, the netlist, the
 SPEF, the SDC's reference pins and the GDS differ. Release 1.1 (tag v1.1,
 runs R12 and R13) and release 1.0 (tag v1.0) have their views in their
 tags.
@@ -77,59 +87,52 @@ tags.
 2. Measured figures
 ===================
 
-The figures below come from the project's layout figures on each grade's
+The figures below come from the project's layout figures on each part's
 routed layout and from sign-off's report of its level: run R14 for release
-1.2 (core_clk at 1.25 ns) and run R17 for the 900 MHz grade (1.111 ns).
+1.2 and run R23 for release 1.4's part (layout C4; core_clk at 1.25 ns),
+and run R17 for the 900 MHz grade (1.111 ns). Slack is given as func /
+shift.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 34 22 22 22
 
    * - Figure
-     - 800 MHz func
-     - 800 MHz shift
-     - 900 MHz func
-     - 900 MHz shift
+     - Release 1.2, 800 MHz
+     - Release 1.4, 800 MHz
+     - 900 MHz grade
    * - Setup slack at SS, derated
-     - +47.3 ps
-     - +278.9 ps
-     - +52.5 ps
-     - +279.4 ps
+     - +47.3 / +278.9 ps
+     - +39.6 / +389.1 ps
+     - +52.5 / +279.4 ps
    * - Hold slack at SS, derated
-     - +29.3 ps
-     - +29.3 ps
-     - +28.2 ps
-     - +28.2 ps
+     - +29.3 / +29.3 ps
+     - +27.7 / +27.7 ps
+     - +28.2 / +28.2 ps
    * - Hold slack at FF, derated
-     - +10.0 ps
-     - +10.0 ps
-     - +8.8 ps
-     - +8.8 ps
+     - +10.0 / +10.0 ps
+     - +11.4 / +11.4 ps
+     - +8.8 / +8.8 ps
    * - Worst transition, data, at SS (limit 70 ps)
      - 66.3 ps
-     - 66.3 ps
-     - 67.4 ps
+     - 64.2 ps
      - 67.4 ps
    * - Worst transition, clock, at SS (limit 40 ps)
      - 38.7 ps
-     - 38.7 ps
-     - 37.9 ps
+     - 39.1 ps
      - 37.9 ps
    * - Clock trunk length on M5 to M7 (at least 90%)
      - 96.7% of 5,553 um
-     -
+     - 93.8% of 6,617 um
      - 95.6% of 5,372 um
-     -
    * - core_clk insertion and skew at SS
      - 290.8 ps, 71.1 ps
-     -
+     - 326.8 ps, 69.4 ps
      - 299.5 ps, 76.7 ps
-     -
    * - Static IR drop, VDD and VSS
      - 1.64%, 1.60%
-     -
+     - 1.62%, 1.58%
      - 1.84%, 1.80%
-     -
 
 3. Outline, pins and supply
 ===========================
@@ -157,10 +160,20 @@ out the scan_out bounds that the SDC sets with exceptions. The DRC deck is
 sampled on 49 of 242 windows, and LVS traces the metal only, because the
 kit has no device extraction for the cells. Five compare points of
 sign-off's RTL comparison (the parity error sum) rest on random runs. The
-hold margin at FF is the flow's 10 ps (10.0 ps) in release 1.2. In the
+hold margin at FF is the flow's 10 ps (10.0 ps) in release 1.2, and
+11.4 ps in release 1.4's part, whose closing stage repairs to 12 ps in its
+own timing of the routed layout. In the
 900 MHz grade the worst hold at FF, 8.8 ps in the layout figures and 8.3 ps
 in sign-off's report, is the APB input apb_paddr[4] into the bridge, under
 the flow's 10 ps and over the limit. The
-read-back of the models times both sides with core_clk at 1.25 ns in both
-grades. It compares the model with flat timing on the same clock, which
+read-back of the models times both sides with core_clk at 1.25 ns in all
+three parts. It compares the model with flat timing on the same clock, which
 the period does not enter, but its slack figures are not those of 900 MHz.
+
+Each Liberty model is written by ``make handoff`` in a session of its own,
+with only its corner's libraries and parasitics loaded, so that the FF
+model does not take the SS corner's delays, which would hide hold misses
+at the chip's level. In the committed models of all three parts, the
+smallest rising clock-to-output delay of every output at FF is 0.52 to
+0.58 of the same arc's at SS (for grant_data[0] of release 1.4's part,
+210.3 ps against 378.5 ps), as a read of the Liberty files showed.

@@ -11,15 +11,19 @@ the cell crossbar to the east. Its behaviour at the ports is specified in
 "Pontarlier-SCH scheduler: ports and registers", and its structure in
 "Pontarlier-SCH scheduler: specification".
 
-The block comes in two speed grades, release 1.2 at 800 MHz and the grade
-of release 1.3 at 900 MHz ("Pontarlier-SCH scheduler: specification",
-section 20). To the chip they are the same block: the same function,
-outline, pins, pin order, abstract and power grid, so the chip's floorplan
-takes either. Their timing views, clock arrivals and netlists differ.
+The block comes in three parts: release 1.4's 800 MHz part with recovered
+power ("Pontarlier-SCH scheduler: specification", section 21), which takes
+release 1.2's place at 800 MHz, release 1.2 itself, and the grade of
+release 1.3 at 900 MHz (specification, section 20). To the chip they are
+the same block: the same function at the ports, outline, pins, pin order,
+abstract and power grid, so the chip's floorplan takes any of them. Their
+timing views, clock arrivals, scan chains and netlists differ. Release
+1.4's part has release 1.2's clocks, resets and port timing, and equals
+release 1.2 cycle for cycle at the ports while scan_en is low.
 
 The block is delivered with the views listed below, built by ``make
-handoff`` (views/ for release 1.2, views/scheduler_900/ for the 900 MHz
-grade). "Pontarlier-SCH scheduler: hand-off note" gives their runs and
+handoff`` (views/scheduler_lp/ for release 1.4's part, views/ for release
+1.2, views/scheduler_900/ for the 900 MHz grade). "Pontarlier-SCH scheduler: hand-off note" gives their runs and
 the measured figures.
 
 .. list-table::
@@ -40,12 +44,6 @@ the measured figures.
      - Extracted parasitics
    * - SDC
      - Constraints of the func and shift modes, with the derates
-
-The 800 MHz part with recovered power (views/scheduler_lp/, specification
-section 21) has release 1.2's clocks, resets, port timing, outline, pins
-and grid, and draws less power. It signs off at its level (run R22), but
-its release run has not been made (see the README), so release 1.2 stays
-the 800 MHz part to integrate until release 1.4 is tagged.
 
 2. Clocks
 =========
@@ -73,31 +71,41 @@ south edge.
 Both clocks must run while either reset is asserted. The insertion delay of
 each clock inside the block is at most 350 ps, with at most 80 ps of skew.
 The measured arrivals at the registers, with the derates, are listed below
-(layout figures of run R14 for release 1.2, of run R17 for the 900 MHz
-grade). The chip clock tree is balanced to the grade that it takes.
+(layout figures of run R14 for release 1.2, of run R23 for release 1.4's
+part, of run R17 for the 900 MHz grade). The chip clock tree is balanced
+to the part that it takes: release 1.4's core_clk arrivals are 36 to
+38 ps later than release 1.2's at SS, and 15 to 22 ps later at FF.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 20 30 30
 
    * - Clock
-     - Grade
+     - Part
      - SS
      - FF
    * - core_clk
-     - 800 MHz
+     - Release 1.4, 800 MHz
+     - 257.4 to 326.8 ps, 9,720 sinks
+     - 147.4 to 184.1 ps
+   * - core_clk
+     - Release 1.2, 800 MHz
      - 219.6 to 290.8 ps, 9,720 sinks
      - 125.1 to 169.5 ps
    * - core_clk
-     - 900 MHz
+     - 900 MHz grade
      - 222.8 to 299.5 ps, 9,720 sinks
      - 126.7 to 171.2 ps
    * - apb_clk
-     - 800 MHz
+     - Release 1.4, 800 MHz
+     - 71.0 to 72.3 ps, 84 sinks
+     - 39.2 to 40.6 ps
+   * - apb_clk
+     - Release 1.2, 800 MHz
      - 72.9 to 75.7 ps, 84 sinks
      - 40.0 to 42.6 ps
    * - apb_clk
-     - 900 MHz
+     - 900 MHz grade
      - 75.0 to 76.3 ps, 84 sinks
      - 41.0 to 43.2 ps
 
@@ -123,8 +131,8 @@ the effect of each reset are listed below.
      - Minimum low time
      - Effect
    * - core_rst_n
-     - 80 ns (64 core_clk at 800 MHz, 8 apb_clk), which serves both
-       grades; the 900 MHz grade needs 64 core_clk (71.1 ns)
+     - 80 ns (64 core_clk at 800 MHz, 8 apb_clk), which serves every
+       part; the 900 MHz grade needs 64 core_clk (71.1 ns)
      - Clears every core_clk register that has a reset. req_ready is low
        from the first cycle in which the core domain is in reset, and
        grant_valid, grant_data and cell_bus_out are 0 from the next. APB
@@ -198,7 +206,7 @@ it. Every port is timed with a BUFx2_ASAP7_75t_L driver and a 5 fF load.
      - 4 ns
      - core_clk, chain 15 on apb_clk, shift mode
 
-The budgets are the same in nanoseconds in both grades, so the neighbours'
+The budgets are the same in nanoseconds in every part, so the neighbours'
 clock-to-output and wire delays need not shrink with the 900 MHz clock.
 
 Every request, grant, credit and cell bus port is registered inside the
@@ -363,6 +371,11 @@ inverted output.
      - apb_clk
      - 84
      - scan_in[15], scan_out[15]
+
+Release 1.4's part has its own chains, stitched by location in its own
+layout (run R23's netlist): chains 0 to 13 hold 647 flops, chain 14 holds
+646 and chain 15, on apb_clk, 84, with the same ports. The scan shift run
+of that netlist passed on all 16 chains.
 
 scan_en is timed in the shift mode from its port with a 4 ns budget on
 each clock. Clock gates take scan_en on their test enable, so every flop

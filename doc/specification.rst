@@ -2653,9 +2653,9 @@ handoff-check.
 21.9 Open items
 ---------------
 
-The part signs off at its level (run R22). Release 1.4's release run, one
-make signoff of all four levels in a clean clone, has not been made, so
-the part is not released. Power was measured on routed layouts only, not
+The part signs off at its level (run R22), and release 1.4's release run
+R24, one make signoff of all four levels in a clean clone, passed at
+every level. Power was measured on routed layouts only, not
 at placement or global routing. The closing stage keeps 2 ps over the
 flow's hold margin in its own view, and 285 of its 523 hold buffers are
 not needed at sign-off's timing: the difference between the stage's

@@ -825,6 +825,16 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - 0
      - 9,595
      - lowpower
+   * - R24
+     - release run of release 1.4: make signoff of all four levels in a clean clone at 4e69548, SIGNOFF PASS at each, DEFs equal to R23's and C4's
+     - +39.6
+     - 0
+     - +11.4
+     - 0
+     - 69,995
+     - 0
+     - 9,595
+     - lowpower
 
 T1 and the grade's runs A to C give sign-off's slack (setup at SS in the
 func mode, hold at FF) at 1.111 ns; D gives the flow's final report, as

@@ -594,13 +594,63 @@ The four-state run, the scan shift of 16 chains (9,788 flops), the layout
 figures in five sessions and the read-back of every view passed. .ci/run
 passed on a clean clone of 9bd15db with an empty HOME in 18.2 minutes.
 
-13. Not run or not checked
+13. R24: the release run of release 1.4
+=======================================
+
+R24 is make signoff in a clean clone at 4e69548, with an empty HOME and an
+empty build folder, on seven flow threads, in 232 minutes (01:42 to 05:34
+UTC on 25 December). It built and signed off release 1.1's layout, release
+1.2's ECO, the 900 MHz grade and the part with recovered power in one make
+call::
+
+    SIGNOFF PASS scheduler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS scheduler_eco1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS scheduler_900: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS scheduler_lp: 31 passed; not applicable: antenna, levels, faults
+
+The record check compared 18 figures at each released level and 19 at
+scheduler_lp with runs/signoff.csv. At scheduler_eco1, scheduler_900 and
+scheduler_lp the rebuilt check passed 7 of 7 items, comparing the
+committed views with those that the run built. On each level the
+four-state run, the scan shift of 16 chains, the layout figures in five
+sessions and the read-back of every view passed. The DEFs compare byte for
+byte as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Level
+     - DEF md5
+     - Equal to
+   * - scheduler
+     - 02fbcb8e3c10e8945b8082bb3c3b3da6
+     - R23's
+   * - scheduler_eco1
+     - 65c0bea70f693248e629ed8e8a9c265c
+     - R23's
+   * - scheduler_900
+     - c2a72e90bc0eed56db3d188c2f3184fa
+     - the working build's of the grade
+   * - scheduler_lp, before the closing stage
+     - 0ea9a73376b11f4ac9d717e226bec39e
+     - L7's and R23's
+   * - scheduler_lp
+     - 96d4406529417d0b1f883a559b68d04e
+     - C4's and R23's
+
+Sign-off's figures at scheduler_lp equal R22's: power_mw 74.695 mW, of
+which 15.201 mW standard cells, setup +39.6 ps (SS func), hold +11.35 ps
+(FF) and +27.7 ps (SS), IR drop 1.62%, 69,995 placed cells and
+9,595.1 um2. The released levels read as recorded: setup +47.2, +47.3 and
++52.5 ps, hold at FF +10.2, +10.2 and +8.3 ps, power_mw 78.732, 78.802 and
+88.455 mW for scheduler, scheduler_eco1 and scheduler_900.
+
+14. Not run or not checked
 ==========================
 
-Release 1.4's release run of all four levels in one make call was not
-started: its four hours did not fit in what was left of the session after
-R22 and R23. Power was measured only on routed layouts, not at placement
-or global routing.
+Power was measured only on routed layouts, not at placement or global
+routing.
 
 The routed layout of C4 (runs/pictures/final-c4.png, drawn by
 flow/picture.tcl from its DEF):

@@ -11,9 +11,9 @@ credit, and each match leaves as a grant. A 576-bit cell bus crosses the
 block in exactly two cycles, and an APB port on its own clock holds control
 and status.
 
-![Routed layout of the 900 MHz grade, run R17](runs/pictures/final-r17-small.png)
+![Routed layout of release 1.4's part with recovered power, run C4](runs/pictures/final-c4-small.png)
 
-## Release 1.4, in progress: the 800 MHz part with recovered power
+## Release 1.4: the 800 MHz part with recovered power
 
 The part with recovered power is the 800 MHz part with its standard-cell
 power on the sustained workload 10% under release 1.2's, with the same
@@ -22,13 +22,18 @@ the same outline and the same power grid (specification, section 21). It
 is the level `scheduler_lp` (signoff/scheduler_lp.toml): release 1.2's
 limits, the goal power_mw of at most 76.87 mW, and the level's own goals of
 at most 17.38 mW of standard cells and at most release 1.2's 9,636.3 um2
-of cell area. **It signs off** (run R22: SIGNOFF PASS, 30 passed, on the
+of cell area. It signs off (run R22: SIGNOFF PASS, 30 passed, on the
 layout that the committed flow builds, run C4, and run R23: a clean `make
 signoff-lp` in a fresh clone, 31 passed, DEF equal to C4's), with hold at
-FF +11.4 ps, over the flow's 10 ps margin. **Release 1.4 is not released yet**: its
-release run, one clean `make signoff` of all four levels, has not been
-made, and v1.4 is not tagged. The runs are recorded in
-[runs/lowpower.rst](runs/lowpower.rst).
+FF +11.4 ps, over the flow's 10 ps margin. **Release 1.4 is released**:
+its release run R24, one clean `make signoff` of all four levels at
+4e69548 in a fresh clone with an empty HOME and build folder, ended in
+SIGNOFF PASS at `scheduler`, `scheduler_eco1`, `scheduler_900` and
+`scheduler_lp` in 232 minutes, with the part's DEF equal to C4's and
+every level's figures compared with the recorded ones. It is tagged v1.4. The runs
+are recorded in [runs/lowpower.rst](runs/lowpower.rst). Release 1.4's
+part takes release 1.2's place as the 800 MHz part to integrate (hand-off
+note, section 1).
 
 The power comes from clock gating in the RTL: a patch on release 1.2's RTL
 (`eco/scheduler_lp.patch`) gates 3,792 registers that hold behind an
@@ -118,6 +123,7 @@ with every clone, so the commit is the reference.
 
 | Release | Tag | Commit | Runs | What it is |
 |---|---|---|---|---|
+| 1.4 | v1.4 | 4e69548 (signed off by R24; the tag adds its run records) | C4, R22, R23, R24 | the 800 MHz part with recovered power, beside releases 1.2 and 1.3 |
 | 1.3 | v1.3 | 63acfeb019c5 (signed off by R18; the tag adds its run records) | R17, R18 | the 900 MHz grade beside release 1.2 |
 | 1.2 | v1.2 | c1a4290758a5 | R14, R15 (R16 rebuilt it) | UNCORRECTABLE_QUEUE by ECO on release 1.1 |
 | 1.1 | v1.1 | dceed6bc9c9f | R12, R13 | release 1.0 with fewer cells |
@@ -130,22 +136,27 @@ empty build folder:
     git checkout COMMIT
     make signoff
 
-At release 1.3's commit (and at main's head until release 1.4)
-`make signoff` rebuilds and signs off all three released levels in turn,
-each with the project's checks and the read-back of its views. Run R19 did
-so as one make call in a clean clone at 2697124 (release 1.3 with the
-limits of the part with recovered power copied in), with an empty HOME and
-build folder, in 177 minutes on seven cores: SIGNOFF PASS at `scheduler`,
-`scheduler_eco1` and `scheduler_900`, with the DEFs equal to R14's and
-R17's. From 8028760 on, `make signoff` also builds and signs off the part
-with recovered power (`make signoff-lp`). That part signs off from 53d5230
-on: run R23, a clean `make signoff-lp` in a fresh clone at 9bd15db, passed
-in 88 minutes. Release 1.4's release run of all four levels in one call is
-still to be made.
-Each level also has a command of its own: `make signoff-eco` after a
-build of release 1.1, `make signoff-900` and `make signoff-lp`. At release
-1.2's commit `make signoff` rebuilds its two levels, and at 1.1's and
-1.0's that release alone.
+At release 1.4's commit `make signoff` rebuilds and signs off all four
+levels in turn, each with the project's checks and the read-back of its
+views: `scheduler` (release 1.1's layout), `scheduler_eco1` (release 1.2),
+`scheduler_900` (release 1.3) and `scheduler_lp` (release 1.4). Run R24
+did so as one make call in a clean clone at 4e69548, with an empty HOME
+and build folder, in 232 minutes on seven flow threads: SIGNOFF PASS
+at all four levels, with the DEFs of release 1.1's layout and release
+1.2's ECO equal to R23's and the part's equal to C4's, and the recorded
+figures of each level compared (run records, low-power part, section 13).
+Each level also has a command of its own, run in a clean clone:
+
+| Level | Release | Command |
+|---|---|---|
+| `scheduler` | 1.1 (the ECO's base) | `make signoff`, which goes on to the other three |
+| `scheduler_eco1` | 1.2 | `make signoff-eco`, after `make gds` has built release 1.1 |
+| `scheduler_900` | 1.3 | `make signoff-900` |
+| `scheduler_lp` | 1.4 | `make signoff-lp` |
+
+At release 1.3's commit `make signoff` rebuilds its three levels (run R19,
+177 minutes), at release 1.2's its two levels, and at 1.1's and 1.0's
+that release alone.
 
 ## Release 1.2
 
@@ -305,11 +316,12 @@ estimates.
 
 ## Status
 
-Release 1.4, the part with recovered power, signs off at its level (run
-R22, on run C4's layout) with every limit and goal met and hold at FF
-+11.4 ps, but is not released: the release run of all four levels in one
-clean `make signoff` has not been made and v1.4 is not tagged (see its
-section above and specification, section 21.9). 992 of the part's 3,730
+Release 1.4, the part with recovered power, is released (commit 4e69548, tag
+v1.4): it signs off at its level (run R22, on run C4's
+layout) with every limit and goal met and hold at FF +11.4 ps, and its
+release run R24, one clean `make signoff` of all four levels, ended in
+SIGNOFF PASS at every level (see its section above and specification,
+section 21.9). 992 of the part's 3,730
 hold buffers are not needed at sign-off's timing, 285 of them from its
 closing stage, which keeps 2 ps over the margin in its own view. The
 equivalence checker proves the part's changed
