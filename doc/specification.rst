@@ -2493,7 +2493,10 @@ settings of its own passed on its targets only.
    data pins over 66.5 ps. Later rounds repair hold 2 ps past the flow's
    margin, the largest difference between the stage's timing and
    sign-off's that was measured (run C2). Each round places only new and
-   resized cells and routes only their nets.
+   resized cells and routes only their nets. The stage writes no database
+   where its final result misses: violations left by its last detailed
+   route, setup under 0 or a hold end under the flow's 10 ps in any scene,
+   or a pin over its transition limit (runs K1 to K3).
 
 The released levels keep their builds. REPAIR_MODES_TCL defaults to
 flow/modes.tcl, and the 900 MHz grade's tree stage rebuilt with the
@@ -2662,6 +2665,13 @@ not needed at sign-off's timing: the difference between the stage's
 extraction and sign-off's is not constant over the ends, and removing
 buffers by sign-off's timing leaves ends at exactly 10 ps that any later
 routing can move by about 1 ps.
+
+The closing stage's end check was seen to fail on one bad input, a port's
+pin blocked after its wires were taken off (run K3: 761 routing violations
+and three clock pins over the limit). Its setup, hold and data transition
+parts, and its stop on a scene without paths, have not been given a bad
+input. The same input without the blockage needs no stop: the stage routed
+the net again (run K1).
 
 Three weaknesses of the clock gating were found by reading it and are
 listed here. The new gates of the ingress, the S1 and S2 stages and the

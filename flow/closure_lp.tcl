@@ -113,9 +113,13 @@ proc hold_ends_under {scene margin} {
 proc report_figures {label} {
   puts "Closure: figures $label, ps"
   puts [format "Closure: %-12s %10s %10s %16s" Scene Setup Hold "Hold ends < 10"]
+  set ::figures [dict create]
   foreach scene {func_slow func_fast shift_slow shift_fast} {
-    puts [format "Closure: %-12s %10.2f %10.2f %16d" $scene [worst_slack $scene max] [worst_slack $scene min] \
-            [hold_ends_under $scene $::env(HOLD_SLACK_MARGIN)]]
+    set setup [worst_slack $scene max]
+    set hold  [worst_slack $scene min]
+    set ends  [hold_ends_under $scene $::env(HOLD_SLACK_MARGIN)]
+    puts [format "Closure: %-12s %10.2f %10.2f %16d" $scene $setup $hold $ends]
+    dict set ::figures $scene [list $setup $hold $ends]
   }
   set worst(data)  0.0
   set worst(clock) 0.0
@@ -146,6 +150,7 @@ proc report_figures {label} {
   foreach kind {data clock} {
     puts [format "Closure: worst %s transition %.1f ps at %s, %d pins over the limit" \
             $kind $worst($kind) $where($kind) $over($kind)]
+    dict set ::figures over_$kind $over($kind)
   }
   set cells 0
   set area 0.0
@@ -371,6 +376,42 @@ if {![design_is_routed]} {
 # Figures of the routed result with every net extracted
 extract_parasitics -for_timing
 report_figures "final, extracted"
+
+# The stage writes no database where its result misses: violations left by
+# the last detailed route, setup under 0 or a hold end under the flow's
+# margin in any scene, or a pin over its transition limit. Sign-off would
+# find each of these too; here they stop the build at the stage that made
+# them. A route blocked over one port's pin ended with 761 violations and
+# three clock pins at up to 63.5 ps, and the stage had written its database
+# (make lp-closure-case).
+set problems {}
+set drc_report $reports/5_closure_drc.rpt
+if {![file exists $drc_report]} {
+  error "Closure: the detailed route wrote no report $drc_report"
+}
+set channel [open $drc_report r]
+set violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+if {$violations > 0} {
+  lappend problems "$violations routing violations ($drc_report)"
+}
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+  lassign [dict get $::figures $scene] setup hold ends
+  if {$setup < 0.0} {
+    lappend problems [format "setup %.2f ps in %s" $setup $scene]
+  }
+  if {$ends > 0} {
+    lappend problems "$ends hold ends under $::env(HOLD_SLACK_MARGIN) ps in $scene"
+  }
+}
+foreach kind {data clock} {
+  if {[dict get $::figures over_$kind] > 0} {
+    lappend problems "[dict get $::figures over_$kind] $kind pins over the transition limit"
+  }
+}
+if {[llength $problems] > 0} {
+  error "Closure: the result misses: [join $problems {; }]"
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -132,3 +132,38 @@ LP_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 early-lp: lp-sources
 	$(MAKE) ci-flow $(LP_VARS)
 	$(SIGNOFF) run $(LP_CONFIG) --early $(LP_RESULTS)/3_3_place_gp.odb.def --out build/signoff/early_lp
+
+# ----------------------------------------------------------------------------
+# The closing stage on a bad input
+# ----------------------------------------------------------------------------
+
+# The stage stops with an error, and writes no database, where its result
+# misses (flow/closure_lp.tcl). closure-case gives it the part's routed
+# layout with the wires of one output port's net taken off and every routing
+# layer blocked over that port's pin, and passes only if the stage stops
+# with that error. It runs as a stage variant of its own and leaves the
+# part's results as they are.
+CLOSURE_CASE_NAME    = closure_case
+CLOSURE_CASE_RESULTS = $(FLOW_WORK)/results/asap7/scheduler/$(CLOSURE_CASE_NAME)
+CLOSURE_CASE_LOGS    = $(FLOW_WORK)/logs/asap7/scheduler/$(CLOSURE_CASE_NAME)
+CLOSURE_CASE_NET    ?= cell_bus_out[100]
+
+.PHONY: closure-case lp-closure-case
+lp-closure-case: lp-sources
+	$(MAKE) closure-case $(LP_VARS)
+
+closure-case: $(FLOW_RESULTS)/6_final.gds
+	rm -rf $(CLOSURE_CASE_RESULTS) $(CLOSURE_CASE_LOGS)
+	mkdir -p $(CLOSURE_CASE_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.sdc $(CLOSURE_CASE_RESULTS)/6_0_base.sdc
+	CLOSURE_CASE_SOURCE=$(FLOW_RESULTS)/6_final.odb CLOSURE_CASE_NET='$(CLOSURE_CASE_NET)' \
+	  $(FLOW_MAKE) FLOW_VARIANT=$(CLOSURE_CASE_NAME) RUN_SCRIPT=$(PROJECT_DIR)/flow/closure_case.tcl \
+	  RUN_LOG_NAME_STEM=5_closure_case_input run > /dev/null
+	@if $(FLOW_MAKE) FLOW_VARIANT=$(CLOSURE_CASE_NAME) RUN_SCRIPT=$(PROJECT_DIR)/flow/closure_lp.tcl \
+	    RUN_LOG_NAME_STEM=5_closure run > /dev/null 2>&1; then \
+	  echo "closure-case: FAIL, the stage ended without an error on a layout with a blocked pin"; exit 1; fi
+	@if ! grep -q 'Closure: the result misses' $(CLOSURE_CASE_LOGS)/5_closure.log; then \
+	  grep -E '^(Error|\[ERROR)' $(CLOSURE_CASE_LOGS)/5_closure.log | head -3; \
+	  echo "closure-case: FAIL, the stage stopped for another reason ($(CLOSURE_CASE_LOGS)/5_closure.log)"; exit 1; fi
+	@grep -o 'Closure: the result misses.*' $(CLOSURE_CASE_LOGS)/5_closure.log | head -1
+	@echo "closure-case: PASS, the stage stopped on the blocked pin of $(CLOSURE_CASE_NET)"

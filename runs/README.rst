@@ -835,6 +835,36 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - 0
      - 9,595
      - lowpower
+   * - K1
+     - closing stage on R23's base layout with one port's wires taken off: routed again, figures met, database written
+     - +33.3 (stage)
+     - 0
+     - +12.0 (stage)
+     - n/a
+     - n/a
+     - 0
+     - 9,594
+     - lowpower
+   * - K2
+     - K1 with every layer blocked over the pin: database written with 761 routing violations and 3 clock pins over 40 ps
+     - +33.3 (stage)
+     - 0
+     - +12.0 (stage)
+     - n/a
+     - n/a
+     - 761
+     - 9,594
+     - lowpower
+   * - K3
+     - the stage with its end check: base layout rebuilt to C4's DEF; on K2's input it stops without a database
+     - +33.3 (stage)
+     - 0
+     - +12.0 (stage)
+     - n/a
+     - 69,995
+     - 0
+     - 9,595
+     - lowpower
 
 T1 and the grade's runs A to C give sign-off's slack (setup at SS in the
 func mode, hold at FF) at 1.111 ns; D gives the flow's final report, as

@@ -646,7 +646,55 @@ which 15.201 mW standard cells, setup +39.6 ps (SS func), hold +11.35 ps
 +52.5 ps, hold at FF +10.2, +10.2 and +8.3 ps, power_mw 78.732, 78.802 and
 88.455 mW for scheduler, scheduler_eco1 and scheduler_900.
 
-14. Not run or not checked
+14. K1 to K3: the closing stage on a bad input
+===============================================
+
+The closing stage had two stops of its own, a scene without paths and
+unrouted nets at its end, and neither had been seen to fail. K1 to K3 ran
+the stage on bad inputs made by flow/closure_case.tcl from R23's routed base
+layout of the part, in R23's clone and build folder with the changed files
+copied in, as the stage variant closure_case (make lp-closure-case).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Run
+     - Input and stage
+     - Result
+   * - K1
+     - The wires of the output port net cell_bus_out[100] taken off; the
+       committed stage; four threads
+     - The stage routed the net again and ended with C4's figures (hold at
+       FF +12.03 ps in its own timing, no pin over a limit) and wrote its
+       database, as it should: this input needs no stop
+   * - K2
+     - K1's input with every routing layer blocked over that port's pin,
+       2 um round it; the committed stage; four threads
+     - The stage ended without an error and wrote its database, with 761
+       routing violations left by its last detailed route (corner spacing
+       among the cell_bus_out nets at the east edge), 22 nets touching
+       others' metal in its extractions and three clock pins at up to
+       63.5 ps (limit 40 ps): its check for unrouted nets passed
+   * - K3
+     - The stage with the end check below, seven threads: first on the
+       part's own base layout, then on K2's input
+     - On the base layout, the DEF equals C4's byte for byte (md5
+       96d4406529417d0b1f883a559b68d04e). On K2's input the stage stopped
+       without a database: ``Closure: the result misses: 761 routing
+       violations (...); 3 clock pins over the transition limit``, and
+       make lp-closure-case passed
+
+The stage now writes no database where the last detailed route left
+violations (counted in its report), setup is under 0 or a hold end under
+the flow's 10 ps margin in any scene, or a data or clock pin is over its
+transition limit, each on the extraction of the final result. Sign-off
+would have failed K2's layout on its drc and electrical items; the stage
+now stops first. Only the routing and clock transition parts of the check
+were seen to fail (K3); its setup, hold and data transition parts, and the
+stop on a scene without paths, have not been given a bad input.
+
+15. Not run or not checked
 ==========================
 
 Power was measured only on routed layouts, not at placement or global

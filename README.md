@@ -384,7 +384,11 @@ alone. `make g900` lays out the 900 MHz grade in build/flow900, and `make
 signoff-900` rebuilds and signs off that grade alone, with its views,
 project checks and read-back. `make lp` and `make signoff-lp` do the same
 for the part with recovered power in build/flowlp, and `make lp-corners`
-reports its slack for each mode at each corner.
+reports its slack for each mode at each corner. `make lp-closure-case`
+gives the part's closing stage a bad input (its routed layout with one
+port's wires taken off and every layer blocked over the pin) and passes
+only if the stage stops without writing a database; it runs outside CI,
+since it needs the routed layout.
 `make model` runs the ordering models (outside CI). `make power-breakdown
 POWER_RUN=<sign-off run folder>` writes the run's power by group, unit and
 component to build/power/<run folder name>, with register power split into
