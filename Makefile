@@ -45,6 +45,7 @@ help:
 	@echo "make lp          the low-power part: release 1.2's RTL laid out at 800 MHz for power"
 	@echo "make signoff-lp  the low-power part from a clean build, its views and its sign-off"
 	@echo "make lp-closure-case  the low-power part's closing stage on a bad input, which must stop it"
+	@echo "make lp-closure-cases the same and one bad input for each other part of the stage's end check"
 	@echo "make signoff     every level from a clean build to GDS: release 1.1, the ECO, the 900 MHz grade, the low-power part"
 	@echo "make record      as make signoff, and record its figures in runs/signoff.csv"
 

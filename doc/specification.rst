@@ -2496,7 +2496,8 @@ settings of its own passed on its targets only.
    resized cells and routes only their nets. The stage writes no database
    where its final result misses: violations left by its last detailed
    route, setup under 0 or a hold end under the flow's 10 ps in any scene,
-   or a pin over its transition limit (runs K1 to K3).
+   or a pin over its transition limit (runs K1 to K3). Each part of that
+   check stops the stage on a bad input of its own (runs K3 to K8).
 
 The released levels keep their builds. REPAIR_MODES_TCL defaults to
 flow/modes.tcl, and the 900 MHz grade's tree stage rebuilt with the
@@ -2666,12 +2667,15 @@ extraction and sign-off's is not constant over the ends, and removing
 buffers by sign-off's timing leaves ends at exactly 10 ps that any later
 routing can move by about 1 ps.
 
-The closing stage's end check was seen to fail on one bad input, a port's
-pin blocked after its wires were taken off (run K3: 761 routing violations
-and three clock pins over the limit). Its setup, hold and data transition
-parts, and its stop on a scene without paths, have not been given a bad
-input. The same input without the blockage needs no stop: the stage routed
-the net again (run K1).
+The closing stage's end check was seen to fail on a port's pin blocked
+after its wires were taken off (run K3: 761 routing violations and three
+clock pins over the limit), and its setup, hold and data transition parts
+and its stop on a scene without paths each on a bad input of its own (runs
+K4 to K8). The same input without the blockage needs no stop: the stage
+routed the net again (run K1). The stop on a scene without paths guards
+the stage's input rather than its result, and the transition part reads
+cell input pins only, so the output ports' transitions are judged by
+sign-off's electrical check alone.
 
 Three weaknesses of the clock gating were found by reading it and are
 listed here. The new gates of the ingress, the S1 and S2 stages and the

@@ -134,15 +134,18 @@ early-lp: lp-sources
 	$(SIGNOFF) run $(LP_CONFIG) --early $(LP_RESULTS)/3_3_place_gp.odb.def --out build/signoff/early_lp
 
 # ----------------------------------------------------------------------------
-# The closing stage on a bad input
+# The closing stage on bad inputs
 # ----------------------------------------------------------------------------
 
 # The stage stops with an error, and writes no database, where its result
-# misses (flow/closure_lp.tcl). closure-case gives it the part's routed
-# layout with the wires of one output port's net taken off and every routing
-# layer blocked over that port's pin, and passes only if the stage stops
-# with that error. It runs as a stage variant of its own and leaves the
-# part's results as they are.
+# misses (flow/closure_lp.tcl). Each case gives it the part's routed layout
+# with one fault that its repairs cannot mend, made by flow/closure_case.tcl,
+# and passes only if the stage stops. Every case runs as a stage variant of
+# its own, so that cases can run side by side and the part's results stay as
+# they are.
+
+# closure-case takes the wires off one output port's net and blocks every
+# routing layer over that port's pin, and passes on any miss of the end check.
 CLOSURE_CASE_NAME    = closure_case
 CLOSURE_CASE_RESULTS = $(FLOW_WORK)/results/asap7/scheduler/$(CLOSURE_CASE_NAME)
 CLOSURE_CASE_LOGS    = $(FLOW_WORK)/logs/asap7/scheduler/$(CLOSURE_CASE_NAME)
@@ -155,8 +158,9 @@ lp-closure-case: lp-sources
 closure-case: $(FLOW_RESULTS)/6_final.gds
 	rm -rf $(CLOSURE_CASE_RESULTS) $(CLOSURE_CASE_LOGS)
 	mkdir -p $(CLOSURE_CASE_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(CLOSURE_CASE_RESULTS)/6_0_base.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(CLOSURE_CASE_RESULTS)/6_0_base.sdc
-	CLOSURE_CASE_SOURCE=$(FLOW_RESULTS)/6_final.odb CLOSURE_CASE_NET='$(CLOSURE_CASE_NET)' \
+	CLOSURE_CASE_KIND=pin CLOSURE_CASE_NET='$(CLOSURE_CASE_NET)' \
 	  $(FLOW_MAKE) FLOW_VARIANT=$(CLOSURE_CASE_NAME) RUN_SCRIPT=$(PROJECT_DIR)/flow/closure_case.tcl \
 	  RUN_LOG_NAME_STEM=5_closure_case_input run > /dev/null
 	@if $(FLOW_MAKE) FLOW_VARIANT=$(CLOSURE_CASE_NAME) RUN_SCRIPT=$(PROJECT_DIR)/flow/closure_lp.tcl \
@@ -167,3 +171,54 @@ closure-case: $(FLOW_RESULTS)/6_final.gds
 	  echo "closure-case: FAIL, the stage stopped for another reason ($(CLOSURE_CASE_LOGS)/5_closure.log)"; exit 1; fi
 	@grep -o 'Closure: the result misses.*' $(CLOSURE_CASE_LOGS)/5_closure.log | head -1
 	@echo "closure-case: PASS, the stage stopped on the blocked pin of $(CLOSURE_CASE_NET)"
+
+# The other cases each aim at one part of the check, and pass only if the
+# stage stops with that part's message and no other. Their faults:
+#   setup       SLVT cells of the worst func_slow path back at LVT
+#   hold        the worst func_fast hold path under dont_touch
+#   transition  the worst data pin's net and driver under dont_touch
+#   scene       a shift mode file without clocks
+# make -k lp-closure-cases runs the blocked pin and all four, and -j 2 runs
+# two at a time.
+CLOSURE_CASE_KINDS   = setup hold transition scene
+CLOSURE_CASE_TARGETS = $(addprefix closure-case-,$(CLOSURE_CASE_KINDS))
+CLOSURE_KIND_RESULTS = $(CLOSURE_CASE_RESULTS)_$*
+CLOSURE_KIND_LOGS    = $(CLOSURE_CASE_LOGS)_$*
+
+# Stop messages, each matched as a whole line
+closure_misses_only          = Closure: the result misses: $(1)(; $(1))*
+CLOSURE_CASE_STOP_setup      = $(call closure_misses_only,setup -[0-9.]+ ps in [a-z_]+)
+CLOSURE_CASE_STOP_hold       = $(call closure_misses_only,[0-9]+ hold ends under [0-9.]+ ps in [a-z_]+)
+CLOSURE_CASE_STOP_transition = $(call closure_misses_only,[0-9]+ data pins over the transition limit)
+CLOSURE_CASE_STOP_scene      = Closure: no (max|min) path in scene [a-z_]+
+
+# The scene case's stage reads the shift mode file that its input step wrote
+CLOSURE_CASE_STAGE_scene     = SCHEDULER_SHIFT_SDC=$(CLOSURE_KIND_RESULTS)/6_0_shift.sdc
+
+.PHONY: lp-closure-cases $(CLOSURE_CASE_TARGETS) $(addprefix lp-,$(CLOSURE_CASE_TARGETS))
+lp-closure-cases: lp-closure-case $(addprefix lp-,$(CLOSURE_CASE_TARGETS))
+
+$(addprefix lp-,$(CLOSURE_CASE_TARGETS)): lp-closure-case-%: lp-sources
+	$(MAKE) closure-case-$* $(LP_VARS)
+
+$(CLOSURE_CASE_TARGETS): closure-case-%: $(FLOW_RESULTS)/6_final.gds
+	rm -rf $(CLOSURE_KIND_RESULTS) $(CLOSURE_KIND_LOGS)
+	mkdir -p $(CLOSURE_KIND_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(CLOSURE_KIND_RESULTS)/6_0_base.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(CLOSURE_KIND_RESULTS)/6_0_base.sdc
+	CLOSURE_CASE_KIND=$* $(FLOW_MAKE) FLOW_VARIANT=$(CLOSURE_CASE_NAME)_$* \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/closure_case.tcl RUN_LOG_NAME_STEM=5_closure_case_input run > /dev/null
+	@grep '^closure_case:' $(CLOSURE_KIND_LOGS)/5_closure_case_input.log
+	@if $(FLOW_MAKE) FLOW_VARIANT=$(CLOSURE_CASE_NAME)_$* $(CLOSURE_CASE_STAGE_$*) \
+	    RUN_SCRIPT=$(PROJECT_DIR)/flow/closure_lp.tcl RUN_LOG_NAME_STEM=5_closure run > /dev/null 2>&1; then \
+	  echo "closure-case-$*: FAIL, the stage ended without an error"; exit 1; fi
+	@if [ -e $(CLOSURE_KIND_RESULTS)/5_route.odb ]; then \
+	  echo "closure-case-$*: FAIL, the stage wrote $(CLOSURE_KIND_RESULTS)/5_route.odb"; exit 1; fi
+	@stop=$$(grep -oE 'Closure: (the result misses|no (max|min) path in scene).*' $(CLOSURE_KIND_LOGS)/5_closure.log | head -1); \
+	if [ -z "$$stop" ]; then \
+	  grep -E '^(Error|\[ERROR)' $(CLOSURE_KIND_LOGS)/5_closure.log | head -3; \
+	  echo "closure-case-$*: FAIL, the stage stopped for another reason ($(CLOSURE_KIND_LOGS)/5_closure.log)"; exit 1; fi; \
+	echo "$$stop"; \
+	if ! echo "$$stop" | grep -qxE '$(CLOSURE_CASE_STOP_$*)'; then \
+	  echo "closure-case-$*: FAIL, the stage did not stop on its $* check alone"; exit 1; fi
+	@echo "closure-case-$*: PASS, the stage stopped on its $* check"

@@ -865,6 +865,56 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - 0
      - 9,595
      - lowpower
+   * - K4
+     - closing stage on the base layout with the worst setup path's SLVT cells at LVT under dont_touch: stops on setup -22.85 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lowpower
+   * - K5
+     - the same with the worst hold path under dont_touch: stops on one hold end under 10 ps in func_fast and shift_fast
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lowpower
+   * - K6
+     - the same with the worst data pin's net and driver under dont_touch: stops on one data pin over the limit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lowpower
+   * - K7
+     - the same with a shift mode file without clocks: stops on no max path in scene shift_slow
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lowpower
+   * - K8
+     - make -k -j 2 lp-closure-cases: the blocked pin and K4 to K7, all five stop as they must
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lowpower
 
 T1 and the grade's runs A to C give sign-off's slack (setup at SS in the
 func mode, hold at FF) at 1.111 ns; D gives the flow's final report, as

@@ -692,9 +692,74 @@ transition limit, each on the extraction of the final result. Sign-off
 would have failed K2's layout on its drc and electrical items; the stage
 now stops first. Only the routing and clock transition parts of the check
 were seen to fail (K3); its setup, hold and data transition parts, and the
-stop on a scene without paths, have not been given a bad input.
+stop on a scene without paths, were given a bad input each in K4 to K7
+(section 15).
 
-15. Not run or not checked
+15. K4 to K8: the other parts of the end check
+==============================================
+
+K4 to K8 gave each remaining part of the end check a bad input of its own,
+made by flow/closure_case.tcl from the part's routed base layout in the
+working build, each in a stage variant of its own (closure_case_KIND),
+at four threads. A case passes only where the stage stops with an error,
+writes no database, and its stop message names that case's part alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 40 12
+
+   * - Run
+     - Bad input
+     - Stop
+     - Time
+   * - K4
+     - The eight SLVT cells of the worst func_slow path (33.25 ps, into
+       g_bank[5]'s entry_delta[61]) swapped for their LVT twins of the same
+       footprint and set dont_touch, so that the path reads -22.89 ps
+     - Every other figure met (hold at FF +12.03 ps, worst data transition
+       66.2 ps); ``Closure: the result misses: setup -22.85 ps in
+       func_slow``
+     - 429 s
+   * - K5
+     - Every cell and net of the worst func_fast hold path (req_data[80]
+       into g_input[3]'s port_data[8], +2.76 ps) set dont_touch, three
+       cells and three nets
+     - Still missed after four rounds; ``Closure: the result misses: 1 hold
+       ends under 10 ps in func_fast; 1 hold ends under 10 ps in
+       shift_fast``
+     - 485 s
+   * - K6
+     - The net and driver of the worst data pin at the start (77.5 ps at
+       _099665_/A) set dont_touch
+     - Still missed after four rounds; ``Closure: the result misses: 1 data
+       pins over the transition limit``
+     - 576 s
+   * - K7
+     - A shift mode file that keeps the long-life derates and limits and
+       defines no clock
+     - At the first figures, ahead of any repair; ``Closure: no max path in
+       scene shift_slow``
+     - 22 s
+   * - K8
+     - make -k -j 2 lp-closure-cases: the blocked pin of K3 and K4 to K7
+     - All five passed, the pin case with K3's message
+     - 981 s
+
+Each new target was also seen to fail on a bad input of its own: the scene
+case without its shift mode file (the stage wrote its database with C4's
+figures, and the target failed with "the stage ended without an error"), a
+wrong expected message ("did not stop on its scene check alone") and a
+missing mode file ("stopped for another reason"). The part's results were
+not written, and the released DEF's md5 stayed
+96d4406529417d0b1f883a559b68d04e.
+
+Two limits of the check were found. The stop on a scene without paths
+guards the stage's input, not its result, as it comes at the first figures.
+The transition part reads cell input pins alone, so the part's 1,074 output
+ports are judged by sign-off's electrical check only, and a net of a type
+other than signal or clock would be skipped (the layout has none).
+
+16. Not run or not checked
 ==========================
 
 Power was measured only on routed layouts, not at placement or global

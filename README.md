@@ -387,8 +387,11 @@ for the part with recovered power in build/flowlp, and `make lp-corners`
 reports its slack for each mode at each corner. `make lp-closure-case`
 gives the part's closing stage a bad input (its routed layout with one
 port's wires taken off and every layer blocked over the pin) and passes
-only if the stage stops without writing a database; it runs outside CI,
-since it needs the routed layout.
+only if the stage stops without writing a database. `make -k
+lp-closure-cases` runs it with four more bad inputs, one for each other
+part of the stage's end check (setup, hold, data transition and a scene
+without paths), each of which must stop the stage with that part's message.
+Both run outside CI, since they need the routed layout.
 `make model` runs the ordering models (outside CI). `make power-breakdown
 POWER_RUN=<sign-off run folder>` writes the run's power by group, unit and
 component to build/power/<run folder name>, with register power split into
