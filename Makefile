@@ -12,6 +12,7 @@ include $(PROJECT_DIR)/scripts/power.mk
 include $(PROJECT_DIR)/flow/eco.mk
 include $(PROJECT_DIR)/flow/grade900.mk
 include $(PROJECT_DIR)/flow/lowpower.mk
+include $(PROJECT_DIR)/flow/spare.mk
 include $(PROJECT_DIR)/flow/handoff.mk
 include $(PROJECT_DIR)/tests/tests.mk
 
@@ -46,6 +47,10 @@ help:
 	@echo "make signoff-lp  the low-power part from a clean build, its views and its sign-off"
 	@echo "make lp-closure-case  the low-power part's closing stage on a bad input, which must stop it"
 	@echo "make lp-closure-cases the same and one bad input for each other part of the stage's end check"
+	@echo "make spare       the spare base: the part's routed layout with the spare set in its filler sites"
+	@echo "make signoff-spare  the spare base from the part's layout, its sign-off and the project's checks"
+	@echo "make spare-route-case  the held-net routing stage on bad inputs, each of which must stop it"
+	@echo "make spare-report-case  the spare report on a module short of a cell, which must fail it"
 	@echo "make signoff     every level from a clean build to GDS: release 1.1, the ECO, the 900 MHz grade, the low-power part"
 	@echo "make record      as make signoff, and record its figures in runs/signoff.csv"
 
@@ -142,6 +147,17 @@ LP_HANDOFF      = HANDOFF_DIR=$(LP_DIR)/handoff HANDOFF_DEF=$(LP_FINAL)/6_final.
                   HANDOFF_PARASITICS=$(PROJECT_DIR)/$(LP_EXTRACT_OUT)/parasitics \
                   VIEWS_DIR=$(PROJECT_DIR)/views/scheduler_lp
 
+# The same for the spare base, whose chains are the part's
+SPARE_SIGNOFF_OUT = build/signoff/scheduler_spare
+SPARE_DIR       = $(PROJECT_DIR)/build/spare
+SPARE_CHECKS    = CHECK_CPUS=$(FLOW_CPUS) CHECKS_DIR=$(SPARE_DIR)/checks \
+                  RTL_SOURCES="$$(echo $(LP_SOURCE_DIR)/rtl/*.sv)" \
+                  XCHECK_NETLIST=$(SPARE_RESULTS)/6_final.v SCAN_DB=$(SPARE_RESULTS)/6_final.odb \
+                  SCAN_REPORT=$(LP_REPORTS)/scan_chains.rpt \
+                  FIGURES_DEF=$(SPARE_RESULTS)/6_final.def FIGURES_START_DEF=$(LP_RESULTS)/2_floorplan.odb.def \
+                  FIGURES_SPEF_SS=$(PROJECT_DIR)/$(SPARE_SIGNOFF_OUT)/parasitics/SS.spef \
+                  FIGURES_SPEF_FF=$(PROJECT_DIR)/$(SPARE_SIGNOFF_OUT)/parasitics/FF.spef
+
 .PHONY: signoff clean-flow
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(addprefix $(FLOW_WORK)/,results logs reports objects)
@@ -220,6 +236,23 @@ signoff-lp:
 
 lp-checks: lp-sources
 	$(MAKE) -k $(PROJECT_CHECKS) $(LP_CHECKS)
+
+# The spare base from the part's routed layout, which is built first where
+# it is missing, its whole sign-off run against that layout as the frozen
+# start, and the project's checks. The base commits no views: its abstract
+# and models are the part's, and the ECO's part is the one handed off.
+.PHONY: signoff-spare spare-checks
+signoff-spare:
+	rm -rf $(SPARE_RESULTS) $(SPARE_LOGS) $(SPARE_REPORTS) $(SPARE_DIR)
+	$(MAKE) lp
+	$(MAKE) spare spare-pictures spare-report
+	status=0; \
+	$(PIN_CPUS) $(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SPARE_SIGNOFF_OUT) || status=1; \
+	$(MAKE) spare-checks || status=1; \
+	exit $$status
+
+spare-checks: lp-sources
+	$(MAKE) -k $(PROJECT_CHECKS) $(SPARE_CHECKS)
 
 # The project's checks on the ECO's layout alone. The patched RTL is listed
 # when the checks run, as the copy does not exist when make reads this file.
