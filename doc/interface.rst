@@ -483,7 +483,8 @@ normally.
 
 The registers are listed below. Bits not named read 0 and ignore writes.
 Counters stop at their largest value. "Write clears" means that any write
-sets the counter to 0.
+sets the counter to 0. UNCORRECTABLE_QUEUE is cleared as section 9.4
+gives.
 
 .. list-table::
    :header-rows: 1
@@ -577,7 +578,12 @@ follows.
    * - UNCORRECTABLE_QUEUE written in the cycle of an uncorrectable error
        (from release 1.2)
      - The old contents are cleared and the new error is loaded, so VALID
-       reads 1
+       reads 1. From the ECO part of release 1.5, contents that an event
+       loaded after the last read are kept, and the new error sets MORE
+   * - UNCORRECTABLE_QUEUE read in the cycle of an uncorrectable error
+       (from the ECO part of release 1.5)
+     - The read returns the contents before the error, and the error counts
+       as arriving after the read
    * - Uncorrectable errors in two or more banks in one cycle (from release
        1.2)
      - The lowest-numbered bank's queue is loaded if VALID was 0, and MORE
@@ -600,19 +606,49 @@ and output ports. Bank b holds inputs 4b to 4b + 3.
 * With VALID at 1, a further event sets MORE and changes nothing else.
 * When banks report events in the same cycle, the lowest-numbered bank's
   queue is loaded (with VALID at 0) and MORE is set.
-* Any write clears every field. A write that takes effect in the cycle of an
-  event clears the old contents and then loads the event, so no
-  uncorrectable error goes unreported.
+* Any write clears every field (from the ECO part of release 1.5, only the
+  fields that the last read returned, as given below). A write that takes
+  effect in the cycle of an event clears the old contents and then loads
+  the event, so no uncorrectable error goes unreported.
 * A core reset clears the register.
 
 The register is loaded in the core cycle in which the bank reports the
 event, one cycle before ECC_UNCORRECTABLE[b] counts it.
 
-Software reads the register and then writes it to clear it. An event that
-arrives after the read has sampled the register and before the write takes
-effect is cleared with the old contents. ECC_UNCORRECTABLE[b] still counts
-it, so software compares the counters with their values before the read
-and announces the whole bank again where they differ.
+Software reads the register and then writes it to clear it. In releases
+1.2 to 1.4, and in the base of release 1.5 (level scheduler_spare), an event
+that arrives after the read has sampled the register and before the write
+takes effect is cleared with the old contents. ECC_UNCORRECTABLE[b] still
+counts it, so software compares the counters with their values before the
+read and announces the whole bank again where they differ.
+
+From the ECO part of release 1.5 (level scheduler_eco2), a write clears
+only what the last read of the register returned. The read samples the
+register in the core cycle in which the transfer reaches the core domain,
+and an event in that cycle counts as arriving after the read.
+
+* If an event loaded the register after the last read, the write leaves
+  VALID, INPUT and OUTPUT as they are.
+* If an event set MORE after the last read, the write leaves MORE at 1,
+  whatever the read returned for it.
+* Every other field is cleared by the write, as before.
+* A write in the cycle of an event first clears as above and then takes the
+  event: it loads the register if VALID is then 0, and otherwise sets MORE.
+* A read marks every field as read. A write does not, so what a write leaves
+  is cleared by a write only after a further read. A read counts once it
+  reaches the core domain, even where an APB reset then abandons the
+  transfer.
+* VALID at 0 with MORE at 1 can now be read: the write cleared a queue
+  that software had read, and kept MORE for an event after the read. The
+  register names no queue then, and the counters give the banks.
+
+Software reads the register, announces the queue that it names, and writes
+it, as before. After the write it reads the register again: VALID at 1
+names a queue that arrived in the window, and MORE at 1 says that events
+arrived that the register does not name, whose banks the counters give. A
+write that no read has preceded since the last event clears nothing that
+the event set, so software that clears the register at start-up reads it
+first.
 
 10. Reset behaviour seen at the ports
 ======================================

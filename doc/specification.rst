@@ -2687,3 +2687,250 @@ two cycles, where the specification's minimum is 64. While scan_en is
 high the gated registers load on every edge where release 1.2's hold, so
 the two RTLs are equal only with scan_en low, which is the functional
 mode.
+
+22. Release 1.5: spare cells and a metal-only ECO
+=================================================
+
+Release 1.5 is the 800 MHz part as it goes to tape-out. Its base layers
+carry a set of spare cells, so that a later fix can be made in metal and
+vias alone, and the first such fix closes the clear window of
+UNCORRECTABLE_QUEUE that the interface document, section 9.4, describes
+for releases 1.2 to 1.4.
+
+22.1 Levels and limits
+----------------------
+
+Two levels make up the release. Both include the part's limits unchanged:
+every limit of the 800 MHz part, and power_mw of at most 76.87 mW on the
+same workload. The project's layout figures hold both to the mission's other
+targets: skew of at most 80 ps, insertion of at most 350 ps, trunks of at
+least 90% on M5 to M7 and SLVT of at most 32%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - Contents
+   * - scheduler_spare
+     - Release 1.4's part with the spare set placed into the filler sites of
+       its routed layout, the set's tie nets routed, and every other cell
+       and wire as release 1.4 has them. Its function, bench, equivalence
+       and checks are the part's.
+   * - scheduler_eco2
+     - The fix of section 22.4 made on scheduler_spare's routed layout by
+       wiring spare cells alone. No cell is added, removed, moved or
+       resized.
+
+The released levels build as before. Every file, variable and step of the
+two levels is their own (flow/spare.mk, flow/eco2.mk), and the released
+levels' DEFs rebuild equal to those of release 1.4.
+
+22.2 Spare set
+--------------
+
+The set is sized for the fixes that a block of this kind takes after
+tape-out, not for the one fix of this release. The table below gives the
+kinds of fix and the cells that each takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Kind of fix
+     - Cells it takes
+   * - A term added to a register's next state
+     - One or two of NAND2, NOR2, AOI21, OAI21 or AO21, and an inverter
+   * - An enable changed or added
+     - AND2 or OR2, or an AO21 that folds the old enable in
+   * - A multiplexer leg added
+     - AO22 with an inverter on the select
+   * - A compare of two values
+     - XOR2 or XNOR2 for each bit, and a NOR2 or NAND2 tree
+   * - A counter bit added
+     - A scan flop, an XOR2 and an AND2 for the carry
+   * - A flop added to a status register
+     - A scan flop, and an AO21 or OAI21 for its set and clear
+   * - A long net rebuffered
+     - BUFx4
+   * - A hold miss mended
+     - HB1xp67 or HB4xp67, the delay cells of the hold repair
+
+The set is 32 modules on a grid of 8 columns by 4 rows, one module at the
+centre of each of the 32 equal cells of the core (pitch 25.99 um in both
+directions), so that no register is further than about 18 um from a module
+where the grid point is free. A module whose point falls on a macro or on
+a crowded area takes the nearest filler sites. Each module holds the cells
+below, all LVT, of the drives that the part's logic uses most (x1 and x2;
+synthesis and timing repair bar the *xp* cells, and only hold repair takes
+the HB delay cells). The flops are SDFHx1, the part's own scan flop, so
+that a flop that a fix uses can join a scan chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 14 44
+
+   * - Cell
+     - Count
+     - Sites
+     - Area (um2)
+     - Use
+   * - SDFHx1
+     - 2
+     - 25
+     - 0.3645
+     - Added or rebuilt register, scan flop
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - 6
+     - 0.0875
+     - Next-state terms, compare trees
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - 8
+     - 0.1166
+     - Set and clear terms
+   * - AO22x1
+     - 2
+     - 9
+     - 0.1312
+     - Multiplexer legs
+   * - AND2x2, OR2x2, AO21x1
+     - 1 each
+     - 6
+     - 0.0875
+     - Enables
+   * - XOR2x2, XNOR2x2
+     - 1 each
+     - 11
+     - 0.1604
+     - Compares, counter bits
+   * - INVx2
+     - 2
+     - 4
+     - 0.0583
+     - Inversion, select
+   * - BUFx4
+     - 1
+     - 7
+     - 0.1021
+     - Rebuffering
+   * - HB1xp67, HB4xp67
+     - 1 each
+     - 4, 7
+     - 0.0583, 0.1021
+     - Hold repair
+   * - TIELOx1
+     - 2
+     - 3
+     - 0.0437
+     - Ties
+
+A module is 22 cells on 180 sites (2.624 um2), and the set is 704 cells
+and 83.98 um2, 0.9% of the part's 9,595.1 um2 of cell area. The spare
+levels' cell area is therefore held to release 1.2's 9,636.3 um2 plus the
+set's area, 9,720.3 um2 at most. Every input
+of every spare cell is tied low, through the module's two TIELOx1 cells,
+each of which drives about half of the module's inputs, so that no input
+floats and no input is wired to a rail. Outputs are left open. A fix lifts
+the tie from each input that it uses, and the tie cells stay.
+
+A spare flop's clock pin is tied low with its other inputs, not joined to
+the tree. The tree, its skew and its insertion are then release 1.4's, and
+the set adds no clock-pin power. The cost falls on the fix: a flop that a
+fix uses is joined by metal to the leaf net of the nearest register on
+the same clock, which adds one clock pin and a short wire to that leaf
+(about 1 fF on a leaf of about 20 sinks) and moves its arrival by a few
+picoseconds. The flops are not in the scan chains, so the chains of
+release 1.4 stay as they are. A flop that a fix uses joins the chain whose
+link passes nearest to it by metal, so that one chain grows by one flop.
+
+The set's leakage at the typical corner, sign-off's power corner, is
+27.2 nW a module by the library's state-averaged figures, 0.87 uW for the
+set, so power_mw is expected to stay at release 1.4's 74.695 mW to within
+0.001 mW.
+
+22.3 Placement of the set
+-------------------------
+
+The set is placed into release 1.4's routed layout, so that the part's
+signed-off timing and power carry over. Each spare cell takes a run of
+filler cells in a row near its module's grid point, in that row's
+orientation, and never a decap, a tap or a macro's halo. The fillers that
+it covers are removed, and the sites that it leaves are filled again. The
+tie nets are then routed alone, with every other wire of the layout held
+as it is (flow/route_held.tcl): the held nets become special nets with
+their shapes as special wires in a scratch session, the tie nets are
+routed there, and their wiring is spliced into the layout's DEF. The
+stage stops, and writes no database, where a held net's wiring differs
+from the start's, a routed net has violations or opens, or a listed net is
+left unrouted.
+
+22.4 Register change
+--------------------
+
+In release 1.4 a write to UNCORRECTABLE_QUEUE clears every field. An event
+that arrives after software's read has sampled the register and before its
+clearing write takes effect is cleared with the old contents, and only
+ECC_UNCORRECTABLE[b] still shows it. From scheduler_eco2 a write clears
+only what the last read returned (interface document, section 9.4). Two
+registers of the register file hold what an event has set since the last
+read of the register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Register
+     - Meaning
+   * - queue_valid_unread
+     - An event loaded VALID, INPUT and OUTPUT after the last read
+   * - queue_more_unread
+     - An event set MORE after the last read
+
+The read of the register is the core cycle in which the APB transfer
+starts in the core domain (access_start with access_write low and the
+register's address). It clears both registers, and an event in that
+cycle sets them again, as the value read is the one before the event. A
+write then keeps VALID, INPUT and OUTPUT where queue_valid_unread is 1,
+and MORE where queue_more_unread is 1, and clears the rest. A write in
+the cycle of an event takes the event after that clear: it loads the
+register where VALID is then 0 and sets MORE otherwise. A write leaves
+both registers as they are, and a core reset clears them. VALID is 1
+wherever queue_valid_unread is, and MORE wherever queue_more_unread is.
+
+The change is a patch on the part's patched copy (eco/scheduler_eco2.patch,
+beside eco/scheduler_lp.patch). Its RTL part rewrites the next state of
+queue_valid, queue_more, queue_input and queue_output and adds the two
+registers. The rest of the register file and of the block is release
+1.4's.
+
+22.5 ECO method
+---------------
+
+The ECO is a scripted sequence of stages on a copy of scheduler_spare's
+routed database (flow/eco2.mk).
+
+1. The patched copy is synthesized in full with the part's script and
+   settings, which gives the netlist that sign-off's equivalence check
+   compares the routed ECO netlist with.
+2. The changed registers are found by comparing the next state of every
+   register of the synthesized netlist with the routed one over random
+   vectors, as for release 1.2's ECO (section 19.2). Each changed or added
+   register's cone is followed back from its input to the first nets that
+   the routed netlist already has.
+3. The new logic of the cones is written with the spare set's cell types
+   alone, and each gate takes the nearest free spare of its type. Each
+   added register takes a spare SDFHx1, whose clock pin joins the leaf net
+   of the nearest register on the same clock, whose scan enable joins the
+   scan_en net of that register, and which is joined into the nearest
+   scan chain link. Every changed register's data pin moves to its new
+   net. The script stops where a cone is not mapped in full, a spare is
+   used twice, a tie is left on a used input, a cell lies outside the set,
+   or a spare lies out of reach, and says what was missing.
+4. The edits are connections alone. Every net that gains or loses a pin
+   loses its wires and is routed again with every other wire held, by the
+   stage of section 22.3.
+5. The result is timed at both corners in every mode, and what the
+   rerouting broke is fixed in metal: a net routed again on other layers,
+   or a further spare buffer.
