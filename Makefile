@@ -148,6 +148,7 @@ LP_HANDOFF      = HANDOFF_DIR=$(LP_DIR)/handoff HANDOFF_DEF=$(LP_FINAL)/6_final.
                   VIEWS_DIR=$(PROJECT_DIR)/views/scheduler_lp
 
 # The same for the spare base, whose chains are the part's
+SPARE_CONFIG    = signoff/scheduler_spare.toml
 SPARE_SIGNOFF_OUT = build/signoff/scheduler_spare
 SPARE_DIR       = $(PROJECT_DIR)/build/spare
 SPARE_CHECKS    = CHECK_CPUS=$(FLOW_CPUS) CHECKS_DIR=$(SPARE_DIR)/checks \

@@ -64,3 +64,20 @@ scheduler_lp,standard_cell_power_mw,15.2009
 scheduler_lp,synth_cells,54718
 scheduler_lp,timed_endpoints,53638
 scheduler_lp,wire_length_um,552302
+scheduler_spare,bench_grants_per_slot,32
+scheduler_spare,bench_uncontended_latency_cycles,28
+scheduler_spare,bench_updates_per_slot,32
+scheduler_spare,cell_area_um2,9679.09
+scheduler_spare,core_area_um2,21611.2
+scheduler_spare,die_area_um2,22289.5
+scheduler_spare,excepted_endpoints,2980
+scheduler_spare,exceptions,13
+scheduler_spare,hold_slack_ns,0.011359
+scheduler_spare,max_delays_ns,1.25
+scheduler_spare,period_ns,1.25
+scheduler_spare,power_mw,74.6968
+scheduler_spare,setup_slack_ns,0.039608
+scheduler_spare,standard_cell_power_mw,15.2026
+scheduler_spare,synth_cells,54718
+scheduler_spare,timed_endpoints,53638
+scheduler_spare,wire_length_um,552706
