@@ -13,6 +13,7 @@ include $(PROJECT_DIR)/flow/eco.mk
 include $(PROJECT_DIR)/flow/grade900.mk
 include $(PROJECT_DIR)/flow/lowpower.mk
 include $(PROJECT_DIR)/flow/spare.mk
+include $(PROJECT_DIR)/flow/eco2.mk
 include $(PROJECT_DIR)/flow/handoff.mk
 include $(PROJECT_DIR)/tests/tests.mk
 
@@ -69,6 +70,12 @@ bench:
 bench-eco: eco-sources
 	$(SIGNOFF) run $(ECO_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench_eco1
 
+# The ECO of release 1.5's bench runs on its patched copy of the part's
+# sources
+.PHONY: bench-eco2
+bench-eco2: eco2-sources
+	$(SIGNOFF) run $(ECO2_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench_eco2
+
 .PHONY: model
 model:
 	$(MAKE) -C murphi
@@ -82,7 +89,17 @@ early: ci-flow
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb.def --out build/signoff/early
 
 .PHONY: ci
-ci: bench bench-eco bench-900 bench-lp unit depths lockstep ci-flow equivalence early early-lp
+ci: bench bench-eco bench-900 bench-lp bench-eco2 eco2-window-case unit depths lockstep ci-flow equivalence \
+    early early-lp early-spare early-eco2
+
+# Early sign-off of the spare base's and the ECO's constraints and taps, on
+# the part's placement that early-lp makes: both levels are the part's
+# layout with wires and cells added after routing
+.PHONY: early-spare early-eco2
+early-spare: early-lp
+	$(SIGNOFF) run $(SPARE_CONFIG) --early $(LP_RESULTS)/3_3_place_gp.odb.def --out build/signoff/early_spare
+early-eco2: early-lp eco2-sources
+	$(SIGNOFF) run $(ECO2_CONFIG) --early $(LP_RESULTS)/3_3_place_gp.odb.def --out build/signoff/early_eco2
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -147,7 +164,8 @@ LP_HANDOFF      = HANDOFF_DIR=$(LP_DIR)/handoff HANDOFF_DEF=$(LP_FINAL)/6_final.
                   HANDOFF_PARASITICS=$(PROJECT_DIR)/$(LP_EXTRACT_OUT)/parasitics \
                   VIEWS_DIR=$(PROJECT_DIR)/views/scheduler_lp
 
-# The same for the spare base, whose chains are the part's
+# The same for the spare base, whose chains are the part's, and for the
+# ECO's part, whose chains hold the spare flops that the fix uses
 SPARE_CONFIG    = signoff/scheduler_spare.toml
 SPARE_SIGNOFF_OUT = build/signoff/scheduler_spare
 SPARE_DIR       = $(PROJECT_DIR)/build/spare
@@ -158,6 +176,17 @@ SPARE_CHECKS    = CHECK_CPUS=$(FLOW_CPUS) CHECKS_DIR=$(SPARE_DIR)/checks \
                   FIGURES_DEF=$(SPARE_RESULTS)/6_final.def FIGURES_START_DEF=$(LP_RESULTS)/2_floorplan.odb.def \
                   FIGURES_SPEF_SS=$(PROJECT_DIR)/$(SPARE_SIGNOFF_OUT)/parasitics/SS.spef \
                   FIGURES_SPEF_FF=$(PROJECT_DIR)/$(SPARE_SIGNOFF_OUT)/parasitics/FF.spef
+ECO2_CHECKS     = CHECK_CPUS=$(FLOW_CPUS) CHECKS_DIR=$(ECO2_DIR)/checks \
+                  RTL_SOURCES="$$(echo $(ECO2_SOURCE_DIR)/rtl/*.sv)" \
+                  XCHECK_NETLIST=$(ECO2_RESULTS)/6_final.v SCAN_DB=$(ECO2_RESULTS)/6_final.odb \
+                  SCAN_REPORT=$(ECO2_SCAN_REPORT) \
+                  FIGURES_DEF=$(ECO2_RESULTS)/6_final.def FIGURES_START_DEF=$(LP_RESULTS)/2_floorplan.odb.def \
+                  FIGURES_SPEF_SS=$(PROJECT_DIR)/$(ECO2_SIGNOFF_OUT)/parasitics/SS.spef \
+                  FIGURES_SPEF_FF=$(PROJECT_DIR)/$(ECO2_SIGNOFF_OUT)/parasitics/FF.spef
+ECO2_HANDOFF    = HANDOFF_DIR=$(ECO2_DIR)/handoff HANDOFF_DEF=$(ECO2_RESULTS)/6_final.def \
+                  HANDOFF_GDS_SOURCE=$(ECO2_RESULTS)/6_final.gds \
+                  HANDOFF_PARASITICS=$(PROJECT_DIR)/$(ECO2_EXTRACT_OUT)/parasitics \
+                  VIEWS_DIR=$(PROJECT_DIR)/views/scheduler_eco2
 
 .PHONY: signoff clean-flow
 clean-flow:
@@ -254,6 +283,25 @@ signoff-spare:
 
 spare-checks: lp-sources
 	$(MAKE) -k $(PROJECT_CHECKS) $(SPARE_CHECKS)
+
+# The ECO's part from the spare base, which is built first where it is
+# missing: its views, its whole sign-off run against the base's layout as
+# the frozen start, the project's checks and the read-back of its views
+.PHONY: signoff-eco2 eco2-checks
+signoff-eco2:
+	rm -rf $(ECO2_DIR) $(ECO2_RESULTS) $(ECO2_LOGS) $(ECO2_REPORTS)
+	$(MAKE) spare
+	$(MAKE) eco2 eco2-pictures
+	$(PIN_CPUS) $(SIGNOFF) run $(ECO2_CONFIG) --only parasitics --out $(ECO2_EXTRACT_OUT)
+	$(MAKE) handoff $(ECO2_HANDOFF)
+	status=0; \
+	$(PIN_CPUS) $(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_OUT) || status=1; \
+	$(MAKE) eco2-checks || status=1; \
+	$(MAKE) handoff-check $(ECO2_HANDOFF) || status=1; \
+	exit $$status
+
+eco2-checks: eco2-sources
+	$(MAKE) -k $(PROJECT_CHECKS) $(ECO2_CHECKS)
 
 # The project's checks on the ECO's layout alone. The patched RTL is listed
 # when the checks run, as the copy does not exist when make reads this file.

@@ -2934,3 +2934,92 @@ routed database (flow/eco2.mk).
 5. The result is timed at both corners in every mode, and what the
    rerouting broke is fixed in metal: a net routed again on other layers,
    or a further spare buffer.
+
+22.6 Frozen tables
+------------------
+
+The spare base keeps release 1.4's abstract, grid and placement against the
+part's routed DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Kept
+     - Reason
+   * - ports, pins, pin_order, outline
+     - The chip takes the base in the part's place
+   * - placement
+     - Every cell of the part stays where it is, so that its signed-off
+       timing carries over. The fillers that spare cells replace are not
+       start cells to the check, so none is listed as an exception
+   * - layers M8, M9, V7 and V8
+     - The power grid above M7 is not touched
+
+The ECO's part keeps the base's mask set but for the layers that the
+rewired nets need, against the spare base's routed DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Kept
+     - Reason
+   * - ports, pins, pin_order, outline
+     - The chip takes the ECO's part in the base's place
+   * - base_layers
+     - The same cells in the same places, fill included, so that no base
+       mask changes. cells_added, cells_removed, cells_resized and
+       cells_moved read 0
+   * - layers M8, M9, V7 and V8, and every other layer that the fix does
+       not use
+     - Each such layer's masks are the base's
+
+22.7 Verification
+-----------------
+
+The spare base's function is the part's, so its bench, equivalence and
+checks are the part's; the spare cells drive nothing. The ECO's bench is
+the part's with the changes of the patch, run by make bench-eco2 on the
+patched copy. Its window run (+test=queue_window) drives uncorrectable
+errors between a read of the register and its clearing write in each case
+of the interface document, section 9.4, and checks the register after the
+write and after a further read, with expected values that follow from the
+queues used rather than from the model. A read sweep moves an event one
+cycle at a time against a read, and a write sweep moves two events in
+consecutive cycles against a write. make eco2-window-case runs it on
+release 1.4's RTL, where it must fail, and on the patched RTL, where it
+must pass. As the bench's list is full at 12 runs, the window run follows
+the ecc run in one simulation, after a core reset (+then=queue_window).
+
+The checks that the change alters are listed below with their reasons.
+No other check or expected value changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Change and reason
+   * - The model's clearing write
+     - Clears only what the last read returned, with one mark for VALID
+       (with INPUT and OUTPUT) and one for MORE, as section 9.4 gives
+   * - The model's load of an empty register
+     - Keeps a MORE that a write left, which the new behaviour allows
+   * - Reads of UNCORRECTABLE_QUEUE
+     - A read now changes the register's state, so each read is compared
+       with a model copy for each cycle in which it can sample, at its
+       exact value. Before, any value seen during the transfer passed
+   * - Abandoned reads of the register
+     - Keep both outcomes, as abandoned writes do, since a read that
+       reached the core domain counts
+   * - The ecc run's sweep of a write against an event
+     - A write in the cycle of the second event now gives that event's
+       queue with MORE. Each trial first loads and reads a queue, since a
+       write clears only what was read
+
+The patched copy passes every bench run, with 100% of lines and 98.9% of
+branches covered (the two branches that the part misses too), and the
+mutant check catches 29 of 30 and 19 of 20. The two survivors are the
+part's (section 21.8). Three mutants that fall in the new logic, drawn
+with further seeds, were all caught by the window run.

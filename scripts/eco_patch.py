@@ -345,11 +345,7 @@ def main():
     write_patch(arguments, library, routed, vectors, *result)
 
 
-def build_patch(arguments, library, held, routed, synthesized, vectors):
-    routed_sim = Simulation(routed, library, vectors, arguments.seed, held)
-    synthesized_sim = Simulation(synthesized, library, vectors, arguments.seed, held)
-    mask = routed_sim.mask
-
+def net_signatures(routed, routed_sim):
     # Signatures of every driven net of the routed netlist. Where nets share
     # one, the net with the fewest logic levels above its registers and ports
     # is kept, buffers not counted, and of those the first that no buffer
@@ -367,7 +363,10 @@ def build_patch(arguments, library, held, routed, synthesized, vectors):
         rank = (routed_sim.depths.get(net, 0), buffer_like)
         if value not in signatures or rank < signatures[value][1]:
             signatures[value] = (net, rank)
+    return signatures
 
+
+def changed_registers(library, routed, synthesized, routed_sim, synthesized_sim):
     # Register inputs compared by instance name
     changed = []
     added = []
@@ -401,11 +400,11 @@ def build_patch(arguments, library, held, routed, synthesized, vectors):
                         mismatched.append(f"macro pin {name}/{pin}")
     if mismatched:
         raise SystemExit("eco_patch: outputs differ that no register explains: " + ", ".join(mismatched[:10]))
+    return changed, added
 
-    # ------------------------------------------------------------------------
-    # Copy of the changed cones
-    # ------------------------------------------------------------------------
 
+def copy_cones(prefix, library, routed, synthesized, synthesized_sim, signatures, added, changed):
+    mask = synthesized_sim.mask
     new_instances = []       # (name, cell, {pin: net})
     new_nets = []
     mapped = {}
@@ -413,7 +412,7 @@ def build_patch(arguments, library, held, routed, synthesized, vectors):
 
     def new_name(kind):
         counter[0] += 1
-        return f"{arguments.prefix}_{kind}_{counter[0]}"
+        return f"{prefix}_{kind}_{counter[0]}"
 
     def map_net(net):
         if net in mapped:
@@ -504,6 +503,16 @@ def build_patch(arguments, library, held, routed, synthesized, vectors):
             else:
                 connections[pin] = map_net(net)
         new_registers.append((name, cell, connections, clock_reference))
+    return new_instances, new_nets, mapped, new_registers, reconnect
+
+
+def build_patch(arguments, library, held, routed, synthesized, vectors):
+    routed_sim = Simulation(routed, library, vectors, arguments.seed, held)
+    synthesized_sim = Simulation(synthesized, library, vectors, arguments.seed, held)
+    signatures = net_signatures(routed, routed_sim)
+    changed, added = changed_registers(library, routed, synthesized, routed_sim, synthesized_sim)
+    new_instances, new_nets, mapped, new_registers, reconnect = copy_cones(
+        arguments.prefix, library, routed, synthesized, synthesized_sim, signatures, added, changed)
 
     # ------------------------------------------------------------------------
     # Sweep of the cells that no longer drive a load
@@ -580,9 +589,10 @@ def build_patch(arguments, library, held, routed, synthesized, vectors):
     return added, changed, new_instances, new_nets, new_registers, reconnect, removed
 
 
-def compare_netlists(library, held, vectors, seed, synthesized, patched):
-    check_patched = Simulation(patched, library, vectors, seed, held)
-    check_synthesized = Simulation(synthesized, library, vectors, seed, held)
+def compare_netlists(library, held, vectors, seed, synthesized, patched, simulation=None):
+    simulation = simulation or Simulation
+    check_patched = simulation(patched, library, vectors, seed, held)
+    check_synthesized = simulation(synthesized, library, vectors, seed, held)
     failures = []
     for name, (cell, pins) in sorted(synthesized.instances.items()):
         if not library[cell]["sequential"] and not cell.startswith("fakeregfile"):

@@ -1,0 +1,1446 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_spare.py : metal-only ECO mapped onto the spare cells
+# ============================================================================
+
+import argparse
+import itertools
+import re
+import sys
+import zlib
+from collections import defaultdict
+
+import numpy
+
+import eco_patch as patch
+
+SUFFIX = "_ASAP7_75t_L"
+SPARE_FLOP = "SDFHx1"
+SPARE_LOGIC = ("INVx2", "BUFx4", "NAND2x1", "NOR2x1", "AOI21x1", "OAI21x1", "AO22x1", "AND2x2", "OR2x2",
+               "AO21x1", "XOR2x2", "XNOR2x2")
+SPARE_SET = set(SPARE_LOGIC) | {SPARE_FLOP}
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_([A-Za-z0-9]+)_(\d+)$")
+TIE_NET = re.compile(r"^spare_\d+_\d+_tie_\d+$")
+INVERTER = "INVx2"
+
+# A focused vector copies one of the focus vectors, with each bus taken from
+# a fresh uniform vector at the first rate and each bit flipped at the second
+FRESH_RATE = 1 / 8
+FLIP_RATE = 1 / 64
+# Vectors of one register's difference that seed the focused vectors
+FOCUS_PER_REGISTER = 64
+
+
+def fail(message):
+    raise SystemExit(f"eco_spare: {message}")
+
+
+def plain(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+# ============================================================================
+# Layout: cell centres, ports and names from the DEF
+# ============================================================================
+
+
+class Layout:
+    def __init__(self, def_path, lef_paths):
+        self.sizes = {}
+        for path in lef_paths:
+            macro = None
+            for line in open(path):
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    self.sizes[macro] = (float(words[1]), float(words[3]))
+        self.centres = {}
+        self.masters = {}
+        self.ports = {}
+        self.instance_names = {}
+        self.net_names = {}
+        self.read(def_path)
+
+    def read(self, path):
+        section = None
+        statement = ""
+        units = 1000.0
+        for line in open(path):
+            text = line.strip()
+            if section is None:
+                match = re.match(r"UNITS DISTANCE MICRONS (\d+)", text)
+                if match:
+                    units = float(match.group(1))
+                for name in ("COMPONENTS", "PINS", "NETS"):
+                    if text.startswith(name + " "):
+                        section = name
+                continue
+            if text.startswith("END "):
+                section = None
+                continue
+            if section == "NETS":
+                if text.startswith("- "):
+                    name = text.split()[1]
+                    self.net_names[plain(name)] = name
+                continue
+            statement += " " + text
+            if not text.endswith(";"):
+                continue
+            words = statement.split()
+            statement = ""
+            if len(words) < 3 or words[0] != "-":
+                continue
+            placed = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", " ".join(words))
+            if section == "COMPONENTS":
+                name, master = words[1], words[2]
+                self.instance_names[plain(name)] = name
+                self.masters[plain(name)] = master
+                if placed is None:
+                    fail(f"component {name} of the DEF has no place")
+                width, height = self.sizes.get(master, (0.0, 0.0))
+                self.centres[plain(name)] = (int(placed.group(1)) / units + width / 2,
+                                             int(placed.group(2)) / units + height / 2)
+            elif section == "PINS" and placed:
+                net = words[words.index("NET") + 1] if "NET" in words else words[1]
+                self.ports[plain(net)] = (int(placed.group(1)) / units, int(placed.group(2)) / units)
+        if not self.centres:
+            fail(f"{path} has no components")
+
+    def def_instance(self, name):
+        if name not in self.instance_names:
+            fail(f"instance {name} is not in the DEF")
+        return self.instance_names[name]
+
+    def def_net(self, name):
+        return self.net_names.get(name, name)
+
+
+def net_points(netlist, layout, net, skip=()):
+    points = []
+    driver = netlist.drivers.get(net)
+    pins = ([driver] if driver is not None else []) + list(netlist.loads.get(net, []))
+    for name, pin in pins:
+        if (name, pin) in skip:
+            continue
+        if name == "port":
+            if pin in layout.ports:
+                points.append(layout.ports[pin])
+        elif name != "assign" and name in layout.centres:
+            points.append(layout.centres[name])
+    return points
+
+
+def find_spares(netlist, layout):
+    spares = {}
+    for name, (cell, pins) in netlist.instances.items():
+        match = SPARE_NAME.match(name)
+        if not match or match.group(3).startswith("TIE"):
+            continue
+        if name not in layout.centres:
+            fail(f"spare {name} is not placed in the DEF")
+        spares[name] = {"cell": cell, "type": cell.replace(SUFFIX, ""), "module": f"{match.group(1)}_{match.group(2)}",
+                        "position": layout.centres[name]}
+    if not spares:
+        fail("the routed netlist has no spare cells (spare_C_R_TYPE_K)")
+    return spares
+
+
+# ============================================================================
+# Random vectors focused on the change
+# ============================================================================
+
+
+class FocusedSimulation(patch.Simulation):
+    # The uniform vectors are followed by as many near copies of the vectors
+    # at the focus positions. A register clear that one uniform vector in
+    # 30,000 reaches is then reached in about a third of the second set, and
+    # fresh buses vary what the clear meets (a bank event or none). Each
+    # further round copies the vectors at its positions of the round before.
+    def __init__(self, netlist, library, width, seed, held, focus=()):
+        super().__init__(netlist, library, width, seed, held)
+        self.focus = [list(positions) for positions in focus if positions]
+        if self.focus:
+            self.mask = (1 << (2 * width)) - 1
+
+    def source(self, key):
+        uniform = super().source(key)
+        if not self.focus:
+            return uniform
+        match = re.match(r"(.*)\[(\d+)\]([^\[]*)$", key)
+        group = match.group(1) + match.group(3) if match else key
+        uniform_bits = numpy.unpackbits(numpy.frombuffer(uniform.to_bytes(self.width // 8, "little"),
+                                                         dtype=numpy.uint8), bitorder="little")
+        value = uniform
+        for round_number, positions in enumerate(self.focus):
+            pattern = numpy.array([(value >> position) & 1 for position in positions], dtype=numpy.uint8)
+            bits = numpy.resize(pattern, self.width)
+            generator = numpy.random.default_rng([self.seed, zlib.crc32(group.encode()), 13, round_number])
+            bits = numpy.where(generator.random(self.width) < FRESH_RATE, uniform_bits, bits)
+            generator = numpy.random.default_rng([self.seed, zlib.crc32(key.encode()), 11, round_number])
+            bits ^= (generator.random(self.width) < FLIP_RATE).astype(numpy.uint8)
+            value = uniform | (int.from_bytes(numpy.packbits(bits, bitorder="little").tobytes(), "little")
+                               << self.width)
+        return value
+
+
+def set_bits(value, limit):
+    data = numpy.frombuffer(value.to_bytes((value.bit_length() + 7) // 8, "little"), dtype=numpy.uint8)
+    return [int(position) for position in numpy.flatnonzero(numpy.unpackbits(data, bitorder="little"))[:limit]]
+
+
+def focus_positions(library, held, routed, synthesized, vectors, seed, rounds=2):
+    # Positions of the vectors at which a register input of the two netlists
+    # differs, an equal share for each register
+    focus = []
+    for _ in range(rounds):
+        routed_sim = FocusedSimulation(routed, library, vectors, seed, held, focus)
+        synthesized_sim = FocusedSimulation(synthesized, library, vectors, seed, held, focus)
+        groups = []
+        for name, (cell, pins) in sorted(synthesized.instances.items()):
+            if not library[cell]["sequential"] or name not in routed.instances:
+                continue
+            for pin in patch.register_pins(library, cell):
+                if pin in pins and pin in routed.instances[name][1]:
+                    difference = synthesized_sim.value(pins[pin]) ^ routed_sim.value(routed.instances[name][1][pin])
+                    if difference:
+                        groups.append(set_bits(difference, FOCUS_PER_REGISTER))
+        positions = []
+        for column in itertools.zip_longest(*groups):
+            positions += [position for position in column if position is not None and position not in positions]
+        if not positions:
+            break
+        focus.append(positions)
+    return focus
+
+
+def focused_factory(focus):
+    def make(netlist, library, width, seed, held):
+        return FocusedSimulation(netlist, library, width, seed, held, focus)
+    return make
+
+
+class WithoutTies:
+    # Tie nets of the spares carry the constant 0 and must never stand for a
+    # net of the patched logic.
+    def __init__(self, netlist):
+        self.instances = netlist.instances
+        self.drivers = {net: driver for net, driver in netlist.drivers.items() if not TIE_NET.match(net)}
+
+
+# ============================================================================
+# Logic of the cones as an and-inverter graph
+# ============================================================================
+
+
+class Graph:
+    def __init__(self):
+        self.fanins = [None]
+        self.leaf_nets = [None]
+        self.table = {}
+        self.leaves = {}
+
+    def leaf(self, net):
+        if net not in self.leaves:
+            self.fanins.append(None)
+            self.leaf_nets.append(net)
+            self.leaves[net] = 2 * (len(self.fanins) - 1)
+        return self.leaves[net]
+
+    def conjoin(self, first, second):
+        first, second = min(first, second), max(first, second)
+        if first == 0 or first ^ second == 1:
+            return 0
+        if first == 1 or first == second:
+            return second
+        key = (first, second)
+        if key not in self.table:
+            self.fanins.append(key)
+            self.leaf_nets.append(None)
+            self.table[key] = 2 * (len(self.fanins) - 1)
+        return self.table[key]
+
+    def is_leaf(self, node):
+        return self.leaf_nets[node] is not None
+
+
+class Signal:
+    def __init__(self, graph, literal):
+        self.graph = graph
+        self.literal = literal
+
+    def other(self, value):
+        return value.literal if isinstance(value, Signal) else (1 if value else 0)
+
+    def __and__(self, value):
+        return Signal(self.graph, self.graph.conjoin(self.literal, self.other(value)))
+
+    def __or__(self, value):
+        return Signal(self.graph, self.graph.conjoin(self.literal ^ 1, self.other(value) ^ 1) ^ 1)
+
+    def __xor__(self, value):
+        other = Signal(self.graph, self.other(value))
+        return (self & Signal(self.graph, other.literal ^ 1)) | (Signal(self.graph, self.literal ^ 1) & other)
+
+    __rand__ = __and__
+    __ror__ = __or__
+    __rxor__ = __xor__
+
+
+def cone_graph(library, new_instances, outputs):
+    graph = Graph()
+    literals = {"1'b0": 0, "1'h0": 0, "1'b1": 1, "1'h1": 1}
+    functions = {}
+    true = Signal(graph, 1)
+    for name, cell, connections in new_instances:
+        info = library[cell]
+        pins = {pin: Signal(graph, literals[net] if net in literals else graph.leaf(net))
+                for pin, net in connections.items() if pin in info["inputs"]}
+        for pin in info["inputs"]:
+            pins.setdefault(pin, Signal(graph, 0))
+        for pin, net in connections.items():
+            if pin in info["outputs"]:
+                if (cell, pin) not in functions:
+                    expression = patch.compile_function(info["outputs"][pin], info["inputs"])
+                    functions[(cell, pin)] = eval(f"lambda pins, MASK: {expression}")
+                literals[net] = functions[(cell, pin)](pins, true).literal
+    return graph, {net: literals[net] if net in literals else graph.leaf(net) for net in outputs}
+
+
+# ============================================================================
+# Mapping onto the spare types
+# ============================================================================
+
+PROJECTIONS = (0xAAAA, 0xCCCC, 0xF0F0, 0xFF00)
+FULL = 0xFFFF
+
+
+def spare_matches(library):
+    # Truth table over a cut of n leaves -> (type, leaf of each input, input
+    # polarities, output polarity)
+    matches = defaultdict(list)
+    for kind in SPARE_LOGIC:
+        if kind in (INVERTER, "BUFx4"):
+            continue
+        info = library[kind + SUFFIX]
+        inputs = info["inputs"]
+        output = next(iter(info["outputs"]))
+        function = eval(f"lambda pins, MASK: {patch.compile_function(info['outputs'][output], inputs)}")
+        count = len(inputs)
+        for order in itertools.permutations(range(count)):
+            for polarity in range(1 << count):
+                pins = {pin: PROJECTIONS[order[index]] ^ (FULL if polarity >> index & 1 else 0)
+                        for index, pin in enumerate(inputs)}
+                table = function(pins, FULL) & FULL
+                matches[(count, table)].append((kind, order, polarity, 0))
+                matches[(count, table ^ FULL)].append((kind, order, polarity, 1))
+    return matches
+
+
+def enumerate_cuts(graph, limit=4, keep=24):
+    cuts = [None] * len(graph.fanins)
+    for node in range(1, len(graph.fanins)):
+        if graph.fanins[node] is None:
+            cuts[node] = [(node,)]
+            continue
+        first, second = (literal >> 1 for literal in graph.fanins[node])
+        found = {(node,)}
+        for left in cuts[first]:
+            for right in cuts[second]:
+                merged = tuple(sorted(set(left) | set(right)))
+                if len(merged) <= limit:
+                    found.add(merged)
+        cuts[node] = sorted(found, key=len)[:keep]
+    return cuts
+
+
+def cut_table(graph, node, cut):
+    values = {leaf: PROJECTIONS[index] for index, leaf in enumerate(cut)}
+
+    def value(current):
+        if current not in values:
+            first, second = graph.fanins[current]
+            values[current] = ((value(first >> 1) ^ (FULL if first & 1 else 0)) &
+                               (value(second >> 1) ^ (FULL if second & 1 else 0)))
+        return values[current]
+    return value(node)
+
+
+def map_graph(graph, outputs, free, weights, matches, prefix):
+    """Cover of the graph by spare types, least weighted cell count first.
+    free[node] gives the nets that carry a node (polarity 0 and 1) at no cost."""
+    cuts = enumerate_cuts(graph)
+    references = defaultdict(int)
+    for node in range(1, len(graph.fanins)):
+        if graph.fanins[node] is not None:
+            for literal in graph.fanins[node]:
+                references[literal >> 1] += 1
+    for literal in outputs.values():
+        references[literal >> 1] += 1
+
+    infinity = float("inf")
+    best = {}
+    for node in range(1, len(graph.fanins)):
+        costs = [(infinity, None), (infinity, None)]
+        for polarity in (0, 1):
+            if free.get(node, (None, None))[polarity] is not None:
+                costs[polarity] = (0.0, ("net", free[node][polarity]))
+        if graph.fanins[node] is not None:
+            for cut in cuts[node]:
+                if cut == (node,):
+                    continue
+                table = cut_table(graph, node, cut)
+                for kind, order, polarity, inverted in matches.get((len(cut), table), []):
+                    cost = weights[kind]
+                    leaves = []
+                    for index, position in enumerate(order):
+                        leaf = cut[position]
+                        leaf_polarity = polarity >> index & 1
+                        cost += best[leaf][leaf_polarity][0] / max(1, references[leaf])
+                        leaves.append((leaf, leaf_polarity))
+                    if cost < costs[inverted][0]:
+                        costs[inverted] = (cost, ("cell", kind, leaves))
+        for polarity in (0, 1):
+            other = costs[1 - polarity][0] + weights[INVERTER]
+            if other < costs[polarity][0] and costs[1 - polarity][1][0] != "inverter":
+                costs[polarity] = (other, ("inverter",))
+        best[node] = costs
+
+    gates = []
+    signals = {}
+
+    def realize(node, polarity):
+        key = (node, polarity)
+        if key in signals:
+            return signals[key]
+        cost, choice = best[node][polarity]
+        if choice is None:
+            if graph.is_leaf(node) and polarity == 0:
+                signals[key] = graph.leaf_nets[node]
+                return signals[key]
+            fail(f"node {node} of the cone has no cover")
+        if choice[0] == "net":
+            signals[key] = choice[1]
+        elif choice[0] == "inverter":
+            source = realize(node, 1 - polarity)
+            signals[key] = add_gate(INVERTER, [source])
+        else:
+            _, kind, leaves = choice
+            signals[key] = add_gate(kind, [realize(leaf, leaf_polarity) for leaf, leaf_polarity in leaves])
+        return signals[key]
+
+    def add_gate(kind, inputs):
+        net = f"{prefix}_net_{len(gates) + 1}"
+        gates.append({"type": kind, "inputs": inputs, "output": net})
+        return net
+
+    nets = {}
+    for net, literal in outputs.items():
+        if literal in (0, 1):
+            fail(f"cone output {net} is a constant, which the spare set cannot drive")
+        nets[net] = realize(literal >> 1, literal & 1)
+    return gates, nets
+
+
+def gate_values(library, gates, leaf_values, mask):
+    values = dict(leaf_values)
+    functions = {}
+    for gate in gates:
+        info = library[gate["type"] + SUFFIX]
+        output = next(iter(info["outputs"]))
+        if gate["type"] not in functions:
+            expression = patch.compile_function(info["outputs"][output], info["inputs"])
+            functions[gate["type"]] = eval(f"lambda pins, MASK: {expression}")
+        pins = {pin: values[net] for pin, net in zip(info["inputs"], gate["inputs"])}
+        values[gate["output"]] = functions[gate["type"]](pins, mask)
+    return values
+
+
+# ============================================================================
+# Spare assignment
+# ============================================================================
+
+
+class Assignment:
+    """Gates and added registers on spares, each at the free spare of its type
+    that is nearest to the pins it connects."""
+
+    def __init__(self, routed, layout, spares, items, fixed_loads):
+        self.routed = routed
+        self.layout = layout
+        self.spares = spares
+        self.items = items                  # name -> {"type", "nets"}
+        self.fixed_loads = fixed_loads      # new net -> [points]
+        self.members = defaultdict(list)
+        for name, item in items.items():
+            for net in item["nets"]:
+                self.members[net].append(name)
+        self.fixed = {}
+        for net in self.members:
+            points = list(fixed_loads.get(net, []))
+            if net in routed.drivers or net in routed.loads:
+                points += net_points(routed, layout, net)
+            self.fixed[net] = points
+        self.position = {}
+
+    def net_cost(self, name, net, point):
+        others = [self.position[other] for other in self.members[net] if other != name and other in self.position]
+        points = self.fixed[net] + others
+        return min((distance(point, other) for other in points), default=0.0)
+
+    def cost(self, name, point):
+        return sum(self.net_cost(name, net, point) for net in self.items[name]["nets"])
+
+    def reach(self, name, point):
+        return max((self.net_cost(name, net, point) for net in self.items[name]["nets"]), default=0.0)
+
+    def start(self):
+        for name, item in self.items.items():
+            points = [point for net in item["nets"] for point in self.fixed[net][:1]]
+            if points:
+                self.position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        for _ in range(8):
+            for name, item in self.items.items():
+                points = []
+                for net in item["nets"]:
+                    others = self.fixed[net] + [self.position[other] for other in self.members[net]
+                                                if other != name and other in self.position]
+                    if others:
+                        here = self.position.get(name, others[0])
+                        points.append(min(others, key=lambda point: distance(point, here)))
+                if points:
+                    self.position[name] = (sorted(p[0] for p in points)[len(points) // 2],
+                                           sorted(p[1] for p in points)[len(points) // 2])
+
+    def place(self, sweeps=4):
+        self.start()
+        by_type = defaultdict(list)
+        for name, spare in self.spares.items():
+            by_type[spare["type"]].append(name)
+        order = sorted(self.items, key=lambda name: (-len([n for n in self.items[name]["nets"] if self.fixed[n]]), name))
+        best = None
+        for _ in range(sweeps):
+            used = {}
+            for name in order:
+                kind = self.items[name]["type"]
+                candidates = [spare for spare in by_type[kind] if spare not in used]
+                if not candidates:
+                    return None, kind
+                choice = min(candidates, key=lambda spare: (self.cost(name, self.spares[spare]["position"]), spare))
+                used[choice] = name
+                self.position[name] = self.spares[choice]["position"]
+            total = sum(self.cost(name, self.position[name]) for name in self.items)
+            if best is None or total < best[0]:
+                best = (total, {name: spare for spare, name in used.items()})
+        placement = best[1]
+        for name, spare in placement.items():
+            self.position[name] = self.spares[spare]["position"]
+        self.improve(placement, by_type)
+        return placement, None
+
+    def spread(self, names):
+        # Squares of the connection lengths, so that one long net costs more
+        # than several short ones
+        return sum(self.net_cost(name, net, self.position[name]) ** 2
+                   for name in names for net in self.items[name]["nets"])
+
+    def improve(self, placement, by_type, passes=6):
+        # Moves to a free spare of the same type, or swaps with an item of
+        # the same type, wherever the spread of the items involved falls
+        owner = {spare: name for name, spare in placement.items()}
+        neighbours = {name: {other for net in item["nets"] for other in self.members[net]}
+                      for name, item in self.items.items()}
+        for _ in range(passes):
+            moved = 0
+            for name in sorted(self.items):
+                kind = self.items[name]["type"]
+                current = placement[name]
+                best = (0.0, None)
+                for spare in by_type[kind]:
+                    if spare == current:
+                        continue
+                    other = owner.get(spare)
+                    involved = neighbours[name] | (neighbours[other] if other else set())
+                    before = self.spread(involved)
+                    self.position[name] = self.spares[spare]["position"]
+                    if other:
+                        self.position[other] = self.spares[current]["position"]
+                    change = self.spread(involved) - before
+                    self.position[name] = self.spares[current]["position"]
+                    if other:
+                        self.position[other] = self.spares[spare]["position"]
+                    if change < best[0] - 1e-9:
+                        best = (change, spare)
+                if best[1] is not None:
+                    spare = best[1]
+                    other = owner.get(spare)
+                    placement[name], owner[spare] = spare, name
+                    self.position[name] = self.spares[spare]["position"]
+                    if other:
+                        placement[other], owner[current] = current, other
+                        self.position[other] = self.spares[current]["position"]
+                    else:
+                        del owner[current]
+                    moved += 1
+            if moved == 0:
+                break
+
+
+# ============================================================================
+# Edits
+# ============================================================================
+
+HEADER = """\
+# Database edits of the metal-only ECO: connections of spare cells only
+set eco_block [ord::get_db_block]
+set eco_touched_nets {}
+set eco_new_nets {}
+set eco_registers {}
+
+proc eco_pin {name pin} {
+  set instance [$::eco_block findInst $name]
+  if {$instance eq "NULL"} { error "ECO: no instance $name" }
+  set iterm [$instance findITerm $pin]
+  if {$iterm eq "NULL"} { error "ECO: no pin $name/$pin" }
+  return $iterm
+}
+
+proc eco_create_net {name} {
+  if {[$::eco_block findNet $name] ne "NULL"} { error "ECO: net $name exists" }
+  odb::dbNet_create $::eco_block $name
+  lappend ::eco_new_nets $name
+  lappend ::eco_touched_nets $name
+}
+
+proc eco_disconnect {name pin} {
+  set iterm [eco_pin $name $pin]
+  if {[$iterm getNet] eq "NULL"} { error "ECO: $name/$pin is not connected" }
+  lappend ::eco_touched_nets [[$iterm getNet] getName]
+  $iterm disconnect
+}
+
+proc eco_connect {name pin net} {
+  set iterm [eco_pin $name $pin]
+  if {[$iterm getNet] ne "NULL"} { error "ECO: $name/$pin is already connected" }
+  set target [$::eco_block findNet $net]
+  if {$target eq "NULL"} { error "ECO: no net $net" }
+  $iterm connect $target
+  lappend ::eco_touched_nets $net
+}
+
+proc eco_register {name register} {
+  lappend ::eco_registers [list $name $register]
+}
+
+"""
+
+EDIT_LINES = (
+    ("create", re.compile(r"^eco_create_net \{([^{}]+)\}$")),
+    ("disconnect", re.compile(r"^eco_disconnect \{([^{}]+)\} (\w+)$")),
+    ("connect", re.compile(r"^eco_connect \{([^{}]+)\} (\w+) \{([^{}]+)\}$")),
+    ("register", re.compile(r"^eco_register \{([^{}]+)\} \{([^{}]+)\}$")),
+)
+
+
+def read_edits(path):
+    text = open(path).read()
+    if not text.startswith(HEADER):
+        fail(f"CHECK {path} does not start with the edits' own header")
+    edits = []
+    for number, line in enumerate(text[len(HEADER):].split("\n"), HEADER.count("\n") + 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        for kind, pattern in EDIT_LINES:
+            match = pattern.match(line)
+            if match:
+                edits.append((kind,) + tuple(plain(group) for group in match.groups()))
+                break
+        else:
+            fail(f"CHECK {path}:{number}: unparsed line, only connections are allowed: {line[:100]}")
+    return edits
+
+
+# ============================================================================
+# Check of written edits
+# ============================================================================
+
+
+def patched_netlist(library, routed, edits):
+    instances = {name: (cell, dict(pins)) for name, (cell, pins) in routed.instances.items()}
+    nets = set(routed.drivers) | set(routed.loads)
+    connects = defaultdict(int)
+    registers = {}
+    edited = defaultdict(set)
+    for edit in edits:
+        kind = edit[0]
+        if kind == "create":
+            if edit[1] in nets:
+                fail(f"CHECK net {edit[1]} is created but exists")
+            nets.add(edit[1])
+            continue
+        if kind == "register":
+            spare, register = edit[1], edit[2]
+            if spare in registers or register in registers.values():
+                fail(f"CHECK spare {spare} used twice: it stands for two registers")
+            registers[spare] = register
+            continue
+        name, pin = edit[1], edit[2]
+        if name not in instances:
+            fail(f"CHECK no instance {name}")
+        cell, pins = instances[name]
+        if pin not in library[cell]["inputs"] and pin not in library[cell]["outputs"]:
+            fail(f"CHECK {name} ({cell}) has no pin {pin}")
+        edited[name].add(pin)
+        if kind == "disconnect":
+            if pin not in pins:
+                fail(f"CHECK {name}/{pin} is disconnected but was not connected")
+            del pins[pin]
+        else:
+            connects[(name, pin)] += 1
+            if edit[3] not in nets:
+                fail(f"CHECK {name}/{pin} joins net {edit[3]}, which does not exist")
+            pins[pin] = edit[3]
+    patched = patch.Netlist.__new__(patch.Netlist)
+    patched.inputs = routed.inputs
+    patched.outputs = routed.outputs
+    patched.assigns = routed.assigns
+    patched.instances = instances
+    patched.drivers = {}
+    patched.loads = defaultdict(list)
+    patched.link(library)
+    return patched, connects, registers, edited
+
+
+def trace_chain(netlist, chain):
+    alias = {patch_left.lstrip("\\").strip(): right.lstrip("\\").strip() for patch_left, right in netlist.assigns}
+    net = f"scan_out[{chain}]"
+    flops = []
+    seen = set()
+    while True:
+        while net in alias:
+            net = alias[net]
+        if net == f"scan_in[{chain}]":
+            return list(reversed(flops))
+        if net in seen or net not in netlist.drivers:
+            return None
+        seen.add(net)
+        name, pin = netlist.drivers[net]
+        if name in ("port", "assign"):
+            return None
+        cell, pins = netlist.instances[name]
+        if cell.startswith("SDFH") and pin == "QN":
+            flops.append(name)
+            net = pins.get("SI")
+        elif cell.startswith(("BUF", "HB", "INV")):
+            net = pins.get("A")
+        else:
+            return None
+        if net is None:
+            return None
+
+
+def read_chains(path):
+    chains = defaultdict(list)
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if len(fields) != 2 or not fields[0].isdigit():
+            fail(f"CHECK {path}:{number}: chain line not read")
+        chains[int(fields[0])].append(plain(fields[1]))
+    if not chains:
+        fail(f"CHECK {path} has no chains")
+    return chains
+
+
+def check_edits(arguments, library, held, routed, synthesized, layout, spares, vectors):
+    edits = read_edits(arguments.tcl)
+
+    # Each spare pin joined once
+    connects = defaultdict(int)
+    edited = defaultdict(set)
+    for edit in edits:
+        if edit[0] in ("connect", "disconnect"):
+            edited[edit[1]].add(edit[2])
+        if edit[0] == "connect":
+            connects[(edit[1], edit[2])] += 1
+    for (name, pin), count in sorted(connects.items()):
+        if count > 1:
+            fail(f"CHECK spare {name} used twice: pin {pin} is connected {count} times")
+
+    # Spares of the set, and register pins that the ECO may move
+    for name, pins in sorted(edited.items()):
+        if name not in routed.instances:
+            fail(f"CHECK no instance {name}")
+        cell = routed.instances[name][0]
+        if SPARE_NAME.match(name):
+            if cell.replace(SUFFIX, "") not in SPARE_SET:
+                fail(f"CHECK cell type outside the spare set: {name} is a {cell}")
+        elif not (library[cell]["sequential"] and pins <= {"D", "SI"}):
+            fail(f"CHECK {name} ({cell}) is not a spare, and the ECO may change only its register pins D and SI")
+
+    patched, _, registers, _ = patched_netlist(library, routed, edits)
+
+    # Every input of a used spare off its tie
+    used = sorted(name for name in edited if name in spares)
+    for name in used:
+        cell, pins = patched.instances[name]
+        for pin in library[cell]["inputs"]:
+            net = pins.get(pin)
+            if net is None:
+                fail(f"CHECK input {name}/{pin} of a used spare is left open")
+            if TIE_NET.match(net):
+                fail(f"CHECK tie left on a used spare: {name}/{pin} is still on {net}")
+
+    # Reach: the nearest other pin of each net that a used spare joins
+    reaches = {}
+    for name in used:
+        cell, pins = patched.instances[name]
+        worst = (0.0, None)
+        for pin, net in pins.items():
+            points = net_points(patched, layout, net, skip={(name, pin)})
+            if points:
+                here = min(distance(spares[name]["position"], point) for point in points)
+                worst = max(worst, (here, net), key=lambda item: item[0])
+        reaches[name] = worst
+        if worst[0] > arguments.reach:
+            fail(f"CHECK spare {name} is too far: {worst[0]:.1f} um from the nearest pin of net {worst[1]}, "
+                 f"over the bound of {arguments.reach:g} um")
+
+    # Scan chains against the written report
+    chains = read_chains(arguments.scan_report_out)
+    for chain, flops in sorted(chains.items()):
+        traced = trace_chain(patched, chain)
+        if traced != flops:
+            fail(f"CHECK chain {chain} of the report differs from the patched netlist "
+                 f"({len(flops)} flops in the report, {len(traced) if traced else 'a broken chain'} traced)")
+
+    # Function against the synthesized netlist, the added registers under
+    # their synthesized names
+    for spare, register in registers.items():
+        if register not in synthesized.instances:
+            fail(f"CHECK spare {spare} stands for {register}, which the synthesized netlist lacks")
+        patched.instances[register] = patched.instances.pop(spare)
+    patched.drivers = {}
+    patched.loads = defaultdict(list)
+    patched.link(library)
+    for name, (cell, _) in synthesized.instances.items():
+        if library[cell]["sequential"] and name not in patched.instances:
+            fail(f"CHECK register {name} of the synthesized netlist has no cell in the patched one")
+    failures = []
+    for seed in (arguments.seed + 1, arguments.seed + 2):
+        focus = focus_positions(library, held, routed, synthesized, vectors, seed)
+        failures += patch.compare_netlists(library, held, vectors, seed, synthesized, patched,
+                                           simulation=focused_factory(focus))
+    return failures, reaches
+
+
+def extend_values(graph, values, leaf_value, mask):
+    for node in range(len(values), len(graph.fanins)):
+        if graph.is_leaf(node):
+            values.append(leaf_value(graph.leaf_nets[node]))
+        else:
+            first, second = graph.fanins[node]
+            values.append((values[first >> 1] ^ (mask if first & 1 else 0)) &
+                          (values[second >> 1] ^ (mask if second & 1 else 0)))
+
+
+def resubstitute(graph, outputs, changes, values, mask):
+    """Other forms of the cone outputs, from the graph's leaves: a sum of
+    products, and for a changed register input its old input overridden by a
+    product (hold keeps the state, set ORs, clear ANDs)."""
+    def value(literal):
+        return values[literal >> 1] ^ (mask if literal & 1 else 0)
+
+    leaves = [node * 2 + polarity for node in range(1, len(graph.fanins)) if graph.is_leaf(node)
+              for polarity in (0, 1)]
+    nodes = [node * 2 + polarity for node in range(1, len(graph.fanins)) if not graph.is_leaf(node)
+             for polarity in (0, 1)]
+
+    def cover(on, off, literals, terms=6, width=5, seeds=12):
+        # Each product grows from one uncovered vector, one literal at a
+        # time, the literal that removes most of the off-set for the least of
+        # the on-set. Of the products grown from several such vectors, the
+        # one that covers most is kept.
+        def grow(seed, remaining):
+            candidates = [literal for literal in literals if value(literal) >> seed & 1]
+            product = mask
+            chosen = []
+            while product & off:
+                if len(chosen) == width:
+                    return None, 0
+                covered = (product & remaining).bit_count()
+
+                def score(literal):
+                    killed = (product & off & ~value(literal)).bit_count()
+                    return killed * (product & remaining & value(literal)).bit_count() / covered
+                literal = max(candidates, key=score)
+                if product & off & ~value(literal) == 0:
+                    return None, 0
+                chosen.append(literal)
+                product &= value(literal)
+            return chosen, product
+
+        products = []
+        remaining = on
+        while remaining:
+            if len(products) == terms:
+                return None
+            positions = set_bits(remaining, 1 << 20)
+            best = (None, 0)
+            for seed in positions[::max(1, len(positions) // seeds)][:seeds]:
+                chosen, product = grow(seed, remaining)
+                if chosen is not None and (product & remaining).bit_count() > (best[1] & remaining).bit_count():
+                    best = (chosen, product)
+            if best[0] is None:
+                return None
+            products.append(best[0])
+            remaining &= ~best[1]
+        total = 0
+        for chosen in products:
+            term = 1
+            for literal in chosen:
+                term = graph.conjoin(term, literal)
+            total = graph.conjoin(total ^ 1, term ^ 1) ^ 1
+        return total
+
+    def product(on, off):
+        for literals in (leaves, leaves + nodes):
+            term = cover(on, off, literals, terms=1, width=4)
+            if term is not None:
+                return term
+        return None
+
+    alternatives = {}
+    for net, literal in outputs.items():
+        new_value = value(literal)
+        forms = []
+        if net in changes:
+            old, state = changes[net]
+            old_value = value(old)
+            state_value = value(state)
+            difference = new_value ^ old_value
+            if difference & (new_value ^ state_value) == 0:
+                term = product(difference, new_value ^ state_value)
+                if term is not None:
+                    forms.append(graph.conjoin(graph.conjoin(term, state) ^ 1, graph.conjoin(term ^ 1, old) ^ 1) ^ 1)
+            if difference & ~new_value & mask == 0:
+                term = product(difference, ~new_value & mask)
+                if term is not None:
+                    forms.append(graph.conjoin(old ^ 1, term ^ 1) ^ 1)
+            if difference & new_value == 0:
+                term = product(new_value, difference)
+                if term is not None:
+                    forms.append(graph.conjoin(old, term))
+        total = cover(new_value, ~new_value & mask, leaves, terms=8)
+        if total is not None:
+            forms.append(total)
+        alternatives[net] = forms
+    return alternatives
+
+
+def choose_alternatives(graph, outputs, alternatives, free, weights, matches, prefix):
+    # An alternative is kept where the whole cover needs fewer spares with it
+    def cost(candidate):
+        gates, _ = map_graph(graph, candidate, free, weights, matches, prefix)
+        return sum(weights[gate["type"]] for gate in gates)
+
+    chosen = dict(outputs)
+    start = best = cost(chosen)
+    kept = 0
+    for net in sorted(alternatives):
+        for literal in alternatives[net]:
+            trial = dict(chosen, **{net: literal})
+            trial_cost = cost(trial)
+            if trial_cost < best:
+                chosen, best = trial, trial_cost
+                kept += 1
+    found = sum(len(forms) for forms in alternatives.values())
+    print(f"eco_spare: {found} overriding forms found for {len(alternatives)} changed inputs, {kept} kept: "
+          f"{start:g} spares of the copied cones, {best:g} with them")
+    return chosen
+
+
+# ============================================================================
+# Build
+# ============================================================================
+
+
+def build(arguments, library, held, routed, synthesized, layout, spares, vectors):
+    focus = focus_positions(library, held, routed, synthesized, vectors, arguments.seed)
+    if not focus:
+        fail("no register input of the synthesized netlist differs from the routed one")
+    routed_sim = FocusedSimulation(routed, library, vectors, arguments.seed, held, focus)
+    synthesized_sim = FocusedSimulation(synthesized, library, vectors, arguments.seed, held, focus)
+    mask = routed_sim.mask
+    signatures = patch.net_signatures(WithoutTies(routed), routed_sim)
+    changed, added = patch.changed_registers(library, routed, synthesized, routed_sim, synthesized_sim)
+    new_instances, _, mapped, new_registers, reconnect = patch.copy_cones(
+        arguments.prefix + "_copy", library, routed, synthesized, synthesized_sim, signatures, added, changed)
+
+    # Cone outputs: changed register inputs and added register inputs
+    register_outputs = {}
+    for name, cell, connections, _ in new_registers:
+        for pin, net in connections.items():
+            if pin in library[cell]["outputs"]:
+                register_outputs[net] = name
+    outputs = [net for _, _, net in reconnect]
+    outputs += [net for _, cell, connections, _ in new_registers for pin, net in connections.items()
+                if pin in library[cell]["inputs"]]
+    graph, output_literals = cone_graph(library, new_instances, outputs)
+
+    # Values of the graph's nodes
+    synthesized_nets = {target: net for net, target in mapped.items()}
+
+    def leaf_value(net):
+        if net in register_outputs:
+            return synthesized_sim.value(synthesized_nets[net])
+        return routed_sim.value(net)
+
+    values = [0]
+    extend_values(graph, values, leaf_value, mask)
+
+    # Each changed register input may instead be its old input with a term
+    # that overrides it, where a term of few nets is found
+    changes = {}
+    for name, pin, net in reconnect:
+        old = graph.leaf(routed.instances[name][1][pin])
+        state = graph.leaf(routed.instances[name][1]["QN"]) ^ 1
+        changes[net] = (old, state)
+
+    extend_values(graph, values, leaf_value, mask)
+    alternatives = resubstitute(graph, output_literals, changes, values, mask)
+    extend_values(graph, values, leaf_value, mask)
+
+    # Nets that carry a node already
+    free = {}
+    for node in range(1, len(graph.fanins)):
+        free[node] = [graph.leaf_nets[node], None]
+        for polarity, value in enumerate((values[node], values[node] ^ mask)):
+            if free[node][polarity] is None and value in signatures:
+                free[node][polarity] = signatures[value][0]
+
+    matches = spare_matches(library)
+    weights = {kind: 1.0 for kind in SPARE_LOGIC}
+    output_literals = choose_alternatives(graph, output_literals, alternatives, free, weights, matches,
+                                          arguments.prefix)
+
+    # Mapping and assignment. A type that runs short within reach is priced
+    # higher and the cones are mapped again.
+    for attempt in range(4):
+        gates, output_nets = map_graph(graph, output_literals, free, weights, matches, arguments.prefix)
+        counts = defaultdict(int)
+        for gate in gates:
+            counts[gate["type"]] += 1
+        print(f"eco_spare: cover of {len(gates)} gates: " +
+              ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
+        leaf_values = {graph.leaf_nets[node]: values[node] for node in range(1, len(graph.fanins))
+                       if graph.is_leaf(node)}
+        for node, (positive, negative) in free.items():
+            for polarity, net in ((0, positive), (1, negative)):
+                if net is not None:
+                    leaf_values[net] = values[node] ^ (mask if polarity else 0)
+        check_values = gate_values(library, gates, leaf_values, mask)
+        for net, literal in output_literals.items():
+            expected = values[literal >> 1] ^ (mask if literal & 1 else 0)
+            if check_values[output_nets[net]] != expected:
+                fail(f"mapping of cone output {net} differs from its graph")
+        plan = plan_layout(arguments, library, routed, synthesized, layout, spares, gates, output_nets,
+                           reconnect, new_registers, register_outputs)
+        if plan["short"] is None:
+            break
+        kind = plan["short"][0]
+        print(f"eco_spare: {plan['short'][1]} finds no {kind} within {arguments.reach:g} um, "
+              f"so {kind} is priced higher")
+        if kind == SPARE_FLOP or attempt == 3:
+            break
+        weights[kind] *= 2.5
+    if plan["short"] is not None:
+        kind, item, point, nearest = plan["short"]
+        used = sum(1 for gate in gates if gate["type"] == kind)
+        total = sum(1 for spare in spares.values() if spare["type"] == kind)
+        where = f"near ({point[0]:.1f}, {point[1]:.1f}) um" if point else ""
+        fail(f"the fix cannot be made on the spare set: {item} needs a spare {kind} {where}, and no free one is within "
+             f"{arguments.reach:g} um (nearest free {nearest}; {used} of the {total} {kind} spares are needed)")
+    plan.update(changed=changed, added=added, gates=gates, focus=len(focus), new_registers=new_registers)
+    return plan
+
+
+def plan_layout(arguments, library, routed, synthesized, layout, spares, gates, output_nets, reconnect,
+                new_registers, register_outputs):
+    # Items to place: gates by their output net, added registers by name
+    register_net = {}
+    for name, cell, connections, _ in new_registers:
+        register_net[name] = f"{arguments.prefix}_net_q{len(register_net) + 1}"
+    renamed = {net: register_net[name] for net, name in register_outputs.items()}
+    for gate in gates:
+        gate["inputs"] = [renamed.get(net, net) for net in gate["inputs"]]
+    output_nets = {net: renamed.get(target, target) for net, target in output_nets.items()}
+
+    items = {}
+    for gate in gates:
+        items[gate["output"]] = {"type": gate["type"], "nets": list(dict.fromkeys(gate["inputs"] + [gate["output"]]))}
+    fixed_loads = defaultdict(list)
+    moves = []
+    for name, pin, net in reconnect:
+        moves.append((name, pin, output_nets[net]))
+        fixed_loads[output_nets[net]].append(layout.centres[name])
+    for name, cell, connections, _ in new_registers:
+        nets = [output_nets[net] for pin, net in connections.items() if pin in library[cell]["inputs"]]
+        items[name] = {"type": SPARE_FLOP, "nets": list(dict.fromkeys(nets + [register_net[name]]))}
+
+    assignment = Assignment(routed, layout, spares, items, fixed_loads)
+    placement, missing = assignment.place()
+    plan = {"short": None, "placement": placement, "moves": moves, "register_net": register_net,
+            "output_nets": output_nets, "assignment": assignment}
+    if placement is None:
+        plan["short"] = (missing, f"a {missing}", None, "none")
+        return plan
+    for name, spare in sorted(placement.items()):
+        reach = assignment.reach(name, spares[spare]["position"])
+        if reach > arguments.reach:
+            kind = items[name]["type"]
+            free = [other for other, info in spares.items() if info["type"] == kind and other not in placement.values()]
+            ideal = assignment.position.get(name)
+            nearest = min(free, key=lambda other: distance(spares[other]["position"], spares[spare]["position"]),
+                          default="none")
+            plan["short"] = (kind, f"{'register' if kind == SPARE_FLOP else 'gate'} {name}", ideal, nearest)
+            return plan
+    return plan
+
+
+# ============================================================================
+# Registers: clock, scan enable and scan chain
+# ============================================================================
+
+
+def register_pins_plan(arguments, library, routed, synthesized, layout, spares, plan):
+    chains = defaultdict(list)
+    for number, line in enumerate(open(arguments.scan_report), 1):
+        fields = line.split()
+        if len(fields) != 2 or not fields[0].isdigit():
+            fail(f"{arguments.scan_report}:{number}: chain line not read")
+        chains[int(fields[0])].append(fields[1])
+    registers = []
+    chain_moves = []
+    moved = set()
+    for name, cell, connections, _ in plan["new_registers"]:
+        spare = plan["placement"][name]
+        here = spares[spare]["position"]
+        clock = synthesized.instances[name][1].get("CLK")
+
+        # Clock of the nearest routed register on the same synthesized clock
+        candidates = [other for other, (other_cell, other_pins) in synthesized.instances.items()
+                      if other_cell.startswith("DFF") and other in routed.instances and other not in spares
+                      and other_pins.get("CLK") == clock and "CLK" in routed.instances[other][1]]
+        if not candidates:
+            fail(f"no routed register shares the clock {clock} of {name}")
+        reference = min(candidates, key=lambda other: (distance(layout.centres[other], here), other))
+        clock_net = routed.instances[reference][1]["CLK"]
+
+        # Scan enable of the nearest routed scan flop
+        flops = [other for other, (other_cell, other_pins) in routed.instances.items()
+                 if other_cell.startswith("SDFH") and other not in spares and "SE" in other_pins]
+        enable_reference = min(flops, key=lambda other: (distance(layout.centres[other], here), other))
+        enable_net = routed.instances[enable_reference][1]["SE"]
+
+        # The chain link whose detour through the spare is shortest
+        best = None
+        for chain, names in chains.items():
+            for position in range(1, len(names)):
+                following = plain(names[position])
+                if following in spares or plain(names[position - 1]) in spares or following in moved:
+                    continue
+                link_net = routed.instances[following][1].get("SI")
+                if link_net is None:
+                    continue
+                points = net_points(routed, layout, link_net, skip={(following, "SI")})
+                if not points:
+                    continue
+                detour = min(distance(here, point) for point in points) + distance(here, layout.centres[following])
+                if best is None or detour < best[0]:
+                    best = (detour, chain, position, following, link_net)
+        if best is None:
+            fail(f"no scan chain link for {name}")
+        _, chain, position, following, link_net = best
+        chains[chain].insert(position, spare)
+        moved.add(following)
+        chain_moves.append((following, link_net, plan["register_net"][name]))
+        registers.append({"name": name, "spare": spare, "clock": clock_net, "clock_reference": reference,
+                          "enable": enable_net, "enable_reference": enable_reference, "scan_in": link_net,
+                          "chain": chain, "after": plain(chains[chain][position - 1]), "before": following,
+                          "D": plan["output_nets"][connections["D"]], "QN": plan["register_net"][name]})
+    plan["registers"] = registers
+    plan["chain_moves"] = chain_moves
+    plan["chains"] = chains
+
+
+def buffer_long_nets(arguments, routed, layout, spares, plan):
+    # A spare of drive 1, or an existing cell, that now reaches spares far
+    # away gets a spare BUFx4 beside it, which drives the new loads. The
+    # nets that grew most are buffered first, while free buffers last.
+    gates = plan["gates"]
+    placement = plan["placement"]
+    driver_gate = {gate["output"]: gate for gate in gates}
+    loads = defaultdict(list)
+    for gate in gates:
+        for index, net in enumerate(gate["inputs"]):
+            loads[net].append(("gate", gate, index))
+    for index, (name, pin, net) in enumerate(plan["moves"]):
+        loads[net].append(("move", index, name))
+    for register in plan["registers"]:
+        loads[register["D"]].append(("register", register, None))
+
+    def load_point(load):
+        kind, item, extra = load
+        if kind == "gate":
+            return spares[placement[item["output"]]]["position"]
+        if kind == "move":
+            return layout.centres[extra]
+        return spares[item["spare"]]["position"]
+
+    def span(points):
+        if not points:
+            return 0.0
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        return max(xs) - min(xs) + max(ys) - min(ys)
+
+    register_driver = {register["QN"]: spares[register["spare"]]["position"] for register in plan["registers"]}
+    growth = []
+    for net, members in loads.items():
+        if net in driver_gate or net in register_driver:
+            driver = spares[placement[net]]["position"] if net in driver_gate else register_driver[net]
+            old = [driver]
+        else:
+            old = net_points(routed, layout, net)
+            driver = old[0] if old else None
+        if driver is None:
+            continue
+        grown = span(old + [load_point(load) for load in members]) - span(old)
+        if grown > arguments.buffer_span:
+            growth.append((grown, net, driver, members))
+
+    free = [name for name, spare in spares.items() if spare["type"] == "BUFx4" and name not in placement.values()]
+    buffered = []
+    for grown, net, driver, members in sorted(growth, key=lambda item: -item[0]):
+        if not free:
+            break
+        spare = min(free, key=lambda name: (distance(spares[name]["position"], driver), name))
+        here = spares[spare]["position"]
+        points = [load_point(load) for load in members]
+        if distance(here, driver) > arguments.buffer_span or min(distance(here, point) for point in points) > \
+                arguments.reach or any(
+                min([distance(point, here)] + [distance(point, other) for other in points if other is not point])
+                > arguments.reach for point in points):
+            continue
+        free.remove(spare)
+        output = f"{arguments.prefix}_net_b{len(buffered) + 1}"
+        for kind, item, extra in members:
+            if kind == "gate":
+                item["inputs"][extra] = output
+            elif kind == "move":
+                name, pin, _ = plan["moves"][item]
+                plan["moves"][item] = (name, pin, output)
+            else:
+                item["D"] = output
+        gates.append({"type": "BUFx4", "inputs": [net], "output": output})
+        placement[output] = spare
+        buffered.append((net, output, spare, grown))
+    plan["buffered"] = buffered
+    if buffered:
+        print(f"eco_spare: {len(buffered)} nets that grew by more than {arguments.buffer_span:g} um take a spare "
+              f"BUFx4 ({len(growth)} grew so, {len(free)} buffers left)")
+
+
+# ============================================================================
+# Files
+# ============================================================================
+
+
+def write_files(arguments, library, routed, layout, spares, plan, vectors):
+    touched = defaultdict(list)
+    def_net = layout.def_net
+    new_nets = [gate["output"] for gate in plan["gates"]] + [register["QN"] for register in plan["registers"]]
+    lines = [HEADER, "# New nets"]
+    for net in new_nets:
+        lines.append(f"eco_create_net {{{net}}}")
+        touched[net].append("new net of the patch")
+
+    def rewire(instance, pin, net, reason):
+        name = layout.def_instance(instance)
+        old = routed.instances[instance][1].get(pin)
+        if old is not None:
+            lines.append(f"eco_disconnect {{{name}}} {pin}")
+            touched[old].append(f"loses {instance}/{pin} ({reason})")
+        lines.append(f"eco_connect {{{name}}} {pin} {{{def_net(net)}}}")
+        touched[net].append(f"gains {instance}/{pin} ({reason})")
+
+    lines.append("")
+    lines.append("# Gates of the patch")
+    by_output = {gate["output"]: gate for gate in plan["gates"]}
+    for output, spare in sorted(plan["placement"].items(), key=lambda item: item[1]):
+        if output not in by_output:
+            continue
+        gate = by_output[output]
+        cell = spares[spare]["cell"]
+        lines.append(f"# {spare}: {gate['type']} driving {output}")
+        for pin, net in zip(library[cell]["inputs"], gate["inputs"]):
+            rewire(spare, pin, net, f"{gate['type']} input")
+        rewire(spare, next(iter(library[cell]["outputs"])), output, f"{gate['type']} output")
+
+    lines.append("")
+    lines.append("# Added registers")
+    for register in plan["registers"]:
+        spare = register["spare"]
+        lines.append(f"# {spare}: {register['name']}, clock as {register['clock_reference']}, "
+                     f"chain {register['chain']} between {register['after']} and {register['before']}")
+        lines.append(f"eco_register {{{spare}}} {{{register['name']}}}")
+        rewire(spare, "D", register["D"], "added register input")
+        rewire(spare, "CLK", register["clock"], f"clock of {register['clock_reference']}")
+        rewire(spare, "SE", register["enable"], f"scan enable of {register['enable_reference']}")
+        rewire(spare, "SI", register["scan_in"], f"scan chain {register['chain']}")
+        rewire(spare, "QN", register["QN"], "added register output")
+
+    lines.append("")
+    lines.append("# Changed register inputs")
+    for name, pin, net in plan["moves"]:
+        rewire(name, pin, net, "changed register")
+
+    lines.append("")
+    lines.append("# Scan chains through the added registers")
+    for following, _, net in plan["chain_moves"]:
+        rewire(following, "SI", net, "scan chain")
+    with open(arguments.tcl, "w") as out:
+        out.write(HEADER + "\n".join(lines[1:]) + "\n")
+
+    with open(arguments.scan_report_out, "w") as out:
+        for chain in sorted(plan["chains"]):
+            for name in plan["chains"][chain]:
+                out.write(f"{chain} {name}\n")
+    plan["touched"] = touched
+
+
+def write_report(arguments, routed, spares, plan, vectors, reaches):
+    used_types = defaultdict(int)
+    for spare in plan["placement"].values():
+        used_types[spares[spare]["type"]] += 1
+    totals = defaultdict(int)
+    for spare in spares.values():
+        totals[spare["type"]] += 1
+    by_module = defaultdict(list)
+    for item, spare in sorted(plan["placement"].items(), key=lambda pair: pair[1]):
+        by_module[spares[spare]["module"]].append(spare)
+    with open(arguments.report, "w") as out:
+        out.write("ECO on the spare cells\n\n")
+        out.write(f"vectors             {vectors} uniform and {vectors} focused a seed\n")
+        out.write(f"reach bound         {arguments.reach:g} um to the nearest other pin of every joined net\n")
+        out.write(f"registers changed   {len(plan['changed'])}\n")
+        for name, pin in plan["changed"]:
+            out.write(f"  {name}/{pin}\n")
+        out.write(f"registers added     {len(plan['added'])}\n")
+        for register in plan["registers"]:
+            out.write(f"  {register['name']:56s} on {register['spare']}, chain {register['chain']} after "
+                      f"{register['after']}\n")
+        out.write(f"\nspares used         {len(plan['placement'])}\n")
+        out.write(f"  {'type':10s} {'used':>5s} {'in set':>7s}\n")
+        for kind in [SPARE_FLOP] + list(SPARE_LOGIC):
+            out.write(f"  {kind:10s} {used_types[kind]:5d} {totals[kind]:7d}\n")
+        out.write("\nspares by module, distance to the nearest other pin of the farthest joined net\n")
+        for module in sorted(by_module, key=lambda text: tuple(int(part) for part in text.split("_"))):
+            for spare in by_module[module]:
+                reach, net = reaches.get(spare, (0.0, None))
+                x, y = spares[spare]["position"]
+                out.write(f"  {module:5s} {spare:28s} ({x:7.2f}, {y:7.2f}) {reach:6.1f} um  {net}\n")
+        out.write(f"\nnets buffered       {len(plan['buffered'])}, each grown by more than "
+                  f"{arguments.buffer_span:g} um\n")
+        for net, output, spare, grown in plan["buffered"]:
+            out.write(f"  {net:28s} -> {spare:24s} -> {output:16s} grown by {grown:6.1f} um\n")
+        out.write(f"\nnets touched        {len(plan['touched'])}\n")
+        for net in sorted(plan["touched"]):
+            out.write(f"  {net}\n")
+            for reason in plan["touched"][net]:
+                out.write(f"      {reason}\n")
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--routed", required=True, help="netlist of the routed spare base")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed spare base")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs, for the cell sizes")
+    parser.add_argument("--synthesized", required=True, help="netlist of the changed RTL")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--hold", nargs="*", default=["scan_en=0"], help="inputs held, NAME=0|1")
+    parser.add_argument("--vectors", type=int, default=32768)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--attempts", type=int, default=3, help="patches built, each from four times the vectors")
+    parser.add_argument("--reach", type=float, default=90.0,
+                        help="largest distance, um, from a used spare to the nearest other pin of a net it joins")
+    parser.add_argument("--buffer-span", type=float, default=30.0,
+                        help="growth, um, of a net's pin span above which its new loads take a spare buffer")
+    parser.add_argument("--prefix", default="eco2")
+    parser.add_argument("--scan-report", required=True, help="scan chains of the base, one flop a line in order")
+    parser.add_argument("--scan-report-out", required=True, help="chains with the added registers, written")
+    parser.add_argument("--tcl", required=True, help="database edits, written (read alone with --check)")
+    parser.add_argument("--report", required=True, help="report, written")
+    parser.add_argument("--check", action="store_true", help="check the edits and chains given, build nothing")
+    arguments = parser.parse_args()
+
+    library = patch.read_liberty(arguments.liberty)
+    held = {}
+    for item in arguments.hold:
+        name, value = item.split("=")
+        held[name] = int(value)
+    layout = Layout(arguments.def_file, arguments.lef)
+    routed = patch.Netlist(arguments.routed)
+    routed.link(library)
+    synthesized = patch.Netlist(arguments.synthesized)
+    synthesized.link(library)
+    spares = find_spares(routed, layout)
+    for name, spare in spares.items():
+        if spare["type"] not in SPARE_SET:
+            print(f"eco_spare: note, {name} has type {spare['cell']}, outside the spare set, and is not used")
+
+    if arguments.check:
+        failures, _ = check_edits(arguments, library, held, routed, synthesized, layout, spares, arguments.vectors)
+        if failures:
+            fail(f"CHECK with {arguments.vectors} vectors the patched netlist differs from the synthesized one "
+                 f"at {len(failures)} points: " + ", ".join(failures[:10]))
+        print(f"eco_spare: the edits pass every check ({arguments.tcl})")
+        return
+
+    usable = {name: spare for name, spare in spares.items() if spare["type"] in SPARE_SET}
+    vectors = arguments.vectors
+    for attempt in range(arguments.attempts):
+        plan = build(arguments, library, held, routed, synthesized, layout, usable, vectors)
+        register_pins_plan(arguments, library, routed, synthesized, layout, usable, plan)
+        buffer_long_nets(arguments, routed, layout, usable, plan)
+        write_files(arguments, library, routed, layout, usable, plan, vectors)
+        failures, reaches = check_edits(arguments, library, held, routed, synthesized, layout, spares, vectors)
+        if not failures:
+            break
+        print(f"eco_spare: with {vectors} vectors the patched netlist differs from the synthesized one at "
+              f"{len(failures)} points: " + ", ".join(failures[:10]))
+        vectors *= 4
+    else:
+        fail("no patch agreed with the synthesized netlist")
+    write_report(arguments, routed, usable, plan, vectors, reaches)
+    counts = defaultdict(int)
+    for spare in plan["placement"].values():
+        counts[usable[spare]["type"]] += 1
+    print(f"eco_spare: {len(plan['changed'])} register inputs changed, {len(plan['added'])} registers added, "
+          f"{len(plan['placement'])} spares used: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
+    print(f"eco_spare: {len(plan['touched'])} nets touched; the patched netlist agrees with the synthesized one on "
+          f"{vectors} uniform and {vectors} focused vectors of two other seeds")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
