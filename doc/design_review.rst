@@ -19,7 +19,10 @@ the 900 MHz speed grade's plan (specification section 20), DR-58 from the
 grade's first bench run, DR-59 and DR-60 from a reading of release 1.2,
 DR-61 to DR-73 from a review of the plan of the 800 MHz part with
 recovered power (specification section 21), DR-74 to DR-76 from a
-reading of release 1.3, and DR-77 from the part's closing runs.
+reading of release 1.3, DR-77 from the part's closing runs, DR-78 from a
+reading of the closing stage's end check, and DR-79 to DR-98 from a review
+of the plan of release 1.5's spare set and metal-only ECO (specification
+section 22) and its first runs.
 Section numbers refer to "Pontarlier-SCH scheduler: specification".
 
 .. list-table::
@@ -696,3 +699,174 @@ Section numbers refer to "Pontarlier-SCH scheduler: specification".
        hold 2 ps past the margin, the largest remaining difference
        measured over the 459 ends under 12 ps (section 21.5).
      - Runs C2, R21, C4 and R22
+   * - DR-78
+     - The closing stage's end check had been seen to stop only on routing
+       violations and clock transitions; its setup, hold and data
+       transition parts and its stop on a scene without paths had had no
+       bad input.
+     - Medium
+     - make lp-closure-cases gives each part a bad input of its own and
+       passes only where the stage stops with that part's message alone
+       (runs/lowpower.rst, section 15).
+     - Runs K4 to K8
+   * - DR-79
+     - The register search of release 1.2's ECO draws uniform vectors, on
+       which a clearing write of UNCORRECTABLE_QUEUE is rare:
+       queue_valid's next state differs on 31 of 4,194,304 vectors, so
+       queue_valid, queue_input[3] and queue_output[0] and [1] were not
+       found changed.
+     - High
+     - The ECO's mapper adds vectors focused near those where a difference
+       was seen, in two rounds, and finds all 12 changed and 2 added
+       registers. Sign-off's equiv check compares the routed netlist with
+       the patched RTL's.
+     - Run E1 (build/eco2/map.rpt); sign-off's equiv at scheduler_eco2
+   * - DR-80
+     - The spare set's area takes the base over the part's cell-area goal
+       of release 1.2's 9,636.3 um2.
+     - High
+     - The spare levels' goal is release 1.2's area plus the set's,
+       9,720.3 um2, stated with the set's area (section 22.2).
+     - Run S1: cell area 9,679.1 um2, goals passed
+   * - DR-81
+     - The clock leaf of the register nearest a spare flop is most often
+       behind a clock gate (7,892 of 9,788 flops are), and an added
+       register on a gated leaf would load only when that gate opens.
+     - High
+     - The mapper joins an added register's clock to the leaf of a
+       register that has the same clock in the synthesized netlist (the
+       status registers of the register file, on the ungated clock).
+     - Run E1; sign-off's equiv at scheduler_eco2
+   * - DR-82
+     - The set had no delay cell, so a hold miss that a fix causes could
+       be mended only by a detour, and the plan said that synthesis and
+       layout bar every *xp* cell, which hold repair does not.
+     - Medium
+     - Each module holds an HB1xp67 and an HB4xp67, and the text is
+       corrected (section 22.2).
+     - Run S1 (704 spare cells, every module complete by make spare-
+       report)
+   * - DR-83
+     - Nothing showed that the set can build the fix near the register
+       file: the synthesized cones, copied, take 166 spare gates of types
+       that the set lacks.
+     - Medium
+     - The mapper rewrites each changed input as its old value overridden
+       by a small product term, which took 78 logic spares and 19 buffers
+       over 18 modules. The result missed setup by 148.8 ps with 225 data
+       pins over 70 ps, from weak spares on long nets, so the patch is
+       being made smaller at the shared control nets.
+     - Run E1 (open)
+   * - DR-84
+     - Release 1.2's patch removes cells that lose their loads, and a
+       metal-only ECO removes none.
+     - Medium
+     - The mapper's edits are connections alone and its check refuses any
+       other command; dead cells stay placed.
+     - make eco2-map-case (forbidden case); sign-off's frozen check at
+       scheduler_eco2
+   * - DR-85
+     - The floorplan check counts every SDFH flop that is on no chain, and
+       the spare flops are on none.
+     - Low
+     - Not a fault of the flow as built: that check reads the placed
+       database, ahead of the set, which is put into the routed layout.
+       The scan shift run reads the chain report, which names no spare
+       flop of the base.
+     - Run S1 and make spare-checks
+   * - DR-86
+     - A spare flop joined to a leaf adds a clock pin and a wire to a leaf
+       whose transition is 39.1 ps against 40 ps.
+     - Medium
+     - The ECO's timing stage reports and bounds every clock pin's
+       transition.
+     - Run E1: worst clock transition 39.0 ps, none over 40 ps
+   * - DR-87
+     - The ECO's frozen table kept only the grid's layers, where the
+       request keeps every layer that the fix does not need, and the
+       base's frozen table was missing.
+     - Medium
+     - Section 22.6 gives both tables. The ECO's layers are set from its
+       layer report once its result is final.
+     - Run S1 (frozen passed); scheduler_eco2's frozen check (open)
+   * - DR-88
+     - The patch changed only the RTL, the run list named a run that the
+       bench lacked, and the checks that change were not listed.
+     - Medium
+     - The patch carries the model and the bench, the window run follows
+       the ecc run after a core reset so that the list stays at 12 runs,
+       and section 22.7 lists every changed check with its reason.
+     - make bench-eco2 and make eco2-window-case
+   * - DR-89
+     - The interface document's register map and its table of meeting
+       accesses still said that any write clears UNCORRECTABLE_QUEUE.
+     - Low
+     - Both now refer to section 9.4 for the ECO's part, and a read in the
+       cycle of an event is a row of its own.
+     - Interface document, sections 9.2 and 9.3
+   * - DR-90
+     - VALID at 0 with MORE at 1 can now be read, which releases up to 1.4
+       never show, and software could take it for an empty register.
+     - Low
+     - Section 9.4 gives its meaning.
+     - The window run checks the state
+   * - DR-91
+     - The note that an event loaded after the read means the read
+       returned VALID at 0 is not true after a read, a write and then an
+       event.
+     - Low
+     - The note is removed.
+     - Interface document, section 9.4
+   * - DR-92
+     - A read abandoned by an APB reset after it reached the core domain
+       still marks the fields as read, and the document did not say so.
+     - Low
+     - Section 9.4 says so.
+     - Interface document, section 9.4; no run abandons such a read
+   * - DR-93
+     - The term queue_more_kept in queue_more_unread's load branch is
+       redundant on every reachable state, since queue_more_unread is 1
+       only with MORE at 1, so a mutant there cannot be caught by a run.
+     - Low
+     - Left as is: the equivalence checks compare next states from any
+       state, where the term matters, and a mutant there would be a
+       sequentially equivalent survivor.
+     - Listed; no mutant fell on it in three draws
+   * - DR-94
+     - ASAP7 has no diode cell, so a metal-only fix can mend an antenna
+       fault only by moving wires, and the plan named no antenna check.
+     - Low
+     - The held route runs the router's antenna bridging and
+       check_antennas on the routed nets and stops on a violation.
+     - Runs S1 and E1: 0 antenna violations
+   * - DR-95
+     - SDFH has only QN, so a flop spliced into a chain inverts the rest
+       of it, and the plan said nothing of the chain report.
+     - Low
+     - The mapper writes the chain report with the spliced flops, and its
+       check compares it with the patched netlist's chains.
+     - make eco2-map-case (chain case); the scan shift run at
+       scheduler_eco2
+   * - DR-96
+     - The plan did not say how the spare cells reach the supplies.
+     - Low
+     - The set's stage connects every spare cell's supply pins to VDD and
+       VSS.
+     - Run S1: grid and lvs passed
+   * - DR-97
+     - Whether sign-off's clocks, constrained and structure checks accept
+       flops with tied clocks and cells with open, constant outputs was
+       not known.
+     - Medium
+     - Checked by a whole sign-off run of the base.
+     - Run S1: SIGNOFF PASS, 29 passed
+   * - DR-98
+     - The model and the bench of the window were not written apart from
+       the RTL: a diff of the two copies, with the RTL change, was read
+       before they were written.
+     - Low
+     - Listed. The window run's expected values follow from the queues
+       used and the interface document, section 9.4, not from the model,
+       and an exhaustive model of section 9.4, run to a depth of 10
+       cycles against the RTL's next-state logic, agreed with it.
+     - make eco2-window-case

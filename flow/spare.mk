@@ -62,7 +62,13 @@ $(SPARE_RESULTS)/6_final.gds: $(SPARE_RESULTS)/5_route.odb
 # Pictures and report
 # ----------------------------------------------------------------------------
 
-spare-picture-files: $(LP_WORK)/scheduler_spare.png $(LP_WORK)/scheduler_spare_small.png
+spare-picture-files: $(LP_WORK)/scheduler_spare.png $(LP_WORK)/scheduler_spare_small.png \
+                     $(LP_WORK)/scheduler_spare_map.png
+
+$(LP_WORK)/scheduler_spare_map.png: $(SPARE_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/picture_spares.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SPARE_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.35 \
+	  FLOW_HOME=$(FLOW_HOME) $(PIN_CPUS) openroad -exit -no_splash $(PROJECT_DIR)/flow/picture_spares.tcl \
+	  > $(SPARE_LOGS)/6_picture_map.log 2>&1
 
 $(LP_WORK)/scheduler_spare.png: $(SPARE_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SPARE_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.12 \

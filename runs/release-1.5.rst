@@ -1,0 +1,279 @@
+======================================================================
+Pontarlier-SCH: runs of release 1.5, the spare base and its metal ECO
+======================================================================
+
+1. Purpose
+==========
+
+Release 1.5 is release 1.4's part with a set of spare cells in its base
+layers (level ``scheduler_spare``) and a fix of UNCORRECTABLE_QUEUE made
+in metal alone on that base (level ``scheduler_eco2``), as "Pontarlier-SCH
+scheduler: specification", section 22, plans them. The runs below were
+made in the working build, in stage variants of the part's build folder
+(build/flowlp, variants spare and eco2), on seven flow threads unless
+noted. Power figures are sign-off's on the part's workload: the bench run
+``+test=workload`` with its default seed, 2,475 core_clk cycles of 1.25 ns,
+in the func mode at the typical corner, 100% of pins annotated, each SRAM
+at its Liberty power and 3 mW.
+
+2. Placement of the spare set
+=============================
+
+The set's stage (flow/spare_insert.tcl) takes the part's routed database,
+places each module's cells in runs of filler cells near its grid point,
+refills what is left of each removed filler, ties every spare input low
+and routes the 64 tie nets alone with every other wire held
+(flow/route_held.tcl). Three ways of placing the set were tried on the
+20-cell module of the first plan before the committed one, and were not
+kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Placement
+     - Result
+   * - Any free run of sites near the point
+     - The router found no access point for 32 pins
+   * - Runs whose pins the router can reach
+     - 61 routing violations, most of them shorts between tie wires and
+       the M2 inside SDFHx1
+   * - The module at its point, the flops where they fit
+     - Tie wires of up to 30 um, and a tied clock pin at 45 ps in the
+       layout figures
+   * - Each module built round a pair of SDFHx1 whose M2 clears the held
+       wires (committed)
+     - Clean routing, every module compact (7 to 15 rows)
+
+Six modules of the middle of the core sit away from their points, since
+near them few runs of 25 free sites have M2 clear of the held wires (4 of
+276 within 11 um of module 3,1's point). Their farthest cells lie 30.9 um
+(3,1), 31.8 um (4,1), 22.5 um (4,0), 15.8 um (2,1), 15.6 um (5,1) and
+11.0 um (3,0) from their points; the other modules lie within 1 to 10 um.
+
+The picture below shows where the 704 spare cells stand, drawn by
+flow/picture_spares.tcl from run S1's DEF (runs/pictures/spares-s1.png).
+
+.. image:: pictures/spares-s1.png
+
+3. S1: the spare base
+=====================
+
+S1 is make spare at the committed set of 22 cells a module, then a whole
+sign-off run of ``scheduler_spare`` (36 minutes on eleven cores, 11.3 GB
+at its largest process) and make spare-checks. The stage placed 704
+cells, removed 3,027 fillers and added 220, tied 1,472 inputs on 64 nets,
+and routed those nets with all 72,815 other nets equal to release 1.4's
+DEF. The rebuild is repeatable: a second make spare gave the same DEF.
+
+::
+
+   SIGNOFF PASS scheduler_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  frozen       cells_added 704, cells_removed 0, cells_moved 0, nets_rerouted 64
+   PASS  ir           drop/VDD 1.6166 %, drop/VSS 1.5843 %
+
+The table below gives S1 beside release 1.4's part (run R22, the same
+layout as R24's), with sign-off's figures and the project's layout
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.4 (R22)
+     - Spare base (S1)
+     - Limit or target
+   * - power_mw
+     - 74.695 mW
+     - 74.697 mW
+     - at most 76.87 mW
+   * - Standard-cell power
+     - 15.201 mW
+     - 15.203 mW
+     - at most 17.38 mW
+   * - Setup, SS, func / shift
+     - +39.6 / +389.1 ps
+     - +39.6 / +389.2 ps
+     - at least 0
+   * - Hold, FF / SS
+     - +11.35 / +27.7 ps
+     - +11.36 / +27.7 ps
+     - at least 0, 10 ps kept
+   * - Worst data / clock transition, SS
+     - 64.2 / 39.1 ps
+     - 64.2 / 39.1 ps
+     - at most 70 / 40 ps
+   * - core_clk insertion, SS / FF
+     - 326.8 / 184.1 ps
+     - 326.8 / 184.1 ps
+     - at most 350 ps
+   * - core_clk skew, SS / FF
+     - 69.4 / 36.7 ps
+     - 69.4 / 36.7 ps
+     - at most 80 ps
+   * - Trunks on M5 to M7 / SLVT share
+     - 93.8% / 2.9%
+     - 93.8% / 2.8%
+     - at least 90% / at most 32%
+   * - Static IR drop, VDD / VSS
+     - 1.62% / 1.58%
+     - 1.62% / 1.58%
+     - at most 2%
+   * - Placed / synthesized cells
+     - 69,995 / 54,718
+     - 70,699 / 54,718
+     -
+   * - Cell area
+     - 9,595.1 um2
+     - 9,679.1 um2
+     - at most 9,720.3 um2
+   * - Wire length
+     - 552,302 um
+     - 552,706 um
+     -
+
+The worst paths are release 1.4's: setup at SS from g_input[21]'s
+port_data[20] into g_bank[5]'s entry_delta[61], hold at FF from
+u_egress_credit's outstanding[211] into out_eligible[26]'s scan input,
+and hold at SS from the matcher's grant_pointer_next[86] into
+grant_pointer[86]. The core_clk skew runs from u_egress_credit's
+credit_registered[64] (257.4 ps at SS) to bank 4's SRAM write clock
+(326.8 ps). The SLVT share falls by 0.1 point, as the spare cells are
+LVT. The four-state run passed on the base's netlist (0 unknown outputs)
+and the scan shift run passed on its 16 chains of release 1.4's lengths
+(647 to 84 flops).
+
+The spares by type, with the distance from every register to the nearest
+module (make spare-report), are given below. The register file's
+registers lie at most 22.2 um from a module (95th percentile 14.7 um),
+and the furthest register of the block 34.7 um, in the request matrix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Max (um)
+     - 95th (um)
+     - Median (um)
+   * - Every register
+     - 34.70
+     - 25.31
+     - 11.07
+   * - Matcher
+     - 34.26
+     - 30.21
+     - 17.08
+   * - Request matrix
+     - 34.59
+     - 27.68
+     - 14.67
+   * - Register file
+     - 22.22
+     - 14.71
+     - 8.16
+   * - APB bridge
+     - 22.46
+     - 22.12
+     - 14.99
+   * - Banks (each)
+     - 15.2 to 19.6
+     - 13.5 to 18.2
+     -
+
+4. P1: the base's power beside release 1.4's
+============================================
+
+P1 is make power-breakdown on S1's and R22's sign-off runs, on the same
+workload, in mW. The 64 spare flops count among the register clock pins
+with no power, as their clocks are tied.
+
+::
+
+    Group                         R22 cells   R22 total   S1 cells   S1 total
+    Clock tree buffers and gates        757      3.3786        757     3.3788
+    Register clock pins                9788      4.2341       9852     4.2341
+    Other register power                  0      1.6759          0     1.6761
+    Combinational logic               44644      1.6148      45284     1.6155
+    Repair buffers                    11076      4.1508      11076     4.1514
+    Hold buffers                       3730      0.1468       3730     0.1468
+    SRAMs, Liberty                        8     35.4942          8    35.4942
+    SRAMs, assumed                        0     24.0000          0    24.0000
+    Total                             70003     74.6952      70707    74.6969
+
+The spare cells draw 0.79 uW, all of it leakage, against the plan's
+0.87 uW, and no internal or switching power. Leakage of the standard cells
+rises from 0.1242 to 0.1250 mW. The rest of the 1.7 uW difference is
+switching on the repair buffers and the clock tree (0.6 and 0.1 uW),
+whose cells and wires are release 1.4's; its cause was not traced. No
+clock pin is added to the tree.
+
+5. W1 and B1: the register change on the bench
+==============================================
+
+W1 is make eco2-window-case: the window run with the ECO's model and bench
+on release 1.4's RTL, and then on the patched RTL.
+
+::
+
+   release 1.4: BENCH FAIL APB read 0x014: apb_prdata mismatch, expected 0x80001103 seen 00000000
+   patched:     BENCH PASS
+   eco2-window-case: PASS, the window run fails on release 1.4's RTL and passes on the ECO's
+
+B1 is sign-off's lock, design, bench, coverage and mutant checks on the
+patched copy (make bench-eco2), with the window run after the ecc run in
+one simulation: 12 runs pass, 100% of lines and 98.9% of branches are
+covered, and 29 of 30 and 19 of 20 mutants are caught. The survivors are
+the part's two (specification, section 21.8).
+
+6. E1: the first ECO
+====================
+
+E1 is make eco2-map and make eco2 on S1's layout. The mapper
+(scripts/eco_spare.py) found the 12 changed and 2 added registers with
+vectors focused near the rare clearing write, and rewrote each changed
+input as its old value overridden by a product term, which took 78 logic
+spares against 166 for the synthesized cones copied, plus 19 BUFx4 for
+nets that grew by more than 30 um. The added registers took the two
+SDFHx1 of module 3,0, in scan chain 0 after status[2] and status[1],
+with their clocks on those registers' leaf nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Spares used
+     - SDFHx1
+     - NAND2x1
+     - AOI21x1
+     - OAI21x1
+     - BUFx4
+   * - 99 in 18 modules
+     - 2
+     - 23
+     - 13
+     - 11
+     - 19
+
+The rest are 9 NOR2x1, 7 AND2x2, 5 OR2x2, 5 AO21x1, 3 AO22x1 and 2
+INVx2. 192 nets were touched, 186 routed with every other wire held, 0
+routing and antenna violations, and 72,786 held nets equal to the base's.
+The touched nets' wire grew from 1,112 to 5,955 um, most of it on M4 to
+M6. Every mapper check stopped on its bad input (make eco2-map-case: a
+register left on its old net, a spare used twice, a tie left on a used
+input, a cell outside the set, a spare out of reach, a command other than
+a connection, a wrong chain report, and a reach too short to build the
+fix).
+
+The stage's timing missed, so it wrote no database::
+
+   ECO2: func_slow       -148.82      28.49              9                0
+   ECO2: worst data transition 464.8 ps at spare_5_2_OAI21x1_0/A1, 225 pins over the limit
+   ECO2: worst clock transition 39.0 ps at clkbuf_leaf_8__010361_/A, 0 pins over the limit
+   Error: eco2_timing.tcl, 163 ECO2: the result misses: setup -148.82 ps in func_slow; 225 data pins over the transition limit
+
+Before the 19 buffers it missed setup by 497.6 ps with 258 pins over
+70 ps. The cause is the spread of the patch: its gates stand on x1 spares
+in 18 modules, up to 86 um from the pins that they drive, and existing
+cells now drive long new wires. Hold met 10 ps in every scene.
