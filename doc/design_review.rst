@@ -720,7 +720,7 @@ Section numbers refer to "Pontarlier-SCH scheduler: specification".
        was seen, in two rounds, and finds all 12 changed and 2 added
        registers. Sign-off's equiv check compares the routed netlist with
        the patched RTL's.
-     - Run E1 (build/eco2/map.rpt); sign-off's equiv at scheduler_eco2
+     - Run F1 (build/eco2/map.rpt); sign-off's equiv at scheduler_eco2
    * - DR-80
      - The spare set's area takes the base over the part's cell-area goal
        of release 1.2's 9,636.3 um2.
@@ -736,7 +736,7 @@ Section numbers refer to "Pontarlier-SCH scheduler: specification".
      - The mapper joins an added register's clock to the leaf of a
        register that has the same clock in the synthesized netlist (the
        status registers of the register file, on the ungated clock).
-     - Run E1; sign-off's equiv at scheduler_eco2
+     - Run F1; sign-off's equiv at scheduler_eco2
    * - DR-82
      - The set had no delay cell, so a hold miss that a fix causes could
        be mended only by a detour, and the plan said that synthesis and
@@ -756,7 +756,7 @@ Section numbers refer to "Pontarlier-SCH scheduler: specification".
        over 18 modules. The result missed setup by 148.8 ps with 225 data
        pins over 70 ps, from weak spares on long nets, so the patch is
        being made smaller at the shared control nets.
-     - Run E1 (open)
+     - Run F1 (open)
    * - DR-84
      - Release 1.2's patch removes cells that lose their loads, and a
        metal-only ECO removes none.
@@ -780,7 +780,7 @@ Section numbers refer to "Pontarlier-SCH scheduler: specification".
      - Medium
      - The ECO's timing stage reports and bounds every clock pin's
        transition.
-     - Run E1: worst clock transition 39.0 ps, none over 40 ps
+     - Run F1: worst clock transition 39.0 ps, none over 40 ps
    * - DR-87
      - The ECO's frozen table kept only the grid's layers, where the
        request keeps every layer that the fix does not need, and the
@@ -838,7 +838,7 @@ Section numbers refer to "Pontarlier-SCH scheduler: specification".
      - Low
      - The held route runs the router's antenna bridging and
        check_antennas on the routed nets and stops on a violation.
-     - Runs S1 and E1: 0 antenna violations
+     - Runs S1 and F1: 0 antenna violations
    * - DR-95
      - SDFH has only QN, so a flop spliced into a chain inverts the rest
        of it, and the plan said nothing of the chain report.

@@ -915,6 +915,56 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - n/a
      - n/a
      - lowpower
+   * - S1
+     - spare base of release 1.5: 704 spare cells in release 1.4's filler sites, tie nets routed with every other wire held; SIGNOFF PASS, 29 passed
+     - +39.6
+     - 0
+     - +11.4
+     - n/a
+     - 70,699
+     - 0
+     - 9,679
+     - release-1.5
+   * - S2
+     - make power-breakdown of S1 beside R22 on the same workload: +1.7 uW, 0.79 uW of it the spares' leakage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 70,699
+     - n/a
+     - 9,679
+     - release-1.5
+   * - W1
+     - the window run on release 1.4's RTL (fails) and on the patched RTL (passes)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release-1.5
+   * - W2
+     - bench, coverage and mutants on the patched copy: 12 runs pass, 100% lines, 29 of 30 and 19 of 20 mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release-1.5
+   * - F1
+     - first metal-only ECO on S1: 99 spares, 186 nets routed with every other wire held; misses setup and 225 transitions, no database
+     - -148.8 (stage)
+     - n/a
+     - +11.8 (stage)
+     - n/a
+     - 70,699
+     - 0
+     - 9,679
+     - release-1.5
 
 T1 and the grade's runs A to C give sign-off's slack (setup at SS in the
 func mode, hold at FF) at 1.111 ns; D gives the flow's final report, as
@@ -923,6 +973,8 @@ tracks after global routing. The runs of the part with recovered power (M1
 and L0 to L8) give sign-off's slack from --only runs where one timed them,
 and n/a where only power was measured; X1 gives the flow's final report,
 and C1 and C3 the closing stage's own figures on the flow's extraction.
+The runs of release 1.5 (S, W and F) are recorded in release-1.5.rst; F1
+gives the ECO stage's own timing on the flow's extraction.
 
 The E runs are the trial ECOs of release 1.2 on R12's database, with slack
 from the ECO script's global-route estimate where no sign-off run timed them

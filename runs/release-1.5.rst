@@ -182,10 +182,10 @@ and the furthest register of the block 34.7 um, in the request matrix.
      - 13.5 to 18.2
      -
 
-4. P1: the base's power beside release 1.4's
+4. S2: the base's power beside release 1.4's
 ============================================
 
-P1 is make power-breakdown on S1's and R22's sign-off runs, on the same
+S2 is make power-breakdown on S1's and R22's sign-off runs, on the same
 workload, in mW. The 64 spare flops count among the register clock pins
 with no power, as their clocks are tied.
 
@@ -209,7 +209,7 @@ switching on the repair buffers and the clock tree (0.6 and 0.1 uW),
 whose cells and wires are release 1.4's; its cause was not traced. No
 clock pin is added to the tree.
 
-5. W1 and B1: the register change on the bench
+5. W1 and W2: the register change on the bench
 ==============================================
 
 W1 is make eco2-window-case: the window run with the ECO's model and bench
@@ -221,16 +221,16 @@ on release 1.4's RTL, and then on the patched RTL.
    patched:     BENCH PASS
    eco2-window-case: PASS, the window run fails on release 1.4's RTL and passes on the ECO's
 
-B1 is sign-off's lock, design, bench, coverage and mutant checks on the
+W2 is sign-off's lock, design, bench, coverage and mutant checks on the
 patched copy (make bench-eco2), with the window run after the ecc run in
 one simulation: 12 runs pass, 100% of lines and 98.9% of branches are
 covered, and 29 of 30 and 19 of 20 mutants are caught. The survivors are
 the part's two (specification, section 21.8).
 
-6. E1: the first ECO
+6. F1: the first ECO
 ====================
 
-E1 is make eco2-map and make eco2 on S1's layout. The mapper
+F1 is make eco2-map and make eco2 on S1's layout. The mapper
 (scripts/eco_spare.py) found the 12 changed and 2 added registers with
 vectors focused near the rare clearing write, and rewrote each changed
 input as its old value overridden by a product term, which took 78 logic
