@@ -13,6 +13,26 @@ and status.
 
 ![Routed layout of release 1.4's part with recovered power, run C4](runs/pictures/final-c4-small.png)
 
+## Release 1.5 (in progress): spare cells and a metal-only ECO
+
+Release 1.5 is the 800 MHz part as it goes to tape-out (specification,
+section 22). Its base, level `scheduler_spare` (signoff/scheduler_spare.toml),
+is release 1.4's routed part with 704 spare cells, 32 modules on an 8 by 4
+grid, put into its filler sites, with only their tie nets routed and every
+other cell and wire as release 1.4 has them. It signs off (run S1: SIGNOFF
+PASS, 29 passed) with release 1.4's timing and power: setup +39.6 ps, hold
+at FF +11.4 ps, power_mw 74.697 mW (+1.7 uW). Its fix, level
+`scheduler_eco2` (signoff/scheduler_eco2.toml), closes the clear window of
+UNCORRECTABLE_QUEUE: a write now clears only what the last read returned
+(interface document, section 9.4). The patched copy passes the bench, and
+its window run fails on release 1.4's RTL and passes on the ECO's (runs W1
+and W2). The ECO is made by wiring spare cells alone; its first attempt
+(run F1) routed with every other wire held but missed setup by 148.8 ps,
+so **`scheduler_eco2` is not built or signed off yet**. Runs are recorded
+in [runs/release-1.5.rst](runs/release-1.5.rst).
+
+![Where the spare cells stand in the base, run S1](runs/pictures/spares-s1.png)
+
 ## Release 1.4: the 800 MHz part with recovered power
 
 The part with recovered power is the 800 MHz part with its standard-cell
@@ -153,6 +173,8 @@ Each level also has a command of its own, run in a clean clone:
 | `scheduler_eco1` | 1.2 | `make signoff-eco`, after `make gds` has built release 1.1 |
 | `scheduler_900` | 1.3 | `make signoff-900` |
 | `scheduler_lp` | 1.4 | `make signoff-lp` |
+| `scheduler_spare` | 1.5 (in progress) | `make signoff-spare`, which builds the part first where it is missing |
+| `scheduler_eco2` | 1.5 (in progress) | `make signoff-eco2`, which builds the spare base first where it is missing |
 
 At release 1.3's commit `make signoff` rebuilds its three levels (run R19,
 177 minutes), at release 1.2's its two levels, and at 1.1's and 1.0's
@@ -367,7 +389,10 @@ bench-eco`), the lock, design and bench checks of the 900 MHz grade at
 1.111 ns (`make bench-900`), the lock, design, bench, coverage and mutant
 checks of the part with recovered power on its patched copy (`make
 bench-lp`) and its early sign-off after global placement (`make
-early-lp`), the lockstep run of release 1.2 and that part (`make
+early-lp`), the same checks of release 1.5's ECO on its patched copy
+(`make bench-eco2`) with the window run on both RTLs (`make
+eco2-window-case`), the early sign-off of release 1.5's two levels on the
+part's placement (`make early-spare`, `make early-eco2`), the lockstep run of release 1.2 and that part (`make
 lockstep`), synthesis and the layout flow through global placement
 with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies, floorplan and scan targets), the equivalence
@@ -391,7 +416,13 @@ only if the stage stops without writing a database. `make -k
 lp-closure-cases` runs it with four more bad inputs, one for each other
 part of the stage's end check (setup, hold, data transition and a scene
 without paths), each of which must stop the stage with that part's message.
-Both run outside CI, since they need the routed layout.
+Both run outside CI, since they need the routed layout. `make spare`
+puts the spare set into the part's routed layout, `make spare-report`
+lists the spares and their spread, and `make spare-route-case` gives the
+stage that routes listed nets with every other wire held three bad inputs,
+each of which must stop it. `make eco2-map` maps the ECO onto the spares,
+`make eco2-map-case` gives the mapper eight bad inputs, each of which must
+stop it, and `make eco2` builds the ECO's layout.
 `make model` runs the ordering models (outside CI). `make power-breakdown
 POWER_RUN=<sign-off run folder>` writes the run's power by group, unit and
 component to build/power/<run folder name>, with register power split into
