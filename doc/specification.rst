@@ -3023,3 +3023,32 @@ branches covered (the two branches that the part misses too), and the
 mutant check catches 29 of 30 and 19 of 20. The two survivors are the
 part's (section 21.8). Three mutants that fall in the new logic, drawn
 with further seeds, were all caught by the window run.
+
+22.8 Results
+------------
+
+The spare base signs off (run S1) with release 1.4's figures: setup at SS
++39.6 ps, hold at FF +11.4 ps, power_mw 74.697 mW against 74.695 mW, of
+which the spare cells draw 0.79 uW of leakage, and 9,679.1 um2 of cell
+area. Its tie nets routed with all 72,815 other nets equal to release
+1.4's. Six modules in the middle of the core lie 11 to 32 um from their
+grid points, since few filler runs there leave the flops' M2 clear of the
+held wires, and the furthest register of the block is 34.7 um from a
+module. The register file's registers lie within 22.2 um of one.
+
+The first ECO (run F1) took 99 spares in 18 modules and routed its 186
+touched nets with every other wire held, but missed setup by 148.8 ps with
+225 data pins over 70 ps. Its gates stood on x1 spares up to 86 um from
+the pins that they drive.
+
+22.9 Open items
+---------------
+
+scheduler_eco2 is not yet built or signed off: the first ECO missed
+timing (run F1), and a smaller patch that moves the per-bit gates of the
+queue's data registers to new shared control nets is the next attempt.
+The ECO's frozen layers are to be set from its final layer report. Its
+views, its figures beside release 1.4's and the release run of all six
+levels follow its sign-off. Functional equality of the patched netlist
+with the synthesized one rests on random and focused vectors until
+sign-off's equiv check runs on the routed ECO.
