@@ -48,11 +48,16 @@ help:
 	@echo "make signoff-lp  the low-power part from a clean build, its views and its sign-off"
 	@echo "make lp-closure-case  the low-power part's closing stage on a bad input, which must stop it"
 	@echo "make lp-closure-cases the same and one bad input for each other part of the stage's end check"
+	@echo "make eco2        the metal-only ECO of release 1.5 on the spare base"
+	@echo "make signoff-eco2  the ECO from the spare base, its views, its sign-off and the project's checks"
+	@echo "make eco2-map-case  the ECO's mapping onto the spares on bad inputs, each of which must stop it"
+	@echo "make eco2-window-case  the clear window's run on release 1.4's RTL (must fail) and on the ECO's (must pass)"
 	@echo "make spare       the spare base: the part's routed layout with the spare set in its filler sites"
 	@echo "make signoff-spare  the spare base from the part's layout, its sign-off and the project's checks"
 	@echo "make spare-route-case  the held-net routing stage on bad inputs, each of which must stop it"
 	@echo "make spare-report-case  the spare report on a module short of a cell, which must fail it"
-	@echo "make signoff     every level from a clean build to GDS: release 1.1, the ECO, the 900 MHz grade, the low-power part"
+	@echo "make signoff     every level from a clean build to GDS, side by side where they allow: release 1.1, the ECO,"
+	@echo "                 the 900 MHz grade, the low-power part, its spare base and its metal-only ECO"
 	@echo "make record      as make signoff, and record its figures in runs/signoff.csv"
 
 # ----------------------------------------------------------------------------
@@ -89,8 +94,17 @@ early: ci-flow
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb.def --out build/signoff/early
 
 .PHONY: ci
-ci: bench bench-eco bench-900 bench-lp bench-eco2 eco2-window-case unit depths lockstep ci-flow equivalence \
-    early early-lp early-spare early-eco2
+# The checks take turns on a few cores each, so they run side by side. Each
+# sign-off run has a folder of its own.
+CI_JOBS        ?= 4
+CI_TARGETS      = bench bench-eco bench-900 bench-lp bench-eco2 eco2-window-case unit depths lockstep \
+                  ci-flow equivalence early early-lp early-spare early-eco2
+
+.PHONY: ci-targets
+ci:
+	$(MAKE) -k -j $(CI_JOBS) ci-targets
+
+ci-targets: $(CI_TARGETS)
 
 # Early sign-off of the spare base's and the ECO's constraints and taps, on
 # the part's placement that early-lp makes: both levels are the part's
@@ -192,17 +206,61 @@ ECO2_HANDOFF    = HANDOFF_DIR=$(ECO2_DIR)/handoff HANDOFF_DEF=$(ECO2_RESULTS)/6_
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(addprefix $(FLOW_WORK)/,results logs reports objects)
 
-# A clean build from synthesis to GDS, the hand-off views from sign-off's own
-# extraction, the whole sign-off run, whose figures are compared with
-# runs/signoff.csv, then the project's checks and the read-back of the views.
-# The ECO of release 1.2 then patches that layout, and gets the same: views,
-# a whole sign-off run of its own level, whose rebuilt check compares the
-# committed views, and the project's checks. A failed step still lets the
-# rest run, and fails the target at the end.
+# Every level from a clean build, in one make call. Each level is built and
+# then signed off: the hand-off views from sign-off's own extraction, the
+# whole sign-off run, whose figures are compared with runs/signoff.csv, the
+# project's checks and the read-back of the views. Levels are built side by
+# side where they do not depend on each other, on BUILD_CPUS at the flow's
+# fixed thread count, so that each layout repeats exactly, while sign-off
+# and the checks run on RUN_CPUS. The sign-off runs take turns under a lock,
+# as two at once would not fit in memory beside the builds. A failed step
+# still lets the rest run, and fails the target at the end.
+RELEASE_DIR     = $(BUILD_DIR)/release
+RELEASE_LOCK    = $(RELEASE_DIR)/signoff.lock
+RELEASE_JOBS   ?= 4
+RELEASE_LEVELS  = scheduler eco1 900 lp spare eco2
+BUILD_CPUS     ?= 0-6
+RUN_CPUS       ?= 7-14
+RELEASE_BUILD   = FLOW_CPUS=$(BUILD_CPUS)
+RELEASE_RUN     = FLOW_CPUS=$(RUN_CPUS) SIGNOFF="flock $(RELEASE_LOCK) $(SIGNOFF)"
+
 signoff: clean-flow
+	rm -rf $(RELEASE_DIR) $(ECO_DIR) $(G900_DIR) $(G900_WORK) $(LP_DIR) $(LP_WORK) $(SPARE_DIR) $(ECO2_DIR)
+	mkdir -p $(RELEASE_DIR)
 	tclsh $(PROJECT_DIR)/scripts/longlife_setup.tcl
-	$(MAKE) place
-	$(MAKE) gds pictures cell-classes
+	-$(MAKE) -k -j $(RELEASE_JOBS) $(RELEASE_LEVELS:%=$(RELEASE_DIR)/%.signed)
+	@status=0; for level in $(RELEASE_LEVELS); do \
+	  result=$$(cat $(RELEASE_DIR)/$$level.signed 2>/dev/null || echo "not signed off, its build failed"); \
+	  echo "release: $$level: $$result"; [ "$$result" = PASS ] || status=1; done; exit $$status
+
+# Builds. Each level's own steps run one at a time, as in a call of its own.
+$(RELEASE_DIR)/scheduler.built:
+	$(MAKE) -j 1 place $(RELEASE_BUILD)
+	$(MAKE) -j 1 gds pictures cell-classes $(RELEASE_BUILD)
+	touch $@
+$(RELEASE_DIR)/eco1.built: $(RELEASE_DIR)/scheduler.built
+	$(MAKE) -j 1 eco eco-pictures $(RELEASE_BUILD)
+	touch $@
+$(RELEASE_DIR)/900.built: $(RELEASE_DIR)/eco1.built
+	$(MAKE) -j 1 g900 g900-pictures $(RELEASE_BUILD)
+	touch $@
+$(RELEASE_DIR)/lp.built: $(RELEASE_DIR)/eco1.built
+	$(MAKE) -j 1 lp lp-pictures $(RELEASE_BUILD)
+	touch $@
+$(RELEASE_DIR)/spare.built: $(RELEASE_DIR)/lp.built
+	$(MAKE) -j 1 spare spare-pictures spare-report $(RELEASE_BUILD)
+	touch $@
+$(RELEASE_DIR)/eco2.built: $(RELEASE_DIR)/spare.built
+	$(MAKE) -j 1 eco2 eco2-pictures $(RELEASE_BUILD)
+	touch $@
+
+# Sign-off of each level once it is built, its verdict written to the file
+$(RELEASE_DIR)/%.signed: $(RELEASE_DIR)/%.built
+	if $(MAKE) -j 1 signoff-$*-run $(RELEASE_RUN); then echo PASS > $@; else echo FAIL > $@; fi
+
+# Release 1.1's layout, from synthesis to GDS, and its sign-off
+.PHONY: signoff-scheduler-run
+signoff-scheduler-run:
 	$(MAKE) equiv-routed
 	$(PIN_CPUS) $(SIGNOFF) run $(CONFIG) --only parasitics --out $(EXTRACT_OUT)
 	$(MAKE) handoff HANDOFF_PARASITICS=$(PROJECT_DIR)/$(EXTRACT_OUT)/parasitics
@@ -210,15 +268,16 @@ signoff: clean-flow
 	$(PIN_CPUS) $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) $(PROJECT_CHECKS) $(FINAL_CHECKS) || status=1; \
 	$(MAKE) handoff-check HANDOFF_PARASITICS=$(PROJECT_DIR)/$(EXTRACT_OUT)/parasitics || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	$(MAKE) signoff-900 || status=1; \
-	$(MAKE) signoff-lp || status=1; \
 	exit $$status
 
-.PHONY: signoff-eco
+# The ECO of release 1.2 on release 1.1's layout, which make gds builds
+.PHONY: signoff-eco signoff-eco1-run
 signoff-eco:
 	rm -rf $(ECO_DIR) $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	$(MAKE) eco eco-pictures
+	$(MAKE) signoff-eco1-run
+
+signoff-eco1-run:
 	$(PIN_CPUS) $(SIGNOFF) run $(ECO_CONFIG) --only parasitics --out $(ECO_EXTRACT_OUT)
 	$(MAKE) handoff $(ECO_HANDOFF)
 	status=0; \
@@ -232,12 +291,15 @@ signoff-eco:
 # 1.2's routed layout as the frozen start, the project's checks and the
 # read-back of its views. Release 1.2's layout is built first where it is
 # missing, as the frozen table compares with it.
-.PHONY: signoff-900 g900-checks
+.PHONY: signoff-900 signoff-900-run g900-checks
 signoff-900:
 	rm -rf $(G900_DIR) $(G900_WORK)
 	$(MAKE) gds
 	$(MAKE) eco
 	$(MAKE) g900 g900-pictures
+	$(MAKE) signoff-900-run
+
+signoff-900-run:
 	$(PIN_CPUS) $(SIGNOFF) run $(G900_CONFIG) --only parasitics --out $(G900_EXTRACT_OUT)
 	$(MAKE) handoff $(G900_HANDOFF)
 	status=0; \
@@ -250,12 +312,15 @@ g900-checks: g900-sources
 	$(MAKE) -k $(PROJECT_CHECKS) $(G900_CHECKS)
 
 # The low-power part from a clean build of its own, as the 900 MHz grade
-.PHONY: signoff-lp lp-checks
+.PHONY: signoff-lp signoff-lp-run lp-checks
 signoff-lp:
 	rm -rf $(LP_DIR) $(LP_WORK)
 	$(MAKE) gds
 	$(MAKE) eco
 	$(MAKE) lp lp-pictures
+	$(MAKE) signoff-lp-run
+
+signoff-lp-run:
 	$(PIN_CPUS) $(SIGNOFF) run $(LP_CONFIG) --only parasitics --out $(LP_EXTRACT_OUT)
 	$(MAKE) handoff $(LP_HANDOFF)
 	status=0; \
@@ -271,11 +336,14 @@ lp-checks: lp-sources
 # it is missing, its whole sign-off run against that layout as the frozen
 # start, and the project's checks. The base commits no views: its abstract
 # and models are the part's, and the ECO's part is the one handed off.
-.PHONY: signoff-spare spare-checks
+.PHONY: signoff-spare signoff-spare-run spare-checks
 signoff-spare:
 	rm -rf $(SPARE_RESULTS) $(SPARE_LOGS) $(SPARE_REPORTS) $(SPARE_DIR)
 	$(MAKE) lp
 	$(MAKE) spare spare-pictures spare-report
+	$(MAKE) signoff-spare-run
+
+signoff-spare-run:
 	status=0; \
 	$(PIN_CPUS) $(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SPARE_SIGNOFF_OUT) || status=1; \
 	$(MAKE) spare-checks || status=1; \
@@ -287,11 +355,14 @@ spare-checks: lp-sources
 # The ECO's part from the spare base, which is built first where it is
 # missing: its views, its whole sign-off run against the base's layout as
 # the frozen start, the project's checks and the read-back of its views
-.PHONY: signoff-eco2 eco2-checks
+.PHONY: signoff-eco2 signoff-eco2-run eco2-checks
 signoff-eco2:
 	rm -rf $(ECO2_DIR) $(ECO2_RESULTS) $(ECO2_LOGS) $(ECO2_REPORTS)
 	$(MAKE) spare
 	$(MAKE) eco2 eco2-pictures
+	$(MAKE) signoff-eco2-run
+
+signoff-eco2-run:
 	$(PIN_CPUS) $(SIGNOFF) run $(ECO2_CONFIG) --only parasitics --out $(ECO2_EXTRACT_OUT)
 	$(MAKE) handoff $(ECO2_HANDOFF)
 	status=0; \

@@ -176,3 +176,23 @@ eco2-window-case: eco2-sources
 	  grep -m1 -E '^BENCH' eco2.log; tail -1 eco2.log | grep -qx 'BENCH PASS' || \
 	  { echo "eco2-window-case: FAIL, the window run did not pass on the ECO's RTL"; exit 1; }
 	@echo "eco2-window-case: PASS, the window run fails on release 1.4's RTL and passes on the ECO's"
+
+# ----------------------------------------------------------------------------
+# Pictures of the ECO's layout
+# ----------------------------------------------------------------------------
+
+.PHONY: eco2-pictures eco2-picture-files
+eco2-pictures: eco2
+	$(MAKE) eco2-picture-files $(LP_VARS)
+
+eco2-picture-files: $(LP_WORK)/scheduler_eco2.png $(LP_WORK)/scheduler_eco2_small.png
+
+$(LP_WORK)/scheduler_eco2.png: $(ECO2_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO2_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.12 \
+	  FLOW_HOME=$(FLOW_HOME) $(PIN_CPUS) openroad -exit -no_splash $(PROJECT_DIR)/flow/picture.tcl \
+	  > $(ECO2_LOGS)/6_picture.log 2>&1
+
+$(LP_WORK)/scheduler_eco2_small.png: $(ECO2_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO2_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.35 \
+	  FLOW_HOME=$(FLOW_HOME) $(PIN_CPUS) openroad -exit -no_splash $(PROJECT_DIR)/flow/picture.tcl \
+	  > $(ECO2_LOGS)/6_picture_small.log 2>&1
