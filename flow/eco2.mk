@@ -53,12 +53,14 @@ $(ECO2_SYNTH): $(ECO2_SOURCES) $(FLOW_SDC) $(SYNTH_SCRIPT) $(LONGLIFE_TCL)
 # The base's routed netlist, DEF and chains are read, and the edits, the
 # chain report with the added registers and the mapping report written. A
 # used spare may lie at most ECO2_REACH um from the nearest other pin of
-# every net that it joins.
+# every net that it joins. The cones of the registers that a rectified
+# control net does not repair reach bank registers across the die, so the
+# bound is wider than the spacing of the spare modules.
 ECO2_BASE        = $(LP_WORK)/results/asap7/scheduler/spare
 ECO2_EDITS       = $(ECO2_DIR)/edits.tcl
 ECO2_MAP_REPORT  = $(ECO2_DIR)/map.rpt
 ECO2_SCAN_REPORT = $(ECO2_DIR)/scan_chains.rpt
-ECO2_REACH      ?= 90
+ECO2_REACH      ?= 120
 ECO2_LEFS        = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
                      asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef)
 ECO2_MAP_INPUTS  = --routed $(ECO2_BASE)/6_final.v --def $(ECO2_BASE)/6_final.def --lef $(ECO2_LEFS) \

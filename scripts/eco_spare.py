@@ -226,10 +226,11 @@ def focused_factory(focus):
 
 class WithoutTies:
     # Tie nets of the spares carry the constant 0 and must never stand for a
-    # net of the patched logic.
-    def __init__(self, netlist):
+    # net of the patched logic, nor may a net that a rectification changes.
+    def __init__(self, netlist, excluded=()):
         self.instances = netlist.instances
-        self.drivers = {net: driver for net, driver in netlist.drivers.items() if not TIE_NET.match(net)}
+        self.drivers = {net: driver for net, driver in netlist.drivers.items()
+                        if not TIE_NET.match(net) and net not in excluded}
 
 
 # ============================================================================
@@ -316,6 +317,12 @@ def cone_graph(library, new_instances, outputs):
 # ============================================================================
 
 PROJECTIONS = (0xAAAA, 0xCCCC, 0xF0F0, 0xFF00)
+# An existing net of equal signature stands for a node only within 8 um past
+# the local radius, so that no spare input reaches across the die for it
+FREE_PENALTY = 2.0
+# A net read from beyond the local radius costs one spare per this many um
+DISTANCE_PER_SPARE = 4.0
+RECTIFIED_WEIGHT = 8.0
 FULL = 0xFFFF
 
 
@@ -461,6 +468,218 @@ def gate_values(library, gates, leaf_values, mask):
 
 
 # ============================================================================
+# Rectification at shared control nets
+# ============================================================================
+
+
+class RegisterCones:
+    # Combinational cones of the changed registers' D inputs in the routed
+    # netlist, evaluated again with chosen gate pins given other values
+    def __init__(self, library, routed, simulation, registers):
+        self.library = library
+        self.routed = routed
+        self.simulation = simulation
+        self.registers = registers
+        self.members = defaultdict(set)
+        self.order = []
+        placed = set()
+        for register in registers:
+            stack = [(routed.instances[register][1]["D"], False)]
+            while stack:
+                net, ready = stack.pop()
+                if ready:
+                    if net not in placed:
+                        placed.add(net)
+                        self.order.append(net)
+                    continue
+                if register in self.members[net]:
+                    continue
+                self.members[net].add(register)
+                driver = routed.drivers.get(net)
+                if driver is None or driver[0] in ("port", "assign"):
+                    continue
+                cell, pins = routed.instances[driver[0]]
+                if library[cell]["sequential"]:
+                    continue
+                stack.append((net, True))
+                stack.extend((pins[pin], False) for pin in library[cell]["inputs"] if pin in pins)
+        self.gates = {routed.drivers[net][0] for net in self.order}
+        self.reach_cache = {}
+
+    def reach(self, name):
+        # Registers that a cone gate's output reaches without passing a register
+        if name not in self.reach_cache:
+            found = set()
+            seen = {name}
+            work = [name]
+            while work:
+                current = work.pop()
+                cell, pins = self.routed.instances[current]
+                for pin, net in pins.items():
+                    if pin not in self.library[cell]["outputs"]:
+                        continue
+                    for load, load_pin in self.routed.loads.get(net, []):
+                        if load in ("port", "assign"):
+                            found.add(load)
+                        elif self.library[self.routed.instances[load][0]]["sequential"]:
+                            found.add(load)
+                        elif load not in seen:
+                            seen.add(load)
+                            work.append(load)
+            self.reach_cache[name] = found
+        return self.reach_cache[name]
+
+    def evaluate(self, substitutes):
+        # substitutes: (gate, pin) -> value seen by that pin alone
+        values = {}
+        mask = self.simulation.mask
+        for net in self.order:
+            name, pin = self.routed.drivers[net]
+            cell, pins = self.routed.instances[name]
+            inputs = {}
+            for input_pin in self.library[cell]["inputs"]:
+                source = pins.get(input_pin)
+                if (name, input_pin) in substitutes:
+                    inputs[input_pin] = substitutes[(name, input_pin)]
+                elif source is None:
+                    inputs[input_pin] = 0
+                else:
+                    inputs[input_pin] = values[source] if source in values else self.simulation.value(source)
+            values[net] = self.simulation.function(cell, pin)(inputs, mask)
+        return {register: values.get(self.routed.instances[register][1]["D"]) for register in self.registers}
+
+
+def grow_product(on, off, pool, mask, width=4):
+    # A product of pool literals that holds on every vector of the on-set and
+    # on none of the off-set, one literal at a time, the literal that removes
+    # most of the off-set first
+    chosen = []
+    product = mask
+    candidates = [(literal, value) for literal, value in pool if value & on == on]
+    while product & off:
+        if len(chosen) == width:
+            return None
+        literal, value = max(candidates, key=lambda item: ((product & off & ~item[1]).bit_count(), -item[0][3]),
+                             default=(None, None))
+        if literal is None or product & off & ~value == 0:
+            return None
+        chosen.append(literal)
+        product &= value
+    return chosen
+
+
+def downstream(library, routed, loads):
+    # Nets whose function changes where the given gate pins move to a new net
+    nets = set()
+    work = list({name for name, _ in loads})
+    seen = set(work)
+    while work:
+        name = work.pop()
+        cell, pins = routed.instances[name]
+        for pin, net in pins.items():
+            if pin not in library[cell]["outputs"]:
+                continue
+            nets.add(net)
+            for load, _ in routed.loads.get(net, []):
+                if load not in ("port", "assign") and load not in seen and \
+                        not library[routed.instances[load][0]]["sequential"]:
+                    seen.add(load)
+                    work.append(load)
+    return nets
+
+
+def rectify(library, routed, routed_sim, synthesized, synthesized_sim, changed, added):
+    """Changed registers whose new inputs come from their old cones with one
+    shared control net replaced, for each such net n its loads to move and
+    the new function n' = n & !T or n | T, T a product of few literals."""
+    mask = routed_sim.mask
+    registers = [name for name, pin in changed if pin == "D"]
+    targets = {name: synthesized_sim.value(synthesized.instances[name][1]["D"]) for name in registers}
+    cones = RegisterCones(library, routed, routed_sim, registers)
+
+    # Literal pool: register outputs of the changed and added registers, and
+    # the nets of the changed cones, each in both polarities
+    entries = []
+    for name in registers:
+        for pin in library[routed.instances[name][0]]["outputs"]:
+            net = routed.instances[name][1].get(pin)
+            if net:
+                entries.append(("routed", net, 0, routed_sim.value(net)))
+    for name in added:
+        cell, pins = synthesized.instances[name]
+        for pin in library[cell]["outputs"]:
+            if pin in pins:
+                entries.append(("synthesized", pins[pin], 0, synthesized_sim.value(pins[pin])))
+    for net in cones.order:
+        entries.append(("routed", net, 1 + routed_sim.depths.get(net, 0), routed_sim.value(net)))
+    pool = [((kind, net, polarity, depth), value ^ (mask if polarity else 0))
+            for kind, net, depth, value in entries for polarity in (0, 1)]
+
+    substitutes = {}
+    remaining = set(registers)
+    fixed = set()
+    found = []
+    while remaining:
+        best = None
+        for net in cones.order:
+            if len(cones.members[net] & remaining) < 2 or routed.drivers[net][0] in ("port", "assign"):
+                continue
+            moved = [(name, pin) for name, pin in routed.loads.get(net, [])
+                     if name in cones.gates and (name, pin) not in substitutes and cones.reach(name)
+                     and cones.reach(name) <= set(registers) - fixed]
+            if not moved:
+                continue
+            reached = set().union(*(cones.reach(name) for name, _ in moved))
+            agree = []
+            for constant in (0, mask):
+                values = cones.evaluate({**substitutes, **{load: constant for load in moved}})
+                agree.append({name: ~(values[name] ^ targets[name]) & mask for name in reached})
+            repaired = {name for name in reached & remaining if agree[0][name] | agree[1][name] == mask}
+            if len(repaired) < 2:
+                continue
+            good = [mask, mask]
+            for index in (0, 1):
+                for name in repaired:
+                    good[index] &= agree[index][name]
+            if good[0] | good[1] != mask:
+                continue
+            old = routed_sim.value(net)
+            need_low, need_high = good[0] & ~good[1], good[1] & ~good[0]
+            clear, setting = need_low & old, need_high & ~old & mask
+            if clear and setting or not (clear or setting):
+                continue
+            term = grow_product(clear or setting, need_high if clear else need_low, pool, mask)
+            if term is None:
+                continue
+            lost = reached - repaired
+            score = (-len(repaired), len(lost), len(term), len(moved), net)
+            if best is None or score < best[0]:
+                best = (score, {"net": net, "loads": moved, "registers": sorted(repaired), "lost": sorted(lost),
+                                "kind": "and_not" if clear else "or", "term": term})
+        if best is None:
+            break
+        choice = best[1]
+        term_value = mask
+        for literal, value in pool:
+            if literal in choice["term"]:
+                term_value &= value
+        old = routed_sim.value(choice["net"])
+        new = old & ~term_value & mask if choice["kind"] == "and_not" else old | term_value
+        substitutes.update({load: new for load in choice["loads"]})
+        found.append(choice)
+        fixed |= set(choice["registers"])
+        altered = downstream(library, routed, choice["loads"])
+        pool = [(literal, value) for literal, value in pool if literal[0] != "routed" or literal[1] not in altered]
+        remaining -= fixed | set(choice["lost"])
+    final = cones.evaluate(substitutes)
+    for choice in found:
+        for name in choice["registers"]:
+            if final[name] != targets[name]:
+                fail(f"rectification at {choice['net']} leaves register {name} wrong")
+    return found, fixed, cones
+
+
+# ============================================================================
 # Spare assignment
 # ============================================================================
 
@@ -469,12 +688,15 @@ class Assignment:
     """Gates and added registers on spares, each at the free spare of its type
     that is nearest to the pins it connects."""
 
-    def __init__(self, routed, layout, spares, items, fixed_loads):
+    def __init__(self, routed, layout, spares, items, fixed_loads, weights=None, centre=None, pull=0.0):
         self.routed = routed
         self.layout = layout
         self.spares = spares
         self.items = items                  # name -> {"type", "nets"}
         self.fixed_loads = fixed_loads      # new net -> [points]
+        self.weights = weights or {}        # name -> weight of its connections
+        self.centre = centre                # point that every item is drawn to
+        self.pull = pull
         self.members = defaultdict(list)
         for name, item in items.items():
             for net in item["nets"]:
@@ -492,8 +714,11 @@ class Assignment:
         points = self.fixed[net] + others
         return min((distance(point, other) for other in points), default=0.0)
 
+    def drawn(self, point):
+        return distance(point, self.centre) if self.centre else 0.0
+
     def cost(self, name, point):
-        return sum(self.net_cost(name, net, point) for net in self.items[name]["nets"])
+        return sum(self.net_cost(name, net, point) for net in self.items[name]["nets"]) + self.pull * self.drawn(point)
 
     def reach(self, name, point):
         return max((self.net_cost(name, net, point) for net in self.items[name]["nets"]), default=0.0)
@@ -521,7 +746,8 @@ class Assignment:
         by_type = defaultdict(list)
         for name, spare in self.spares.items():
             by_type[spare["type"]].append(name)
-        order = sorted(self.items, key=lambda name: (-len([n for n in self.items[name]["nets"] if self.fixed[n]]), name))
+        order = sorted(self.items, key=lambda name: (-self.weights.get(name, 1.0),
+                                                     -len([n for n in self.items[name]["nets"] if self.fixed[n]]), name))
         best = None
         for _ in range(sweeps):
             used = {}
@@ -545,8 +771,9 @@ class Assignment:
     def spread(self, names):
         # Squares of the connection lengths, so that one long net costs more
         # than several short ones
-        return sum(self.net_cost(name, net, self.position[name]) ** 2
-                   for name in names for net in self.items[name]["nets"])
+        return sum(self.weights.get(name, 1.0) * self.net_cost(name, net, self.position[name]) ** 2
+                   for name in names for net in self.items[name]["nets"]) + \
+            sum(self.pull * self.drawn(self.position[name]) ** 2 for name in names)
 
     def improve(self, placement, by_type, passes=6):
         # Moves to a free spare of the same type, or swaps with an item of
@@ -779,8 +1006,10 @@ def check_edits(arguments, library, held, routed, synthesized, layout, spares, v
         if SPARE_NAME.match(name):
             if cell.replace(SUFFIX, "") not in SPARE_SET:
                 fail(f"CHECK cell type outside the spare set: {name} is a {cell}")
-        elif not (library[cell]["sequential"] and pins <= {"D", "SI"}):
-            fail(f"CHECK {name} ({cell}) is not a spare, and the ECO may change only its register pins D and SI")
+        elif library[cell]["sequential"] and not pins <= {"D", "SI"} or \
+                not library[cell]["sequential"] and not pins <= set(library[cell]["inputs"]):
+            fail(f"CHECK {name} ({cell}) is not a spare, and the ECO may move only its register pins D and SI "
+                 f"or the inputs of a logic cell")
 
     patched, _, registers, _ = patched_netlist(library, routed, edits)
 
@@ -848,10 +1077,11 @@ def extend_values(graph, values, leaf_value, mask):
                           (values[second >> 1] ^ (mask if second & 1 else 0)))
 
 
-def resubstitute(graph, outputs, changes, values, mask):
+def resubstitute(graph, outputs, changes, values, mask, local=None):
     """Other forms of the cone outputs, from the graph's leaves: a sum of
-    products, and for a changed register input its old input overridden by a
-    product (hold keeps the state, set ORs, clear ANDs)."""
+    products (of the local leaves alone where given), and for a changed
+    register input its old input overridden by a product (hold keeps the
+    state, set ORs, clear ANDs)."""
     def value(literal):
         return values[literal >> 1] ^ (mask if literal & 1 else 0)
 
@@ -935,29 +1165,58 @@ def resubstitute(graph, outputs, changes, values, mask):
                 term = product(new_value, difference)
                 if term is not None:
                     forms.append(graph.conjoin(old, term))
-        total = cover(new_value, ~new_value & mask, leaves, terms=8)
-        if total is not None:
-            forms.append(total)
+        # Local sums may need more and wider products than the copied cone's
+        # leaves, because the control signals there are not the RTL's own
+        for polarity in (0, 1):
+            target = new_value ^ (mask if polarity else 0)
+            if local is None:
+                total = cover(target, ~target & mask, leaves, terms=8)
+            else:
+                total = cover(target, ~target & mask, local, terms=14, width=7, seeds=16)
+            if total is not None:
+                forms.append(total ^ polarity)
+                break
         alternatives[net] = forms
     return alternatives
 
 
-def choose_alternatives(graph, outputs, alternatives, free, weights, matches, prefix):
-    # An alternative is kept where the whole cover needs fewer spares with it
+def choose_alternatives(graph, outputs, alternatives, free, weights, matches, prefix, penalties=None):
+    # An alternative is kept where the whole cover costs less with it: the
+    # spares, and for each existing net that it reads, its distance past the
+    # local radius
+    penalties = penalties or {}
+
     def cost(candidate):
         gates, _ = map_graph(graph, candidate, free, weights, matches, prefix)
-        return sum(weights[gate["type"]] for gate in gates)
+        outputs_made = {gate["output"] for gate in gates}
+        read = {net for gate in gates for net in gate["inputs"] if net not in outputs_made}
+        return sum(weights[gate["type"]] for gate in gates) + sum(penalties.get(net, 0.0) for net in read)
 
+    # Every combination of the forms where they are few, so that outputs
+    # that share a far cone can leave it together, else one at a time
     chosen = dict(outputs)
     start = best = cost(chosen)
     kept = 0
-    for net in sorted(alternatives):
-        for literal in alternatives[net]:
-            trial = dict(chosen, **{net: literal})
+    nets = sorted(net for net in alternatives if alternatives[net])
+    combinations = 1
+    for net in nets:
+        combinations *= len(alternatives[net]) + 1
+    if combinations <= 256:
+        for picks in itertools.product(*[[None] + alternatives[net] for net in nets]):
+            trial = dict(outputs)
+            trial.update({net: literal for net, literal in zip(nets, picks) if literal is not None})
             trial_cost = cost(trial)
             if trial_cost < best:
                 chosen, best = trial, trial_cost
-                kept += 1
+                kept = sum(1 for literal in picks if literal is not None)
+    else:
+        for net in nets:
+            for literal in alternatives[net]:
+                trial = dict(chosen, **{net: literal})
+                trial_cost = cost(trial)
+                if trial_cost < best:
+                    chosen, best = trial, trial_cost
+                    kept += 1
     found = sum(len(forms) for forms in alternatives.values())
     print(f"eco_spare: {found} overriding forms found for {len(alternatives)} changed inputs, {kept} kept: "
           f"{start:g} spares of the copied cones, {best:g} with them")
@@ -976,10 +1235,22 @@ def build(arguments, library, held, routed, synthesized, layout, spares, vectors
     routed_sim = FocusedSimulation(routed, library, vectors, arguments.seed, held, focus)
     synthesized_sim = FocusedSimulation(synthesized, library, vectors, arguments.seed, held, focus)
     mask = routed_sim.mask
-    signatures = patch.net_signatures(WithoutTies(routed), routed_sim)
     changed, added = patch.changed_registers(library, routed, synthesized, routed_sim, synthesized_sim)
+
+    # Shared control nets first, then copied cones for what they leave
+    rectified, fixed, cones = [], set(), None
+    if arguments.rectify:
+        rectified, fixed, cones = rectify(library, routed, routed_sim, synthesized, synthesized_sim, changed, added)
+    altered = set()
+    for choice in rectified:
+        altered |= downstream(library, routed, choice["loads"])
+        print(f"eco_spare: {choice['net']} rectified at {len(choice['loads'])} loads for {len(choice['registers'])} "
+              f"registers: {choice['kind']} of " + " & ".join(("!" if polarity else "") + net
+                                                                for _, net, polarity, _ in choice["term"]))
+    signatures = patch.net_signatures(WithoutTies(routed, altered), routed_sim)
+    copied = [(name, pin) for name, pin in changed if name not in fixed]
     new_instances, _, mapped, new_registers, reconnect = patch.copy_cones(
-        arguments.prefix + "_copy", library, routed, synthesized, synthesized_sim, signatures, added, changed)
+        arguments.prefix + "_copy", library, routed, synthesized, synthesized_sim, signatures, added, copied)
 
     # Cone outputs: changed register inputs and added register inputs
     register_outputs = {}
@@ -1007,12 +1278,55 @@ def build(arguments, library, held, routed, synthesized, layout, spares, vectors
     # that overrides it, where a term of few nets is found
     changes = {}
     for name, pin, net in reconnect:
+        if routed.instances[name][1][pin] in altered:
+            continue
         old = graph.leaf(routed.instances[name][1][pin])
         state = graph.leaf(routed.instances[name][1]["QN"]) ^ 1
         changes[net] = (old, state)
 
+    # Nets driven near the registers to rebuild as further leaves, so that the
+    # sums of products below read the control signals that already exist there
+    rebuilt = [layout.centres[name] for name, _ in copied] or [layout.centres[name] for name, _ in changed]
+    centre = (sum(point[0] for point in rebuilt) / len(rebuilt), sum(point[1] for point in rebuilt) / len(rebuilt))
+    local = []
+    penalties = {}
+    leaf_count = len(graph.leaves)
+    for net, (name, _) in sorted(routed.drivers.items()):
+        if name == "port" and net in layout.ports:
+            penalties[net] = max(0.0, distance(layout.ports[net], centre) - arguments.local_radius) / DISTANCE_PER_SPARE
+        if name in ("port", "assign") or net in altered or TIE_NET.match(net) or name not in layout.centres:
+            continue
+        reach = distance(layout.centres[name], centre)
+        penalties[net] = max(0.0, reach - arguments.local_radius) / DISTANCE_PER_SPARE
+        if reach <= arguments.local_radius:
+            local.append(graph.leaf(net))
+    for net in register_outputs:
+        local.append(graph.leaf(net))
+    print(f"eco_spare: {len(local)} nets driven within {arguments.local_radius:g} um of "
+          f"({centre[0]:.1f}, {centre[1]:.1f}) um serve as local leaves, {len(graph.leaves) - leaf_count} of them new")
+
+    # Rectified control nets as further cone outputs, their loads as moves
+    for index, choice in enumerate(rectified, 1):
+        term = 1
+        for kind, net, polarity, _ in choice["term"]:
+            leaf = graph.leaf(mapped[net] if kind == "synthesized" else net) ^ polarity
+            term = graph.conjoin(term, leaf)
+        base = graph.leaf(choice["net"])
+        key = f"{arguments.prefix}_rectified_{index}"
+        if choice["kind"] == "and_not":
+            output_literals[key] = graph.conjoin(base, term ^ 1)
+        else:
+            output_literals[key] = graph.conjoin(base ^ 1, term ^ 1) ^ 1
+        choice["key"] = key
+        local.append(output_literals[key])
+        reconnect = reconnect + [(name, pin, key) for name, pin in choice["loads"]]
+    local = [literal ^ polarity for literal in dict.fromkeys(local) for polarity in (0, 1)]
+
     extend_values(graph, values, leaf_value, mask)
-    alternatives = resubstitute(graph, output_literals, changes, values, mask)
+    rectified_keys = {choice["key"] for choice in rectified}
+    alternatives = resubstitute(graph, {net: literal for net, literal in output_literals.items()
+                                        if net not in rectified_keys}, changes, values, mask,
+                               local if arguments.local_forms else None)
     extend_values(graph, values, leaf_value, mask)
 
     # Nets that carry a node already
@@ -1020,13 +1334,14 @@ def build(arguments, library, held, routed, synthesized, layout, spares, vectors
     for node in range(1, len(graph.fanins)):
         free[node] = [graph.leaf_nets[node], None]
         for polarity, value in enumerate((values[node], values[node] ^ mask)):
-            if free[node][polarity] is None and value in signatures:
+            if free[node][polarity] is None and value in signatures and \
+                    penalties.get(signatures[value][0], 0.0) <= FREE_PENALTY:
                 free[node][polarity] = signatures[value][0]
 
     matches = spare_matches(library)
     weights = {kind: 1.0 for kind in SPARE_LOGIC}
     output_literals = choose_alternatives(graph, output_literals, alternatives, free, weights, matches,
-                                          arguments.prefix)
+                                          arguments.prefix, penalties)
 
     # Mapping and assignment. A type that runs short within reach is priced
     # higher and the cones are mapped again.
@@ -1065,7 +1380,8 @@ def build(arguments, library, held, routed, synthesized, layout, spares, vectors
         where = f"near ({point[0]:.1f}, {point[1]:.1f}) um" if point else ""
         fail(f"the fix cannot be made on the spare set: {item} needs a spare {kind} {where}, and no free one is within "
              f"{arguments.reach:g} um (nearest free {nearest}; {used} of the {total} {kind} spares are needed)")
-    plan.update(changed=changed, added=added, gates=gates, focus=len(focus), new_registers=new_registers)
+    plan.update(changed=changed, added=added, gates=gates, focus=len(focus), new_registers=new_registers,
+                rectified=rectified)
     return plan
 
 
@@ -1092,7 +1408,21 @@ def plan_layout(arguments, library, routed, synthesized, layout, spares, gates, 
         nets = [output_nets[net] for pin, net in connections.items() if pin in library[cell]["inputs"]]
         items[name] = {"type": SPARE_FLOP, "nets": list(dict.fromkeys(nets + [register_net[name]]))}
 
-    assignment = Assignment(routed, layout, spares, items, fixed_loads)
+    # Gates of a rectified net lie on the paths to every register that it
+    # repairs, so they take the nearest spares first
+    weights = {}
+    drivers = {gate["output"]: gate for gate in gates}
+    work = [output_nets[net] for name, pin, net in reconnect if not library[routed.instances[name][0]]["sequential"]]
+    while work:
+        net = work.pop()
+        if net in drivers and net not in weights:
+            weights[net] = RECTIFIED_WEIGHT
+            work.extend(drivers[net]["inputs"])
+    # Every item is drawn to the registers that it serves, so that a cone
+    # with far leaves is placed as one group and only its leaf nets run long
+    points = [point for net in fixed_loads for point in fixed_loads[net]]
+    centre = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+    assignment = Assignment(routed, layout, spares, items, fixed_loads, weights, centre, arguments.pull)
     placement, missing = assignment.place()
     plan = {"short": None, "placement": placement, "moves": moves, "register_net": register_net,
             "output_nets": output_nets, "assignment": assignment}
@@ -1107,7 +1437,8 @@ def plan_layout(arguments, library, routed, synthesized, layout, spares, gates, 
             ideal = assignment.position.get(name)
             nearest = min(free, key=lambda other: distance(spares[other]["position"], spares[spare]["position"]),
                           default="none")
-            plan["short"] = (kind, f"{'register' if kind == SPARE_FLOP else 'gate'} {name}", ideal, nearest)
+            nets = ", ".join(items[name]["nets"])
+            plan["short"] = (kind, f"{'register' if kind == SPARE_FLOP else 'gate'} {name} (nets {nets})", ideal, nearest)
             return plan
     return plan
 
@@ -1166,11 +1497,23 @@ def register_pins_plan(arguments, library, routed, synthesized, layout, spares, 
         if best is None:
             fail(f"no scan chain link for {name}")
         _, chain, position, following, link_net = best
+        scan_in = link_net
+        if arguments.scan_buffer:
+            # A spare buffer delays the scan input, because the link to the
+            # nearest flop is short enough to miss hold at the fast corner
+            placement = plan["placement"]
+            free = [other for other, info in spares.items() if info["type"] == "BUFx4" and other not in placement.values()]
+            if not free:
+                fail(f"no free spare BUFx4 for the scan input of {name}")
+            buffer = min(free, key=lambda other: (distance(spares[other]["position"], here), other))
+            scan_in = f"{arguments.prefix}_net_s{len(registers) + 1}"
+            plan["gates"].append({"type": "BUFx4", "inputs": [link_net], "output": scan_in})
+            placement[scan_in] = buffer
         chains[chain].insert(position, spare)
         moved.add(following)
         chain_moves.append((following, link_net, plan["register_net"][name]))
         registers.append({"name": name, "spare": spare, "clock": clock_net, "clock_reference": reference,
-                          "enable": enable_net, "enable_reference": enable_reference, "scan_in": link_net,
+                          "enable": enable_net, "enable_reference": enable_reference, "scan_in": scan_in,
                           "chain": chain, "after": plain(chains[chain][position - 1]), "before": following,
                           "D": plan["output_nets"][connections["D"]], "QN": plan["register_net"][name]})
     plan["registers"] = registers
@@ -1308,7 +1651,14 @@ def write_files(arguments, library, routed, layout, spares, plan, vectors):
     lines.append("")
     lines.append("# Changed register inputs")
     for name, pin, net in plan["moves"]:
-        rewire(name, pin, net, "changed register")
+        if library[routed.instances[name][0]]["sequential"]:
+            rewire(name, pin, net, "changed register")
+
+    lines.append("")
+    lines.append("# Loads of rectified control nets")
+    for name, pin, net in plan["moves"]:
+        if not library[routed.instances[name][0]]["sequential"]:
+            rewire(name, pin, net, "load of a rectified net")
 
     lines.append("")
     lines.append("# Scan chains through the added registers")
@@ -1345,6 +1695,13 @@ def write_report(arguments, routed, spares, plan, vectors, reaches):
         for register in plan["registers"]:
             out.write(f"  {register['name']:56s} on {register['spare']}, chain {register['chain']} after "
                       f"{register['after']}\n")
+        out.write(f"\nrectified nets      {len(plan['rectified'])}\n")
+        for choice in plan["rectified"]:
+            term = " & ".join(("!" if polarity else "") + net for _, net, polarity, _ in choice["term"])
+            form = f"{choice['net']} & !({term})" if choice["kind"] == "and_not" else f"{choice['net']} | ({term})"
+            out.write(f"  {choice['net']} -> {plan['output_nets'][choice['key']]} = {form}\n")
+            out.write(f"      {len(choice['registers'])} registers right, {len(choice['lost'])} rebuilt, loads moved: "
+                      + ", ".join(f"{name}/{pin}" for name, pin in choice["loads"]) + "\n")
         out.write(f"\nspares used         {len(plan['placement'])}\n")
         out.write(f"  {'type':10s} {'used':>5s} {'in set':>7s}\n")
         for kind in [SPARE_FLOP] + list(SPARE_LOGIC):
@@ -1387,6 +1744,16 @@ def main():
     parser.add_argument("--buffer-span", type=float, default=30.0,
                         help="growth, um, of a net's pin span above which its new loads take a spare buffer")
     parser.add_argument("--prefix", default="eco2")
+    parser.add_argument("--local-radius", type=float, default=20.0,
+                        help="distance, um, from the registers to rebuild within which a net serves as a local leaf")
+    parser.add_argument("--scan-buffer", action=argparse.BooleanOptionalAction, default=True,
+                        help="put a spare buffer on the scan input of each added register")
+    parser.add_argument("--pull", type=float, default=1.0,
+                        help="weight that draws every gate to the centre of the registers that it serves")
+    parser.add_argument("--local-forms", action=argparse.BooleanOptionalAction, default=False,
+                        help="offer sums of products of the nets near the registers to rebuild")
+    parser.add_argument("--rectify", action=argparse.BooleanOptionalAction, default=True,
+                        help="replace shared control nets of the changed cones before copying cones")
     parser.add_argument("--scan-report", required=True, help="scan chains of the base, one flop a line in order")
     parser.add_argument("--scan-report-out", required=True, help="chains with the added registers, written")
     parser.add_argument("--tcl", required=True, help="database edits, written (read alone with --check)")
