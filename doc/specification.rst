@@ -3039,14 +3039,24 @@ module. The register file's registers lie within 22.2 um of one.
 The first ECO (run F1) took 99 spares in 18 modules and routed its 186
 touched nets with every other wire held, but missed setup by 148.8 ps with
 225 data pins over 70 ps. Its gates stood on x1 spares up to 86 um from
-the pins that they drive.
+the pins that they drive. Runs F2 and F3 found that one control net of the
+old cones, the term ahead of the queue's clear, takes the new behaviour
+for all 10 data bits and VALID when a product of VALID and
+queue_valid_unread is taken off it, which costs four spares. queue_more
+and the two added registers still take copied cones that start at the
+banks' error flags across the die, and F3, with 72 spares and 128 touched
+nets, missed setup by 118.8 ps at queue_more_unread with 149 data pins
+over 70 ps, while hold met 10 ps in every scene.
 
 22.9 Open items
 ---------------
 
-scheduler_eco2 is not yet built or signed off: the first ECO missed
-timing (run F1), and a smaller patch that moves the per-bit gates of the
-queue's data registers to new shared control nets is the next attempt.
+scheduler_eco2 is not yet built or signed off: three ECOs missed setup
+and data transitions (runs F1 to F3). The next attempt maps queue_more's
+and the added registers' next states as small cones over the event, clear
+and read signals that already exist near the register file. If that
+cannot meet timing, the set lacks drive or reach there, and the set is
+corrected in the base.
 The ECO's frozen layers are to be set from its final layer report. Its
 views, its figures beside release 1.4's and the release run of all six
 levels follow its sign-off. Functional equality of the patched netlist

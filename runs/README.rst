@@ -965,6 +965,26 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - 0
      - 9,679
      - release-1.5
+   * - F2
+     - ECO with the data bits' control net rectified: 74 spares, 138 nets; misses setup, hold on a spliced scan input and 185 transitions
+     - -164.5 (stage)
+     - n/a
+     - -11.1 (stage)
+     - n/a
+     - 70,699
+     - 0
+     - 9,679
+     - release-1.5
+   * - F3
+     - F2 with gates pulled to their registers and buffered scan inputs: 72 spares, 128 nets; hold met, setup and 149 transitions missed
+     - -118.8 (stage)
+     - n/a
+     - +11.5 (stage)
+     - n/a
+     - 70,699
+     - 0
+     - 9,679
+     - release-1.5
 
 T1 and the grade's runs A to C give sign-off's slack (setup at SS in the
 func mode, hold at FF) at 1.111 ns; D gives the flow's final report, as

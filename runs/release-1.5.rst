@@ -277,3 +277,85 @@ Before the 19 buffers it missed setup by 497.6 ps with 258 pins over
 70 ps. The cause is the spread of the patch: its gates stand on x1 spares
 in 18 modules, up to 86 um from the pins that they drive, and existing
 cells now drive long new wires. Hold met 10 ps in every scene.
+
+7. F2 and F3: the patch at the shared control nets
+==================================================
+
+F1's per-bit gates came from each data register's own next state. The new
+next state of each data bit is its old one except where a clearing write
+meets a VALID that an event set after the last read, in which case the
+register holds. F2 and F3 let the mapper look for such a change at the
+shared control nets of the old cones: each net is forced to 0 and to 1 on
+every vector, the value that each vector needs is read off, and where it
+is the old value with a small product term added or removed, only that
+net's loads move to a new net.
+
+One net serves: _024540_, the AND4 ahead of the clear net _046338_,
+becomes ``_024540_ & !(queue_valid & queue_valid_unread)``. Its one load
+(_091192_/A) moves to the new net, built of an AOI21x1 and three INVx2, and
+all 10 data bits and queue_valid take the new behaviour with no gate of
+their own. queue_more and the two added registers match no existing net,
+so their cones are still copied, down to the banks' error flags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 10 20 20 20
+
+   * - Run
+     - Spares (logic, BUFx4, flops)
+     - Nets
+     - func_slow setup / hold
+     - func_fast setup / hold
+     - Data pins over 70 ps
+   * - F1
+     - 78, 19, 2
+     - 192
+     - -148.8 ps / +28.5 ps
+     - +370.5 ps / +11.8 ps
+     - 225 (464.8 ps)
+   * - F2
+     - 55, 17, 2
+     - 138
+     - -164.5 ps / -5.5 ps
+     - +369.7 ps / -11.1 ps
+     - 185 (311.7 ps)
+   * - F3
+     - 56, 14, 2
+     - 128
+     - -118.8 ps / +27.2 ps
+     - +348.5 ps / +11.5 ps
+     - 149 (320.9 ps)
+
+F2's hold misses were on an added flop's scan input, and F3 puts a spare
+BUFx4 on each. F3 also pulls each gate towards the registers that it
+serves and raises the mapper's reach to 120 um, since the pull took some
+gates beyond 90 um from far leaves of the copied cones. Its spares stand
+in 14 modules, most of them in 2_0, 3_0, 3_1 and 3_2, with a median
+distance of 22 um to the nearest other pin of each joined net. Hold meets
+10 ps in every scene, and the worst clock transition is 37.8 ps.
+
+F3 misses setup at queue_more_unread (-118.8 ps) and queue_more
+(-80.3 ps), whose copied cones start at the banks' error flags across the
+die and pass the weak AND3x1 _062812_ (305 ps of transition), and at
+req_ready[31] and [27] (-6.8 and -3.4 ps), output ports that the patch
+does not touch. The last two were not explained. Sums of products over
+nearby nets for the three copied registers were correct but took 67 to
+83 gates, more than the spares near the register file's south group. The
+mapper's self-checks passed on F3's edits (make eco2-map-case).
+
+The next attempt is a small multi-level cone for queue_more and the two
+added registers over nets that already exist near the south group (the
+event, several, clear, reset and read signals), mapped by synthesis of
+that cone alone onto the set's types. If it cannot meet timing, the set
+lacks drive or reach near the register file, and correcting it is a
+change to the base.
+
+8. Not run or not checked
+=========================
+
+No layout of the ECO exists yet, so sign-off, the views, the frozen
+layers of scheduler_eco2, the scan shift run through the spliced flops and
+the power of the ECO's part have not been run. The patched netlist's
+function rests on random and focused vectors (32,768 of each for each of
+two further seeds), not on a proof. The switching rise of 0.7 uW on the
+base's unchanged cells (section 4) was not traced.
