@@ -752,11 +752,12 @@ Section numbers refer to "Pontarlier-SCH scheduler: specification".
        that the set lacks.
      - Medium
      - The mapper rewrites each changed input as its old value overridden
-       by a small product term, which took 78 logic spares and 19 buffers
-       over 18 modules. The result missed setup by 148.8 ps with 225 data
-       pins over 70 ps, from weak spares on long nets, so the patch is
-       being made smaller at the shared control nets.
-     - Run F1 (open)
+       by a small product term (78 logic spares and 19 buffers over 18
+       modules), and then finds one control net whose change carries the
+       queue's 10 data bits and VALID with four spares. The copied cones
+       of queue_more and the added registers still miss setup by up to
+       118.8 ps, from weak spares on long nets.
+     - Runs F1 to F3 (open)
    * - DR-84
      - Release 1.2's patch removes cells that lose their loads, and a
        metal-only ECO removes none.

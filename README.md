@@ -26,9 +26,11 @@ at FF +11.4 ps, power_mw 74.697 mW (+1.7 uW). Its fix, level
 UNCORRECTABLE_QUEUE: a write now clears only what the last read returned
 (interface document, section 9.4). The patched copy passes the bench, and
 its window run fails on release 1.4's RTL and passes on the ECO's (runs W1
-and W2). The ECO is made by wiring spare cells alone; its first attempt
-(run F1) routed with every other wire held but missed setup by 148.8 ps,
-so **`scheduler_eco2` is not built or signed off yet**. Runs are recorded
+and W2). The ECO is made by wiring spare cells alone. Three attempts (runs F1 to
+F3) routed with every other wire held and met hold, and one rectified
+control net carries the queue's data bits with four spares, but the cones
+of queue_more and the two added registers still miss setup by up to
+118.8 ps, so **`scheduler_eco2` is not built or signed off yet**. Runs are recorded
 in [runs/release-1.5.rst](runs/release-1.5.rst).
 
 ![Where the spare cells stand in the base, run S1](runs/pictures/spares-s1.png)
