@@ -985,6 +985,16 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - 0
      - 9,679
      - release-1.5
+   * - F4
+     - mapping only: sums of products over nearby nets for the copied registers; 78 gates and an unsafe don't-care, not kept
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release-1.5
 
 T1 and the grade's runs A to C give sign-off's slack (setup at SS in the
 func mode, hold at FF) at 1.111 ns; D gives the flow's final report, as

@@ -343,6 +343,15 @@ nearby nets for the three copied registers were correct but took 67 to
 83 gates, more than the spares near the register file's south group. The
 mapper's self-checks passed on F3's edits (make eco2-map-case).
 
+A fourth mapping (F4, not laid out) wrote the three copied registers'
+next states as sums of products over nearby nets chosen one at a time.
+Within 20 um of the south group, none of the 2,819 driven nets equals an
+internal signal of the synthesized cones, so the search settled on
+unrelated nets: two of the three inputs took 10 and 5 products over 10 and
+7 nets, the third stayed ambiguous, the cover grew to 78 gates, and in one
+run the mapper's own check refused a don't-care guessed from 509 of 1,024
+input combinations. The method was not kept.
+
 The next attempt is a small multi-level cone for queue_more and the two
 added registers over nets that already exist near the south group (the
 event, several, clear, reset and read signals), mapped by synthesis of
