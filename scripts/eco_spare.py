@@ -1228,6 +1228,203 @@ def choose_alternatives(graph, outputs, alternatives, free, weights, matches, pr
 # ============================================================================
 
 
+# ============================================================================
+# Logic given over the base's own nets
+# ============================================================================
+
+HAND_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_]*$")
+
+
+def read_logic(path, routed, synthesized, library):
+    """Statements, one a line, '#' to the end of a line a comment:
+         state NAME = REGISTER       the state of an added register
+         let NAME = EXPRESSION       a name for a subexpression
+         move INSTANCE PIN = EXPRESSION   an input pin of a base cell moves to a new net
+         register REGISTER PIN = EXPRESSION   an input of an added register
+       An expression reads nets of the base and names given before it, with !, & and |
+       and parentheses. Every line is read, or the script stops."""
+    statements = []
+    for number, raw in enumerate(open(path), 1):
+        line = raw.split("#", 1)[0].strip()
+        if not line:
+            continue
+        where = f"{path}:{number}"
+        if "=" not in line:
+            fail(f"{where}: unparsed line: {line}")
+        head, expression = (part.strip() for part in line.split("=", 1))
+        words = head.split()
+        if words[0] in ("state", "let") and len(words) == 2 and HAND_NAME.match(words[1]):
+            if words[0] == "state" and not re.fullmatch(r"\S+", expression):
+                fail(f"{where}: a state names one register: {line}")
+            statements.append((words[0], words[1], expression, where))
+        elif words[0] in ("move", "register") and len(words) == 3:
+            statements.append((words[0], (words[1], words[2]), expression, where))
+        else:
+            fail(f"{where}: unparsed line: {line}")
+    return statements
+
+
+def parse_expression(text, lookup, where):
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[!&|()]|\S", text)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take(expected=None):
+        token = peek()
+        if token is None or (expected and token != expected):
+            fail(f"{where}: expression not read at '{token}': {text}")
+        position[0] += 1
+        return token
+
+    def parse_or():
+        value = parse_and()
+        while peek() == "|":
+            take()
+            value = value | parse_and()
+        return value
+
+    def parse_and():
+        value = parse_unary()
+        while peek() == "&":
+            take()
+            value = value & parse_unary()
+        return value
+
+    def parse_unary():
+        token = take()
+        if token == "!":
+            return invert(parse_unary())
+        if token == "(":
+            value = parse_or()
+            take(")")
+            return value
+        if not HAND_NAME.match(token):
+            fail(f"{where}: expression not read at '{token}': {text}")
+        return lookup(token)
+
+    def invert(value):
+        return Signal(value.graph, value.literal ^ 1)
+
+    value = parse_or()
+    if peek() is not None:
+        fail(f"{where}: expression not read at '{peek()}': {text}")
+    return value
+
+
+def build_logic(arguments, library, routed, synthesized, layout, spares, routed_sim, synthesized_sim, focus,
+                changed, added):
+    """The patch from logic written over the base's nets (--logic): every changed
+    register input must then come out right through the moved pins, which the
+    checks on the written edits show against the synthesized netlist."""
+    mask = routed_sim.mask
+    statements = read_logic(arguments.logic, routed, synthesized, library)
+    graph = Graph()
+    names = {}
+    register_keys = {}
+    new_registers = []
+    register_outputs = {}
+    output_literals = {}
+    reconnect = []
+    moves = []
+
+    # The added registers, their outputs as new nets of the patch
+    written = {name for kind, target, _, _ in statements if kind == "register" for name in [target[0]]}
+    if written != set(added):
+        fail(f"{arguments.logic}: the registers given ({', '.join(sorted(written)) or 'none'}) are not the added "
+             f"ones ({', '.join(sorted(added)) or 'none'})")
+    for index, name in enumerate(sorted(added), 1):
+        cell, pins = synthesized.instances[name]
+        connections = {}
+        for pin, net in pins.items():
+            if pin in library[cell]["outputs"]:
+                key = f"{arguments.prefix}_logic_r{index}_{pin}"
+                connections[pin] = key
+                register_outputs[key] = name
+                register_keys[name] = (key, pin, net)
+        new_registers.append((name, cell, connections, None))
+
+    def lookup_for(where):
+        def lookup(token):
+            if token in names:
+                return names[token]
+            if token in routed.drivers and routed.drivers[token][0] not in ("assign",):
+                return Signal(graph, graph.leaf(token))
+            fail(f"{where}: {token} is neither a name given before nor a driven net of the base")
+        return lookup
+
+    for kind, target, expression, where in statements:
+        if kind == "state":
+            if target in names:
+                fail(f"{where}: {target} is given twice")
+            if expression not in register_keys:
+                fail(f"{where}: {expression} is not an added register")
+            key, pin, _ = register_keys[expression]
+            names[target] = Signal(graph, graph.leaf(key) ^ (1 if pin == "QN" else 0))
+            continue
+        value = parse_expression(expression, lookup_for(where), where)
+        if kind == "let":
+            if target in names:
+                fail(f"{where}: {target} is given twice")
+            names[target] = value
+        elif kind == "move":
+            name, pin = target
+            if name not in routed.instances or pin not in routed.instances[name][1]:
+                fail(f"{where}: no pin {name}/{pin} in the base")
+            cell = routed.instances[name][0]
+            if pin not in library[cell]["inputs"]:
+                fail(f"{where}: {name}/{pin} is not an input")
+            key = f"{arguments.prefix}_logic_m{len(moves) + 1}"
+            output_literals[key] = value.literal
+            reconnect.append((name, pin, key))
+            moves.append((name, pin))
+        else:
+            name, pin = target
+            cell, pins = synthesized.instances[name]
+            if pin not in library[cell]["inputs"] or pin == "CLK":
+                fail(f"{where}: {name}/{pin} is not a data input of the added register")
+            key = f"{arguments.prefix}_logic_r{sorted(added).index(name) + 1}_{pin}"
+            output_literals[key] = value.literal
+            for entry in new_registers:
+                if entry[0] == name:
+                    entry[2][pin] = key
+
+    # Values of the graph's nodes: base nets from the base, added registers
+    # from the synthesized netlist under their own names
+    def leaf_value(net):
+        if net in register_outputs:
+            return synthesized_sim.value(register_keys[register_outputs[net]][2])
+        return routed_sim.value(net)
+
+    values = [0]
+    extend_values(graph, values, leaf_value, mask)
+
+    # A node may be read from an existing net of equal value within the local
+    # radius of the moved pins and the changed registers, where that net's
+    # function is not changed by the moves
+    altered = downstream(library, routed, moves)
+    signatures = patch.net_signatures(WithoutTies(routed, altered), routed_sim)
+    points = [layout.centres[name] for name, _ in moves] + [layout.centres[name] for name, _ in changed]
+    centre = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+    penalties = {}
+    for net, (name, _) in routed.drivers.items():
+        if name in layout.centres:
+            penalties[net] = max(0.0, distance(layout.centres[name], centre) - arguments.local_radius) / \
+                DISTANCE_PER_SPARE
+    free = {}
+    for node in range(1, len(graph.fanins)):
+        free[node] = [graph.leaf_nets[node], None]
+        for polarity, value in enumerate((values[node], values[node] ^ mask)):
+            if free[node][polarity] is None and value in signatures and \
+                    signatures[value][0] not in altered and penalties.get(signatures[value][0], 99.0) <= FREE_PENALTY:
+                free[node][polarity] = signatures[value][0]
+    print(f"eco_spare: logic of {arguments.logic}: {len(moves)} pins moved, {len(added)} registers added, "
+          f"{len(graph.fanins) - 1} graph nodes")
+    return graph, values, free, output_literals, reconnect, new_registers, register_outputs, penalties
+
+
+
 def build(arguments, library, held, routed, synthesized, layout, spares, vectors):
     focus = focus_positions(library, held, routed, synthesized, vectors, arguments.seed)
     if not focus:
@@ -1236,6 +1433,15 @@ def build(arguments, library, held, routed, synthesized, layout, spares, vectors
     synthesized_sim = FocusedSimulation(synthesized, library, vectors, arguments.seed, held, focus)
     mask = routed_sim.mask
     changed, added = patch.changed_registers(library, routed, synthesized, routed_sim, synthesized_sim)
+    if arguments.logic:
+        graph, values, free, output_literals, reconnect, new_registers, register_outputs, penalties = build_logic(
+            arguments, library, routed, synthesized, layout, spares, routed_sim, synthesized_sim, focus, changed, added)
+        rectified = []
+        matches = spare_matches(library)
+        weights = {kind: 1.0 for kind in SPARE_LOGIC}
+        return map_and_place(arguments, library, routed, synthesized, layout, spares, graph, values, free,
+                             output_literals, weights, matches, reconnect, new_registers, register_outputs, mask,
+                             changed, added, focus, rectified)
 
     # Shared control nets first, then copied cones for what they leave
     rectified, fixed, cones = [], set(), None
@@ -1343,6 +1549,14 @@ def build(arguments, library, held, routed, synthesized, layout, spares, vectors
     output_literals = choose_alternatives(graph, output_literals, alternatives, free, weights, matches,
                                           arguments.prefix, penalties)
 
+    return map_and_place(arguments, library, routed, synthesized, layout, spares, graph, values, free,
+                         output_literals, weights, matches, reconnect, new_registers, register_outputs, mask,
+                         changed, added, focus, rectified)
+
+
+def map_and_place(arguments, library, routed, synthesized, layout, spares, graph, values, free, output_literals,
+                  weights, matches, reconnect, new_registers, register_outputs, mask, changed, added, focus,
+                  rectified):
     # Mapping and assignment. A type that runs short within reach is priced
     # higher and the cones are mapped again.
     for attempt in range(4):
@@ -1754,6 +1968,7 @@ def main():
                         help="offer sums of products of the nets near the registers to rebuild")
     parser.add_argument("--rectify", action=argparse.BooleanOptionalAction, default=True,
                         help="replace shared control nets of the changed cones before copying cones")
+    parser.add_argument("--logic", help="the patch's logic written over the base's nets, in place of mapped cones")
     parser.add_argument("--scan-report", required=True, help="scan chains of the base, one flop a line in order")
     parser.add_argument("--scan-report-out", required=True, help="chains with the added registers, written")
     parser.add_argument("--tcl", required=True, help="database edits, written (read alone with --check)")
