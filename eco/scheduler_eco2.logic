@@ -47,28 +47,83 @@
 state VU = u_control_registers.queue_valid_unread$_SDFFE_PP0P_
 state MU = u_control_registers.queue_more_unread$_SDFFE_PP0P_
 
-let E   = _024885_
-let NE  = _024884_
-let C   = _046338_
-let V   = !_007552_
-let M   = !_007551_
-let RST = net125513
-let S   = !((_024883_ | _024882_) & _024899_)
-let R   = net122763 & _042283_ & _007544_
+let E    = _024885_
+let NE   = _024884_
+let C    = _046338_
+let NV   = _007552_
+let NM   = _007551_
+let RST  = net125513
+let NRST = net125541
+let NVK  = _046364_
 
-let CK  = C & !(V & VU)
-let VK  = V & !CK
-let MK  = M & !(C & !MU)
+# The fix is written gate by gate on the set's types so that it stands in
+# the module beside the register (3_0) with one gate in the next (2_0), each
+# base net takes few new loads, and the nets that leave a module are driven
+# by x2 cells. Two gates lean on exclusive inputs, each shown below.
+
+# CK = C & !(V & VU), the clear that VALID takes. With it on _091218_/B the
+# base's _046364_ becomes !VK, VALID that the cycle keeps.
+gate NVV  = OR2x2(A: NV, B: !VU)
+gate CK   = AND2x2(A: C, B: NVV)
+# !MK = !(M & (!C | MU)), MORE that the cycle keeps
+gate NMK  = AO21x1(A1: C, A2: !MU, B: NM)
+gate MK   = INVx2(A: NMK)
+gate NMK2 = INVx2(A: MK)
+# The read of the register, R = access_start & decode & !access_write. The
+# register's write C is access_start's request term & access_write & decode,
+# and access_start is that term & !RST (net125541 is the reset flop's output
+# inverted, net125513 the same flop's output buffered), so R = access_start &
+# decode & !C, and R and RST are never 1 together: R | RST is their XOR.
+gate NAB  = NAND2x1(A: net122763, B: _042283_)
+gate R    = NOR2x1(A: NAB, B: C)
+gate RR   = XOR2x2(A: R, B: RST)
+gate VKR  = NAND2x1(A: NVK, B: NRST)
+gate QR   = NOR2x1(A: !MU, B: RR)
+# _091229_/B = !(VK | RST | MK & MU & !R & !RST) makes the base's _046375_ the
+# register's X = !S & that, which is 0 under reset: so !X & !RST is the XNOR
+# of X and RST.
+gate BU   = AOI21x1(A1: MK, A2: QR, B: VKR)
+gate XUR  = XNOR2x2(A: _046375_, B: RST)
+# MORE's cone takes X & !MK on the pins that read _046375_
+gate XM   = AND2x2(A: _046375_, B: NMK2)
+
+# VU' = !RST & (E & !VK | VU & !R), from the event's inverse
+gate NQVR = AO22x1(A1: !VU, A2: !VU, B1: RR, B2: RR)
+gate DVU  = OAI21x1(A1: NE, A2: VKR, B: NQVR)
+# MU' = !RST & (E ? S | VK | MK & MU & !R : MU & !R)
+gate DMU  = AO22x1(A1: E, A2: XUR, B1: NE, B2: QR)
 
 # VALID, INPUT and OUTPUT: the write's clear where VALID is unread is no clear
 move _091218_ B = CK
 move _091234_ C = CK
 
-# MORE
-move _091229_ B = !(VK | MK)
-move _091230_ B1 = !MK
-move _091230_ B3 = !MK
+# MORE: the base's cone gives E ? (VK | MK | S) : MK with these pins
+move _091229_ B = BU
+move _091230_ A2 = XM
+move _091230_ A3 = XM
+move _091230_ B1 = NMK
+move _091230_ B3 = NMK
 
 # The added registers
-register u_control_registers.queue_valid_unread$_SDFFE_PP0P_ D = !RST & (E & !VK | VU & !R)
-register u_control_registers.queue_more_unread$_SDFFE_PP0P_ D = !RST & (E & (VK | S) | MU & !R & (MK | NE))
+register u_control_registers.queue_valid_unread$_SDFFE_PP0P_ D = DVU
+register u_control_registers.queue_more_unread$_SDFFE_PP0P_ D = DMU
+
+# Where each stands
+place VU   = spare_3_0_SDFHx1_0
+place MU   = spare_3_0_SDFHx1_1
+place NVV  = spare_3_0_OR2x2_0
+place CK   = spare_3_0_AND2x2_0
+place NMK  = spare_3_0_AO21x1_0
+place MK   = spare_3_0_INVx2_0
+place NMK2 = spare_3_0_INVx2_1
+place NAB  = spare_3_0_NAND2x1_0
+place VKR  = spare_3_0_NAND2x1_1
+place R    = spare_3_0_NOR2x1_0
+place QR   = spare_3_0_NOR2x1_1
+place RR   = spare_3_0_XOR2x2_0
+place XUR  = spare_3_0_XNOR2x2_0
+place BU   = spare_3_0_AOI21x1_0
+place NQVR = spare_3_0_AO22x1_1
+place DMU  = spare_3_0_AO22x1_0
+place DVU  = spare_3_0_OAI21x1_0
+place XM   = spare_2_0_AND2x2_0

@@ -51,28 +51,33 @@ $(ECO2_SYNTH): $(ECO2_SOURCES) $(FLOW_SDC) $(SYNTH_SCRIPT) $(LONGLIFE_TCL)
 # ----------------------------------------------------------------------------
 
 # The base's routed netlist, DEF and chains are read, and the edits, the
-# chain report with the added registers and the mapping report written. A
-# used spare may lie at most ECO2_REACH um from the nearest other pin of
-# every net that it joins. The cones of the registers that a rectified
-# control net does not repair reach bank registers across the die, so the
-# bound is wider than the spacing of the spare modules.
+# chain report with the added registers and the mapping report written. The
+# fix is written as logic over nets of the base near the register
+# (ECO2_LOGIC), which the script maps onto the spares and checks against the
+# patched RTL's netlist at every register input. A used spare may lie at
+# most ECO2_REACH um from the nearest other pin of every net that it joins:
+# the one gate in the module next to the register's reaches 31 um.
 ECO2_BASE        = $(LP_WORK)/results/asap7/scheduler/spare
 ECO2_EDITS       = $(ECO2_DIR)/edits.tcl
 ECO2_MAP_REPORT  = $(ECO2_DIR)/map.rpt
 ECO2_SCAN_REPORT = $(ECO2_DIR)/scan_chains.rpt
-ECO2_REACH      ?= 120
+ECO2_REACH      ?= 40
+ECO2_LOGIC      ?= $(PROJECT_DIR)/eco/scheduler_eco2.logic
+# The added flops' scan inputs are delayed by the set's hold buffers
+ECO2_MAP_FLAGS  ?= --scan-delay HB1xp67 HB4xp67
 ECO2_LEFS        = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
                      asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef)
 ECO2_MAP_INPUTS  = --routed $(ECO2_BASE)/6_final.v --def $(ECO2_BASE)/6_final.def --lef $(ECO2_LEFS) \
                    --synthesized $(ECO2_SYNTH) --liberty $(ECO_LIBERTY) --prefix $(ECO2_NAME) \
-                   --scan-report $(LP_REPORTS)/scan_chains.rpt
+                   --scan-report $(LP_REPORTS)/scan_chains.rpt $(if $(ECO2_LOGIC),--logic $(ECO2_LOGIC)) \
+                   $(ECO2_MAP_FLAGS)
 # The last --reach given counts, which the case below uses
 ECO2_MAP         = $(PIN_CPUS) python3 $(PROJECT_DIR)/scripts/eco_spare.py $(ECO2_MAP_INPUTS) --reach $(ECO2_REACH)
 
 .PHONY: eco2-map eco2-map-case
 eco2-map: $(ECO2_EDITS)
 
-$(ECO2_EDITS): $(ECO2_BASE)/6_final.v $(ECO2_BASE)/6_final.def $(ECO2_SYNTH) \
+$(ECO2_EDITS): $(ECO2_BASE)/6_final.v $(ECO2_BASE)/6_final.def $(ECO2_SYNTH) $(ECO2_LOGIC) \
                $(PROJECT_DIR)/scripts/eco_spare.py $(PROJECT_DIR)/scripts/eco_patch.py
 	mkdir -p $(ECO2_DIR)
 	$(ECO2_MAP) --scan-report-out $(ECO2_SCAN_REPORT) --tcl $@.new --report $(ECO2_MAP_REPORT) \

@@ -18,7 +18,9 @@ SUFFIX = "_ASAP7_75t_L"
 SPARE_FLOP = "SDFHx1"
 SPARE_LOGIC = ("INVx2", "BUFx4", "NAND2x1", "NOR2x1", "AOI21x1", "OAI21x1", "AO22x1", "AND2x2", "OR2x2",
                "AO21x1", "XOR2x2", "XNOR2x2")
-SPARE_SET = set(SPARE_LOGIC) | {SPARE_FLOP}
+# Hold buffers of the set delay the scan input of a used spare flop
+SPARE_DELAY = ("HB1xp67", "HB4xp67")
+SPARE_SET = set(SPARE_LOGIC) | set(SPARE_DELAY) | {SPARE_FLOP}
 SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_([A-Za-z0-9]+)_(\d+)$")
 TIE_NET = re.compile(r"^spare_\d+_\d+_tie_\d+$")
 INVERTER = "INVx2"
@@ -688,7 +690,11 @@ class Assignment:
     """Gates and added registers on spares, each at the free spare of its type
     that is nearest to the pins it connects."""
 
-    def __init__(self, routed, layout, spares, items, fixed_loads, weights=None, centre=None, pull=0.0):
+    def __init__(self, routed, layout, spares, items, fixed_loads, weights=None, centre=None, pull=0.0, pinned=None):
+        self.pinned = dict(pinned or {})    # name -> spare that the logic gives it
+        for name in self.pinned:
+            if name not in items:
+                fail(f"a placed item {name} is not among the items of the patch")
         self.routed = routed
         self.layout = layout
         self.spares = spares
@@ -746,7 +752,7 @@ class Assignment:
         by_type = defaultdict(list)
         for name, spare in self.spares.items():
             by_type[spare["type"]].append(name)
-        order = sorted(self.items, key=lambda name: (-self.weights.get(name, 1.0),
+        order = sorted(self.items, key=lambda name: (name not in self.pinned, -self.weights.get(name, 1.0),
                                                      -len([n for n in self.items[name]["nets"] if self.fixed[n]]), name))
         best = None
         for _ in range(sweeps):
@@ -754,7 +760,11 @@ class Assignment:
             for name in order:
                 kind = self.items[name]["type"]
                 candidates = [spare for spare in by_type[kind] if spare not in used]
-                if not candidates:
+                if name in self.pinned:
+                    candidates = [spare for spare in candidates if spare == self.pinned[name]]
+                    if not candidates:
+                        fail(f"{name} is placed on {self.pinned[name]}, which is not a free {kind}")
+                elif not candidates:
                     return None, kind
                 choice = min(candidates, key=lambda spare: (self.cost(name, self.spares[spare]["position"]), spare))
                 used[choice] = name
@@ -784,6 +794,8 @@ class Assignment:
         for _ in range(passes):
             moved = 0
             for name in sorted(self.items):
+                if name in self.pinned:
+                    continue
                 kind = self.items[name]["type"]
                 current = placement[name]
                 best = (0.0, None)
@@ -791,6 +803,8 @@ class Assignment:
                     if spare == current:
                         continue
                     other = owner.get(spare)
+                    if other in self.pinned:
+                        continue
                     involved = neighbours[name] | (neighbours[other] if other else set())
                     before = self.spread(involved)
                     self.position[name] = self.spares[spare]["position"]
@@ -1241,6 +1255,11 @@ def read_logic(path, routed, synthesized, library):
          let NAME = EXPRESSION       a name for a subexpression
          move INSTANCE PIN = EXPRESSION   an input pin of a base cell moves to a new net
          register REGISTER PIN = EXPRESSION   an input of an added register
+         gate NAME = TYPE(PIN: EXPRESSION, ...)   a spare of the set's type TYPE with each
+                                     input named; NAME reads its output, so that a late
+                                     signal passes one gate that the form fixes
+         place NAME = SPARE          the gate or added register (by its state's name) that
+                                     NAME gives takes this spare
        An expression reads nets of the base and names given before it, with !, & and |
        and parentheses. Every line is read, or the script stops."""
     statements = []
@@ -1253,7 +1272,15 @@ def read_logic(path, routed, synthesized, library):
             fail(f"{where}: unparsed line: {line}")
         head, expression = (part.strip() for part in line.split("=", 1))
         words = head.split()
-        if words[0] in ("state", "let") and len(words) == 2 and HAND_NAME.match(words[1]):
+        if words[0] == "gate" and len(words) == 2 and HAND_NAME.match(words[1]):
+            form = re.fullmatch(r"([A-Za-z0-9]+)\s*\((.*)\)", expression)
+            if not form or form.group(1) not in SPARE_LOGIC:
+                fail(f"{where}: a gate is a logic type of the spare set with its inputs: {line}")
+            inputs = split_arguments(form.group(2), where)
+            statements.append(("gate", words[1], (form.group(1), inputs), where))
+        elif words[0] == "place" and len(words) == 2 and HAND_NAME.match(words[1]) and SPARE_NAME.match(expression):
+            statements.append(("place", words[1], expression, where))
+        elif words[0] in ("state", "let") and len(words) == 2 and HAND_NAME.match(words[1]):
             if words[0] == "state" and not re.fullmatch(r"\S+", expression):
                 fail(f"{where}: a state names one register: {line}")
             statements.append((words[0], words[1], expression, where))
@@ -1262,6 +1289,23 @@ def read_logic(path, routed, synthesized, library):
         else:
             fail(f"{where}: unparsed line: {line}")
     return statements
+
+
+def split_arguments(text, where):
+    parts, depth, current = [], 0, ""
+    for character in text:
+        if character == "," and depth == 0:
+            parts.append(current.strip())
+            current = ""
+            continue
+        depth += {"(": 1, ")": -1}.get(character, 0)
+        if depth < 0:
+            fail(f"{where}: unbalanced parentheses: {text}")
+        current += character
+    parts.append(current.strip())
+    if depth != 0 or any(not part for part in parts):
+        fail(f"{where}: inputs not read: {text}")
+    return parts
 
 
 def parse_expression(text, lookup, where):
@@ -1354,7 +1398,49 @@ def build_logic(arguments, library, routed, synthesized, layout, spares, routed_
             fail(f"{where}: {token} is neither a name given before nor a driven net of the base")
         return lookup
 
+    fixed = []
+    fixed_outputs = {}
+    items = {}
+    pinned = {}
     for kind, target, expression, where in statements:
+        if kind == "place":
+            if target not in items:
+                fail(f"{where}: {target} is neither a gate nor a state given before")
+            if expression not in spares:
+                fail(f"{where}: {expression} is not a spare of the base")
+            if expression in pinned.values() or items[target][0] in pinned:
+                fail(f"{where}: {target} or {expression} is placed twice")
+            if spares[expression]["type"] != items[target][1]:
+                fail(f"{where}: {expression} is a {spares[expression]['type']}, not a {items[target][1]}")
+            pinned[items[target][0]] = expression
+            continue
+        if kind == "gate":
+            if target in names:
+                fail(f"{where}: {target} is given twice")
+            kind_name, inputs = expression
+            pins = library[kind_name + SUFFIX]["inputs"]
+            given = {}
+            for text in inputs:
+                named = re.fullmatch(r"([A-Za-z0-9]+)\s*:\s*(.+)", text)
+                if not named or named.group(1) not in pins or named.group(1) in given:
+                    fail(f"{where}: each input of a gate is PIN: EXPRESSION, once for each pin of {kind_name} "
+                         f"({', '.join(pins)}): {text}")
+                given[named.group(1)] = named.group(2)
+            if set(given) != set(pins):
+                fail(f"{where}: {kind_name} takes the inputs {', '.join(pins)}, not {', '.join(given)}")
+            index = len(fixed) + 1
+            keys = []
+            for pin in pins:
+                text = given[pin]
+                key = f"{arguments.prefix}_logic_g{index}_{pin}"
+                output_literals[key] = parse_expression(text, lookup_for(where), where).literal
+                keys.append(key)
+            net = f"{arguments.prefix}_logic_g{index}"
+            fixed.append({"type": kind_name, "keys": keys, "output": net, "name": target})
+            items[target] = (net, kind_name)
+            fixed_outputs[net] = (kind_name, keys)
+            names[target] = Signal(graph, graph.leaf(net))
+            continue
         if kind == "state":
             if target in names:
                 fail(f"{where}: {target} is given twice")
@@ -1362,6 +1448,7 @@ def build_logic(arguments, library, routed, synthesized, layout, spares, routed_
                 fail(f"{where}: {expression} is not an added register")
             key, pin, _ = register_keys[expression]
             names[target] = Signal(graph, graph.leaf(key) ^ (1 if pin == "QN" else 0))
+            items[target] = (expression, SPARE_FLOP)
             continue
         value = parse_expression(expression, lookup_for(where), where)
         if kind == "let":
@@ -1392,13 +1479,28 @@ def build_logic(arguments, library, routed, synthesized, layout, spares, routed_
 
     # Values of the graph's nodes: base nets from the base, added registers
     # from the synthesized netlist under their own names
+    functions = {}
+
     def leaf_value(net):
         if net in register_outputs:
             return synthesized_sim.value(register_keys[register_outputs[net]][2])
+        if net in fixed_outputs:
+            # A fixed gate's inputs are nodes made before its output leaf
+            kind_name, keys = fixed_outputs[net]
+            info = library[kind_name + SUFFIX]
+            if kind_name not in functions:
+                output = next(iter(info["outputs"]))
+                functions[kind_name] = eval(
+                    f"lambda pins, MASK: {patch.compile_function(info['outputs'][output], info['inputs'])}")
+            pins = {pin: values[output_literals[key] >> 1] ^ (mask if output_literals[key] & 1 else 0)
+                    for pin, key in zip(info["inputs"], keys)}
+            return functions[kind_name](pins, mask) & mask
         return routed_sim.value(net)
 
     values = [0]
     extend_values(graph, values, leaf_value, mask)
+    arguments.fixed_gates = fixed
+    arguments.pinned = pinned
 
     # A node may be read from an existing net of equal value within the local
     # radius of the moved pins and the changed registers, where that net's
@@ -1561,6 +1663,7 @@ def map_and_place(arguments, library, routed, synthesized, layout, spares, graph
     # higher and the cones are mapped again.
     for attempt in range(4):
         gates, output_nets = map_graph(graph, output_literals, free, weights, matches, arguments.prefix)
+        gates = with_fixed_gates(gates, output_nets, getattr(arguments, "fixed_gates", []))
         counts = defaultdict(int)
         for gate in gates:
             counts[gate["type"]] += 1
@@ -1597,6 +1700,33 @@ def map_and_place(arguments, library, routed, synthesized, layout, spares, graph
     plan.update(changed=changed, added=added, gates=gates, focus=len(focus), new_registers=new_registers,
                 rectified=rectified)
     return plan
+
+
+def with_fixed_gates(gates, output_nets, fixed):
+    """The logic's fixed gates joined to the mapped ones, every gate after the
+    gates that drive its inputs"""
+    if not fixed:
+        return gates
+    pool = list(gates) + [{"type": gate["type"], "inputs": [output_nets[key] for key in gate["keys"]],
+                           "output": gate["output"]} for gate in fixed]
+    driven = {gate["output"]: gate for gate in pool}
+    ordered, done, active = [], set(), set()
+
+    def visit(gate):
+        if gate["output"] in done:
+            return
+        if gate["output"] in active:
+            fail(f"the logic's gates form a loop at {gate['output']}")
+        active.add(gate["output"])
+        for net in gate["inputs"]:
+            if net in driven:
+                visit(driven[net])
+        active.discard(gate["output"])
+        done.add(gate["output"])
+        ordered.append(gate)
+    for gate in pool:
+        visit(gate)
+    return ordered
 
 
 def plan_layout(arguments, library, routed, synthesized, layout, spares, gates, output_nets, reconnect,
@@ -1636,7 +1766,8 @@ def plan_layout(arguments, library, routed, synthesized, layout, spares, gates, 
     # with far leaves is placed as one group and only its leaf nets run long
     points = [point for net in fixed_loads for point in fixed_loads[net]]
     centre = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
-    assignment = Assignment(routed, layout, spares, items, fixed_loads, weights, centre, arguments.pull)
+    assignment = Assignment(routed, layout, spares, items, fixed_loads, weights, centre, arguments.pull,
+                            getattr(arguments, "pinned", {}))
     placement, missing = assignment.place()
     plan = {"short": None, "placement": placement, "moves": moves, "register_net": register_net,
             "output_nets": output_nets, "assignment": assignment}
@@ -1713,15 +1844,18 @@ def register_pins_plan(arguments, library, routed, synthesized, layout, spares, 
         _, chain, position, following, link_net = best
         scan_in = link_net
         if arguments.scan_buffer:
-            # A spare buffer delays the scan input, because the link to the
-            # nearest flop is short enough to miss hold at the fast corner
+            # A spare of the type that --scan-delay gives (a hold buffer of
+            # the set, or a BUFx4) delays the scan input, because the link to
+            # the nearest flop is short enough to miss hold at the fast corner
             placement = plan["placement"]
-            free = [other for other, info in spares.items() if info["type"] == "BUFx4" and other not in placement.values()]
+            free = [other for other, info in spares.items() if info["type"] in arguments.scan_delay
+                    and other not in placement.values()]
             if not free:
-                fail(f"no free spare BUFx4 for the scan input of {name}")
+                fail(f"no free spare {' or '.join(arguments.scan_delay)} for the scan input of {name}")
             buffer = min(free, key=lambda other: (distance(spares[other]["position"], here), other))
+            kind = spares[buffer]["type"]
             scan_in = f"{arguments.prefix}_net_s{len(registers) + 1}"
-            plan["gates"].append({"type": "BUFx4", "inputs": [link_net], "output": scan_in})
+            plan["gates"].append({"type": kind, "inputs": [link_net], "output": scan_in})
             placement[scan_in] = buffer
         chains[chain].insert(position, spare)
         moved.add(following)
@@ -1918,7 +2052,7 @@ def write_report(arguments, routed, spares, plan, vectors, reaches):
                       + ", ".join(f"{name}/{pin}" for name, pin in choice["loads"]) + "\n")
         out.write(f"\nspares used         {len(plan['placement'])}\n")
         out.write(f"  {'type':10s} {'used':>5s} {'in set':>7s}\n")
-        for kind in [SPARE_FLOP] + list(SPARE_LOGIC):
+        for kind in [SPARE_FLOP] + list(SPARE_LOGIC) + list(SPARE_DELAY):
             out.write(f"  {kind:10s} {used_types[kind]:5d} {totals[kind]:7d}\n")
         out.write("\nspares by module, distance to the nearest other pin of the farthest joined net\n")
         for module in sorted(by_module, key=lambda text: tuple(int(part) for part in text.split("_"))):
@@ -1968,6 +2102,8 @@ def main():
                         help="offer sums of products of the nets near the registers to rebuild")
     parser.add_argument("--rectify", action=argparse.BooleanOptionalAction, default=True,
                         help="replace shared control nets of the changed cones before copying cones")
+    parser.add_argument("--scan-delay", nargs="+", default=["BUFx4"], choices=("BUFx4",) + SPARE_DELAY,
+                        help="the spare types of which the nearest free one delays an added flop's scan input")
     parser.add_argument("--logic", help="the patch's logic written over the base's nets, in place of mapped cones")
     parser.add_argument("--scan-report", required=True, help="scan chains of the base, one flop a line in order")
     parser.add_argument("--scan-report-out", required=True, help="chains with the added registers, written")
