@@ -97,6 +97,13 @@ ECO2_CASES       = old_input:differs.from.the.synthesized.one twice:used.twice t
                    type:cell.type.outside.the.spare.set far:is.too.far forbidden:unparsed.line \
                    chain:differs.from.the.patched.netlist
 
+# Spoiled copies of the logic (one sed substitution each, dots for spaces):
+# a gate of a type outside the set, a place on a spare of another type, and
+# one spare placed twice. Each must stop the mapping with its message.
+ECO2_LOGIC_CASES = gate_type@CK...=.AND2x2/CK...=.AND3x1@logic.type.of.the.spare.set \
+                   place_type@XM...=.spare_2_0_AND2x2_0/XM...=.spare_2_0_OR2x2_0@not.a.AND2x2 \
+                   place_twice@NMK2.=.spare_3_0_INVx2_1/NMK2.=.spare_3_0_INVx2_0@is.placed.twice
+
 eco2-map-case: $(ECO2_EDITS)
 	rm -rf $(ECO2_CASE_DIR)
 	python3 $(PROJECT_DIR)/scripts/eco_spare_case.py --edits $(ECO2_EDITS) --chains $(ECO2_SCAN_REPORT) \
@@ -119,6 +126,20 @@ eco2-map-case: $(ECO2_EDITS)
 	    tail -3 $$log; echo "eco2-map-case: FAIL, the short case stopped for another reason ($$log)"; exit 1; fi; \
 	  grep -o "eco_spare: the fix cannot.*" $$log | cut -c1-240; \
 	  echo "eco2-map-case: PASS short, the mapping stopped on spares out of reach"
+	@for entry in $(ECO2_LOGIC_CASES); do \
+	  case=$${entry%%@*}; rest=$${entry#*@}; edit=$$(echo $${rest%%@*} | tr . ' '); \
+	  words=$$(echo $${rest#*@} | tr . ' '); log=$(ECO2_CASE_DIR)/$$case.log; \
+	  sed "s/$$edit/" $(ECO2_LOGIC) > $(ECO2_CASE_DIR)/$$case.logic; \
+	  if cmp -s $(ECO2_LOGIC) $(ECO2_CASE_DIR)/$$case.logic; then \
+	    echo "eco2-map-case: FAIL, the $$case case left the logic as it was"; exit 1; fi; \
+	  if $(ECO2_MAP) --logic $(ECO2_CASE_DIR)/$$case.logic --scan-report-out $(ECO2_CASE_DIR)/$${case}_chains.rpt \
+	       --tcl $(ECO2_CASE_DIR)/$$case.tcl --report $(ECO2_CASE_DIR)/$$case.rpt > $$log 2>&1; then \
+	    echo "eco2-map-case: FAIL, the mapping took the $$case case"; exit 1; fi; \
+	  if ! grep -q "eco_spare: .*$$words" $$log; then \
+	    tail -3 $$log; echo "eco2-map-case: FAIL, the $$case case stopped for another reason ($$log)"; exit 1; fi; \
+	  grep -o "eco_spare: .*$$words.*" $$log | cut -c1-240; \
+	  echo "eco2-map-case: PASS $$case, the logic's check stopped with '$$words'"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Layout: the edits on a copy of the base, the touched nets routed alone

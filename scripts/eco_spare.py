@@ -761,9 +761,9 @@ class Assignment:
                 kind = self.items[name]["type"]
                 candidates = [spare for spare in by_type[kind] if spare not in used]
                 if name in self.pinned:
-                    candidates = [spare for spare in candidates if spare == self.pinned[name]]
-                    if not candidates:
-                        fail(f"{name} is placed on {self.pinned[name]}, which is not a free {kind}")
+                    # The logic's reader checked each placed spare's type and that
+                    # no spare is placed twice, and placed items go first
+                    candidates = [self.pinned[name]]
                 elif not candidates:
                     return None, kind
                 choice = min(candidates, key=lambda spare: (self.cost(name, self.spares[spare]["position"]), spare))
@@ -1291,6 +1291,29 @@ def read_logic(path, routed, synthesized, library):
     return statements
 
 
+def logic_places(statements, spares):
+    """The place statements' checks: each names a gate or state given before
+    it, a spare of the base of that item's type, and no item or spare twice"""
+    kinds = {}
+    placed = {}
+    for kind, target, expression, where in statements:
+        if kind == "gate":
+            kinds[target] = expression[0]
+        elif kind == "state":
+            kinds[target] = SPARE_FLOP
+        elif kind == "place":
+            if target not in kinds:
+                fail(f"{where}: {target} is neither a gate nor a state given before")
+            if expression not in spares:
+                fail(f"{where}: {expression} is not a spare of the base")
+            if target in placed or expression in placed.values():
+                fail(f"{where}: {target} or {expression} is placed twice")
+            if spares[expression]["type"] != kinds[target]:
+                fail(f"{where}: {expression} is a {spares[expression]['type']}, not a {kinds[target]}")
+            placed[target] = expression
+    return placed
+
+
 def split_arguments(text, where):
     parts, depth, current = [], 0, ""
     for character in text:
@@ -1364,6 +1387,7 @@ def build_logic(arguments, library, routed, synthesized, layout, spares, routed_
     checks on the written edits show against the synthesized netlist."""
     mask = routed_sim.mask
     statements = read_logic(arguments.logic, routed, synthesized, library)
+    logic_places(statements, spares)
     graph = Graph()
     names = {}
     register_keys = {}
@@ -1404,14 +1428,6 @@ def build_logic(arguments, library, routed, synthesized, layout, spares, routed_
     pinned = {}
     for kind, target, expression, where in statements:
         if kind == "place":
-            if target not in items:
-                fail(f"{where}: {target} is neither a gate nor a state given before")
-            if expression not in spares:
-                fail(f"{where}: {expression} is not a spare of the base")
-            if expression in pinned.values() or items[target][0] in pinned:
-                fail(f"{where}: {target} or {expression} is placed twice")
-            if spares[expression]["type"] != items[target][1]:
-                fail(f"{where}: {expression} is a {spares[expression]['type']}, not a {items[target][1]}")
             pinned[items[target][0]] = expression
             continue
         if kind == "gate":
@@ -1704,24 +1720,21 @@ def map_and_place(arguments, library, routed, synthesized, layout, spares, graph
 
 def with_fixed_gates(gates, output_nets, fixed):
     """The logic's fixed gates joined to the mapped ones, every gate after the
-    gates that drive its inputs"""
+    gates that drive its inputs. A name is read only after the statement that
+    gives it, so the gates form no loop."""
     if not fixed:
         return gates
     pool = list(gates) + [{"type": gate["type"], "inputs": [output_nets[key] for key in gate["keys"]],
                            "output": gate["output"]} for gate in fixed]
     driven = {gate["output"]: gate for gate in pool}
-    ordered, done, active = [], set(), set()
+    ordered, done = [], set()
 
     def visit(gate):
         if gate["output"] in done:
             return
-        if gate["output"] in active:
-            fail(f"the logic's gates form a loop at {gate['output']}")
-        active.add(gate["output"])
         for net in gate["inputs"]:
             if net in driven:
                 visit(driven[net])
-        active.discard(gate["output"])
         done.add(gate["output"])
         ordered.append(gate)
     for gate in pool:
@@ -2136,6 +2149,9 @@ def main():
         return
 
     usable = {name: spare for name, spare in spares.items() if spare["type"] in SPARE_SET}
+    if arguments.logic:
+        # The logic is read and its places checked before the long work
+        logic_places(read_logic(arguments.logic, routed, synthesized, library), usable)
     vectors = arguments.vectors
     for attempt in range(arguments.attempts):
         plan = build(arguments, library, held, routed, synthesized, layout, usable, vectors)
