@@ -20,9 +20,10 @@ grade's first bench run, DR-59 and DR-60 from a reading of release 1.2,
 DR-61 to DR-73 from a review of the plan of the 800 MHz part with
 recovered power (specification section 21), DR-74 to DR-76 from a
 reading of release 1.3, DR-77 from the part's closing runs, DR-78 from a
-reading of the closing stage's end check, and DR-79 to DR-98 from a review
+reading of the closing stage's end check, DR-79 to DR-98 from a review
 of the plan of release 1.5's spare set and metal-only ECO (specification
-section 22) and its first runs.
+section 22) and its first runs, and DR-99 to DR-104 from the ECO's runs F5
+and F6 and a reading of its result.
 Section numbers refer to "Pontarlier-SCH scheduler: specification".
 
 .. list-table::
@@ -871,3 +872,62 @@ Section numbers refer to "Pontarlier-SCH scheduler: specification".
        and an exhaustive model of section 9.4, run to a depth of 10
        cycles against the RTL's next-state logic, agreed with it.
      - make eco2-window-case
+   * - DR-99
+     - The mapper's cover of the fix spread its gates over four modules up
+       to 45 um apart on x1 spares, and new loads at 8 to 20 um took weak
+       base drivers (the event's INVx1, access_write's SDFHx1 QN, the
+       banks' OA331x1) from 18 to 35 ps to 89 to 125 ps: 72 pins over the
+       70 ps limit (run F5).
+     - High
+     - The fix is written gate by gate and placed (section 22.5): all but
+       one gate in the module beside the register, x2 cells on every net
+       that leaves a module, no load on access_write's QN and one short
+       load on the event's inverter.
+     - Runs F5 and F6: worst data transition 66.2 ps, on a base pin
+   * - DR-100
+     - Two gates of the fix are an XOR and an XNOR that stand for an OR and
+       a NOR, which holds only while their inputs are never 1 together:
+       the register's read and the reset, and the unread MORE term and the
+       reset.
+     - Medium
+     - Both follow from the netlist's structure: access_start holds the
+       reset flop's inverted output, and the term is 0 under reset since
+       its B input holds !RST (section 22.5). The mapper's vectors and
+       sign-off's equivalence check of the routed netlist against the
+       patched RTL's cover them.
+     - Run F6 (the mapper's check); sign-off's equiv at scheduler_eco2
+   * - DR-101
+     - The fix reads three base nets whose function its own moved pins
+       change (_046364_, _046366_ and _046375_). The mapper's internal
+       values take those nets at their base function, so its cover check
+       alone would not see a fault there.
+     - Medium
+     - The mapper's final check simulates the patched netlist, moves
+       included, against the synthesized one at every register input, and
+       sign-off's equivalence check proves the routed netlist.
+     - Run F6; sign-off's equiv at scheduler_eco2
+   * - DR-102
+     - The fix uses every logic spare of module 3_0, the only module within
+       10 um of the register file, so a second fix there must reach module
+       2_0 (19 um) or farther, on x1 cells.
+     - Medium
+     - Listed for the next tape-out's set (section 22.9): a second module
+       beside the register file, or x2 variants of the inverting types.
+     - Run F6 (make eco2-map's report)
+   * - DR-103
+     - The fix changes the masks of M1 to M7 and V1 to V6, where a
+       metal-only ECO is cheaper on fewer layers. The held router took M4
+       to M6 for wires that M2 and M3, full of held wires, could not take.
+     - Low
+     - Listed (section 22.9). The frozen table keeps M8, V8, M9 and V7.
+     - Run F6 (layer report); sign-off's frozen check at scheduler_eco2
+   * - DR-104
+     - The mapper buffers every net that grows by more than 30 um with the
+       free BUFx4 nearest its driver, within 30 um. Once module 3_0's was
+       taken, that put module 2_0's BUFx4 beside the AND2x2 at the far end
+       of the INVx2's net: a further stage, with no drive added where the
+       wire is.
+     - Low
+     - Listed. The buffer stays, as the stage met the limits with it; the
+       result without it was not tried.
+     - Run F6

@@ -11,20 +11,26 @@ the cell crossbar to the east. Its behaviour at the ports is specified in
 "Pontarlier-SCH scheduler: ports and registers", and its structure in
 "Pontarlier-SCH scheduler: specification".
 
-The block comes in three parts: release 1.4's 800 MHz part with recovered
-power ("Pontarlier-SCH scheduler: specification", section 21), which takes
-release 1.2's place at 800 MHz, release 1.2 itself, and the grade of
-release 1.3 at 900 MHz (specification, section 20). To the chip they are
-the same block: the same function at the ports, outline, pins, pin order,
-abstract and power grid, so the chip's floorplan takes any of them. Their
-timing views, clock arrivals, scan chains and netlists differ. Release
-1.4's part has release 1.2's clocks, resets and port timing, and equals
-release 1.2 cycle for cycle at the ports while scan_en is low.
+The 800 MHz part to integrate is release 1.5's ECO part, level
+scheduler_eco2 ("Pontarlier-SCH scheduler: specification", section 22):
+release 1.4's part with recovered power (section 21), with a set of spare
+cells in its base layers, and a fix of UNCORRECTABLE_QUEUE made in metal
+alone (section 8 below). Its base, level scheduler_spare, is the same
+layout without the fix; it is the mask set that later metal fixes start
+from, and it is not handed off as a part of its own. Release 1.4's part,
+release 1.2 and the grade of release 1.3 at 900 MHz (section 20) stay
+delivered for chips already built on them. To the chip all of them are
+the same block: the same outline, pins, pin order, abstract and power
+grid, so the chip's floorplan takes any of them. Their timing views, clock
+arrivals, scan chains and netlists differ. Release 1.5's part has release
+1.4's clocks, resets and port timing, and release 1.4's function but for
+UNCORRECTABLE_QUEUE (section 8), the one register that its patch changes.
 
 The block is delivered with the views listed below, built by ``make
-handoff`` (views/scheduler_lp/ for release 1.4's part, views/ for release
-1.2, views/scheduler_900/ for the 900 MHz grade). "Pontarlier-SCH scheduler: hand-off note" gives their runs and
-the measured figures.
+handoff`` (views/scheduler_eco2/ for release 1.5's part, views/scheduler_lp/
+for release 1.4's part, views/ for release 1.2, views/scheduler_900/ for
+the 900 MHz grade). "Pontarlier-SCH scheduler: hand-off note" gives their
+runs and the measured figures.
 
 .. list-table::
    :header-rows: 1
@@ -314,6 +320,16 @@ Software must follow the rules below. Registers are specified in
 * ECC_INJECT corrupts a stored count and is meant for test only. An
   uncorrectable error sets the count of one queue to 0, and the block does
   not recover the cells of that queue by itself.
+* UNCORRECTABLE_QUEUE is read, the queue that it names is announced, and
+  the register is written to clear it. On release 1.5's part a write
+  clears only what the last read returned, so read it again after the
+  write: VALID at 1 names a queue whose event arrived between the read and
+  the write, and MORE at 1 says that further events arrived, whose banks
+  the ECC_UNCORRECTABLE counters give. At start-up read the register before
+  the first clearing write. On the earlier parts and the spare base a write
+  clears everything, and the counters are compared before and after the
+  read instead ("Pontarlier-SCH scheduler: ports and registers", section
+  9.4).
 
 9. Scan
 =======
@@ -375,7 +391,10 @@ inverted output.
 Release 1.4's part has its own chains, stitched by location in its own
 layout (run R23's netlist): chains 0 to 13 hold 647 flops, chain 14 holds
 646 and chain 15, on apb_clk, 84, with the same ports. The scan shift run
-of that netlist passed on all 16 chains.
+of that netlist passed on all 16 chains. Release 1.5's ECO part keeps
+those chains and splices its two added registers of UNCORRECTABLE_QUEUE
+into chain 0, by metal, which then holds 649 flops; the spare flops of the
+set are on no chain.
 
 scan_en is timed in the shift mode from its port with a 4 ns budget on
 each clock. Clock gates take scan_en on their test enable, so every flop

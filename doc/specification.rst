@@ -2919,15 +2919,27 @@ routed database (flow/eco2.mk).
    vectors, as for release 1.2's ECO (section 19.2). Each changed or added
    register's cone is followed back from its input to the first nets that
    the routed netlist already has.
-3. The new logic of the cones is written with the spare set's cell types
-   alone, and each gate takes the nearest free spare of its type. Each
-   added register takes a spare SDFHx1, whose clock pin joins the leaf net
-   of the nearest register on the same clock, whose scan enable joins the
-   scan_en net of that register, and which is joined into the nearest
-   scan chain link. Every changed register's data pin moves to its new
-   net. The script stops where a cone is not mapped in full, a spare is
-   used twice, a tie is left on a used input, a cell lies outside the set,
-   or a spare lies out of reach, and says what was missing.
+3. The new logic is written over nets that the base already routes beside
+   the register (eco/scheduler_eco2.logic): the event and its inverse,
+   the register's write, VALID and MORE, the reset and its inverse,
+   access_start, the register's decode and the banks' flags, and three
+   base terms whose function the moved pins change (!VK, VALID's next
+   state and MORE's unread term). Copied cones of the synthesized netlist
+   reached bank registers across the die (runs F1 to F3). The logic is
+   given gate by gate on the set's types, each gate placed on a named
+   spare, so that it stands in the module beside the register and every
+   net that leaves a module is driven by an x2 cell (run F6). Each added
+   register takes a spare SDFHx1, whose clock pin joins the leaf net of
+   the nearest register on the same clock, whose scan enable joins the
+   scan_en net of that register, and which is joined into the nearest scan
+   chain link through one of the set's hold buffers. Every changed pin
+   moves to its new net. The script stops where a cone is not mapped in
+   full, a spare is used twice, a tie is left on a used input, a cell lies
+   outside the set, a spare lies out of reach, or the logic names a type
+   outside the set, places a gate on another type or places a spare
+   twice, and says what was missing. Its check then compares the patched
+   netlist with the synthesized one at every register input over random
+   and focused vectors.
 4. The edits are connections alone. Every net that gains or loses a pin
    loses its wires and is routed again with every other wire held, by the
    stage of section 22.3.
@@ -2971,9 +2983,10 @@ rewired nets need, against the spare base's routed DEF.
      - The same cells in the same places, fill included, so that no base
        mask changes. cells_added, cells_removed, cells_resized and
        cells_moved read 0
-   * - layers M8, M9, V7 and V8, and every other layer that the fix does
-       not use
-     - Each such layer's masks are the base's
+   * - layers M8, M9, V7 and V8
+     - Each such layer's masks are the base's. The fix's nets use every
+       layer from M1 (V1's landings) to M7 and every via from V1 to V6
+       (run F6), so no other layer is kept
 
 22.7 Verification
 -----------------

@@ -213,7 +213,17 @@ eco2-window-case: eco2-sources
 eco2-pictures: eco2
 	$(MAKE) eco2-picture-files $(LP_VARS)
 
-eco2-picture-files: $(LP_WORK)/scheduler_eco2.png $(LP_WORK)/scheduler_eco2_small.png
+eco2-picture-files: $(LP_WORK)/scheduler_eco2.png $(LP_WORK)/scheduler_eco2_small.png \
+                    $(LP_WORK)/scheduler_eco2_nets.png
+
+# The rewired nets over the register file, its two spare modules and their
+# neighbourhood (runs/pictures/eco2-r26.png)
+ECO2_PICTURE_AREA ?= 55 0 110 22
+$(LP_WORK)/scheduler_eco2_nets.png: $(ECO2_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/picture_eco.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO2_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.045 \
+	  PICTURE_NETS=$(ECO2_RESULTS)/5_3_eco2_changed_nets.txt PICTURE_AREA="$(ECO2_PICTURE_AREA)" \
+	  FLOW_HOME=$(FLOW_HOME) $(PIN_CPUS) openroad -exit -no_splash $(PROJECT_DIR)/flow/picture_eco.tcl \
+	  > $(ECO2_LOGS)/6_picture_nets.log 2>&1
 
 $(LP_WORK)/scheduler_eco2.png: $(ECO2_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO2_RESULTS)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.12 \

@@ -995,6 +995,46 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - n/a
      - n/a
      - release-1.5
+   * - R25
+     - clean clone of abb48e1: every level's layout rebuilt, the five released DEFs equal to their recorded checksums; the spare base's whole sign-off, SIGNOFF PASS, 30 passed
+     - +39.6
+     - 0
+     - +11.4
+     - n/a
+     - 70,699
+     - 0
+     - 9,679
+     - release-1.5
+   * - F5
+     - ECO as logic over the base's own nets, covered by the mapper: 28 spares in four modules, 56 nets; setup and hold met, 72 data pins over 70 ps
+     - +33.3 (stage)
+     - n/a
+     - +11.6 (stage)
+     - n/a
+     - 70,699
+     - 0
+     - 9,679
+     - release-1.5
+   * - F6
+     - ECO written gate by gate and placed: 22 spares (all 20 of module 3_0, 2 of 2_0), 42 nets; every part of the stage's end check met
+     - +33.3 (stage)
+     - n/a
+     - +12.1 (stage)
+     - n/a
+     - 70,699
+     - 0
+     - 9,679
+     - release-1.5
+   * - F7
+     - make eco2-map-case on F6's mapping: seven spoiled edits, a short reach and three spoiled copies of the logic, each stops the mapper
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release-1.5
 
 T1 and the grade's runs A to C give sign-off's slack (setup at SS in the
 func mode, hold at FF) at 1.111 ns; D gives the flow's final report, as
@@ -1003,8 +1043,10 @@ tracks after global routing. The runs of the part with recovered power (M1
 and L0 to L8) give sign-off's slack from --only runs where one timed them,
 and n/a where only power was measured; X1 gives the flow's final report,
 and C1 and C3 the closing stage's own figures on the flow's extraction.
-The runs of release 1.5 (S, W and F) are recorded in release-1.5.rst; F1
-gives the ECO stage's own timing on the flow's extraction.
+The runs of release 1.5 (S, W, F and R25 onwards) are recorded in
+release-1.5.rst; F1 to F6 give the ECO stage's own timing on the flow's
+extraction. Their worst setup, +33.3 ps in both F5 and F6, is on a path
+that neither fix touches; sign-off times the base at +39.6 ps.
 
 The E runs are the trial ECOs of release 1.2 on R12's database, with slack
 from the ECO script's global-route estimate where no sign-off run timed them

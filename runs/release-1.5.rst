@@ -352,15 +352,201 @@ unrelated nets: two of the three inputs took 10 and 5 products over 10 and
 run the mapper's own check refused a don't-care guessed from 509 of 1,024
 input combinations. The method was not kept.
 
-The next attempt is a small multi-level cone for queue_more and the two
-added registers over nets that already exist near the south group (the
-event, several, clear, reset and read signals), mapped by synthesis of
-that cone alone onto the set's types. If it cannot meet timing, the set
-lacks drive or reach near the register file, and correcting it is a
-change to the base.
+8. F5 and F6: the fix over the base's own nets
+==============================================
 
-8. Not run or not checked
-=========================
+F5 and F6 write the fix as logic over nets that the base already routes
+beside the register (eco/scheduler_eco2.logic, read by make eco2-map with
+``--logic``): the event and its inverse, the register's write, VALID and
+MORE, the reset and its inverse, access_start, the register's decode and
+the banks' flags. Nothing is copied from the synthesized cones, so no new
+wire reaches the banks across the die. Runs F5 and F6 were made on R25's
+spare base (section 9), in its build folder, on five flow
+threads.
+
+F5 gave the next states as expressions and let the mapper cover them: 22
+gates, 2 flops and 4 BUFx4, 28 spares in modules 1_0, 2_0, 2_1 and 3_0,
+56 nets touched. It met setup and hold, but missed the data transition
+limit at 72 pins, up to 175.6 ps at spare_1_0_AOI21x1_0/A1::
+
+   ECO2: func_slow         33.29      29.16              0                0
+   ECO2: func_fast        389.70      11.64              0                0
+   ECO2: worst data transition 175.6 ps at spare_1_0_AOI21x1_0/A1, 72 pins over the limit
+
+The cause is drive, not delay. The spares are x1 cells (INVx2, AND2x2,
+OR2x2, XOR2x2 and XNOR2x2 aside), and the cover spread the gates over
+four modules up to 45 um apart. The worst pins sat on nets from x1 outputs
+to other modules: the added flops' QN to module 1_0 (174.6 ps), a NOR2x1
+in 3_0 to 2_1 (158.1 ps). Base nets with weak drivers also grew: the
+event's INVx1 (18.0 ps in the base, 125.0 ps with two loads at 8 and
+20 um), access_write's SDFHx1 QN (35.3 ps, 88.8 ps with one load 14 um
+away) and the banks' OA331x1 (20.6 ps, 93.4 ps).
+
+F6 writes the fix gate by gate (``gate`` statements) on the set's types
+and places each gate (``place``). Three choices keep every new wire short
+or strongly driven:
+
+- Every gate but one stands in module 3_0, 8 um from the register; the one
+  gate in 2_0, 19 um away, is an AND2x2, and an INVx2 drives its far input.
+- Weak base nets take no load or one short one: the read strobe is
+  access_start & decode & !C (the register's write C holds access_write),
+  so access_write's weak QN is not used, and the flops take the event's
+  inverse from its AND2x2 where they can.
+- The base's own terms do part of the work: with CK on _091218_/B, the
+  base's _046364_ is !VK and its _046366_ VALID's next state; the OA211
+  _091229_ makes the unread MORE term X = !S & B, and MORE's cone takes
+  X & !MK on the pins that read it. Two gates rest on exclusive inputs: the
+  read and the reset are never 1 together, since access_start holds the
+  reset flop's inverted output, and X is 0 under reset, since B holds
+  !RST. Each OR of those pairs is an XOR, and the NOR an XNOR.
+
+The added flops' scan inputs take the set's two hold buffers of 3_0
+(HB1xp67 and HB4xp67) in place of BUFx4, which leaves the BUFx4 free. The
+mapper's own check passed: the patched netlist agrees with the
+synthesized one at every register input on 32,768 uniform and 32,768
+focused vectors of two further seeds. The stage met every part of its end
+check::
+
+   ECO2: func_slow         33.29      29.13              0                0
+   ECO2: func_fast        389.70      12.06              0                0
+   ECO2: shift_slow       308.63      29.13              0                0
+   ECO2: shift_fast       766.91      12.06              0                0
+   ECO2: worst data transition 66.2 ps at _071192_/D, 0 pins over the limit
+   ECO2: worst clock transition 37.7 ps at clkbuf_leaf_8__010361_/A, 0 pins over the limit
+
+The worst setup and transition are not the fix's: the paths through the
+42 rewired nets have at least +301.5 ps of setup and +16.8 ps of hold in
+the stage's reports (5_3_eco2_setup.rpt and 5_3_eco2_hold.rpt), and the
+worst setup, +33.29 ps in both F5 and F6, lies elsewhere; sign-off times
+the base's worst at +39.6 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 10 20 20 20
+
+   * - Run
+     - Spares (logic, buffers, flops)
+     - Nets
+     - func_slow setup / hold
+     - func_fast setup / hold
+     - Data pins over 70 ps
+   * - F5
+     - 22, 4, 2
+     - 56
+     - +33.3 ps / +29.2 ps
+     - +389.7 ps / +11.6 ps
+     - 72 (175.6 ps)
+   * - F6
+     - 16, 4, 2
+     - 42
+     - +33.3 ps / +29.1 ps
+     - +389.7 ps / +12.1 ps
+     - 0 (66.2 ps, a base pin)
+
+F6 uses 22 spares: all 20 of module 3_0 (its 2 SDFHx1, 2 NAND2x1, 2
+NOR2x1, AOI21x1, OAI21x1, 2 AO22x1, AND2x2, OR2x2, AO21x1, XOR2x2,
+XNOR2x2, 2 INVx2, BUFx4, HB1xp67 and HB4xp67) and the AND2x2 and BUFx4 of
+module 2_0. The module beside the register is thus used up: a second fix
+there would have to reach module 2_0 or farther. The mapper buffers
+every net that grows by more than 30 um with the free BUFx4 nearest its
+driver, which put module 2_0's BUFx4 at the far end of the INVx2's net
+(design review, DR-104); the result without it was not tried. 39 nets were routed with every other
+wire held; 42 nets differ from the base's DEF, three of them only by
+losing a load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Layer
+     - Wire of the 42 nets in the base, um
+     - In F6, um
+   * - M2
+     - 56.2
+     - 11.4
+   * - M3
+     - 62.4
+     - 16.2
+   * - M4
+     - 53.6
+     - 173.9
+   * - M5
+     - 11.2
+     - 123.6
+   * - M6
+     - 26.6
+     - 98.5
+   * - M7
+     - 14.7
+     - 25.0
+
+The vias of the 42 nets change on every level from V1 (VIA12: 199 to
+223) to V6 (VIA67: 10 to 27), and M1 carries V1's landings. The fix so
+costs the masks of M1 to M7 and V1 to V6; M8, V8, M9 and V7 are as in the
+base (the frozen table of scheduler_eco2). The router took M4 to M6 for
+the wires between 3_0 and the register and to 2_0, as M2 and M3 there are
+full of the base's held wires. A fix that kept to fewer layers would need
+the held router to be bounded by layer, which it was not asked to do.
+
+Run F7 is make eco2-map-case on F6's mapping, which the mapper rebuilt
+equal to F6's edits. Every check stopped on its bad input: the seven
+spoiled copies of the edits (a register left on its old net, a spare used
+twice, a tie left on a used input, a cell outside the set, a spare out of
+reach, a command other than a connection, a chain report that differs
+from the patched netlist), a reach of 5 um, and three spoiled copies of
+the logic::
+
+   eco_spare: .../gate_type.logic:67: a gate is a logic type of the spare set with its inputs: gate CK   = AND3x1(A: C, B: NVV)
+   eco_spare: .../place_type.logic:129: spare_2_0_OR2x2_0 is a OR2x2, not a AND2x2
+   eco_spare: .../place_twice.logic:118: NMK2 or spare_3_0_INVx2_0 is placed twice
+
+9. R25: every layout rebuilt, and the base's sign-off
+=====================================================
+
+R25 is a clean clone of abb48e1 with an empty HOME and an empty build
+folder, on seven flow threads. It built release 1.1's layout, release
+1.2's ECO, the 900 MHz grade, the part with recovered power and the spare
+base, each with make's target for its level (build/release/LEVEL.built,
+as make signoff builds them), from 12:47 to 14:09 UTC on 25 December.
+Every DEF of the released levels equals the checksum that its release
+recorded (runs/lowpower.rst, section 13):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Level
+     - DEF md5 in R25
+     - As recorded
+   * - scheduler
+     - 02fbcb8e3c10e8945b8082bb3c3b3da6
+     - equal
+   * - scheduler_eco1
+     - 65c0bea70f693248e629ed8e8a9c265c
+     - equal
+   * - scheduler_900
+     - c2a72e90bc0eed56db3d188c2f3184fa
+     - equal
+   * - scheduler_lp, before the closing stage
+     - 0ea9a73376b11f4ac9d717e226bec39e
+     - equal
+   * - scheduler_lp
+     - 96d4406529417d0b1f883a559b68d04e
+     - equal
+
+The spare base's DEF has md5 e0d12ab356747c8f50b94e6f27fe8bcc; S1's
+was not recorded. Its whole sign-off (make signoff-spare-run, on ten
+cores, from 14:15 to 15:01 UTC) passed with S1's figures, compared with
+runs/signoff.csv by the record check, and the project's checks (four-state
+run, scan shift, layout figures in five sessions) passed::
+
+    SIGNOFF PASS scheduler_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup at SS +39.6 ps, hold at FF +11.4 ps, power_mw 74.697 mW, cell area
+9,679.1 um2 and 70,699 placed cells are S1's.
+
+10. Not run or not checked
+==========================
 
 No layout of the ECO exists yet, so sign-off, the views, the frozen
 layers of scheduler_eco2, the scan shift run through the spliced flops and
