@@ -47,6 +47,23 @@ scheduler_eco1,setup_slack_ns,0.047337
 scheduler_eco1,synth_cells,56140
 scheduler_eco1,timed_endpoints,53434
 scheduler_eco1,wire_length_um,550021
+scheduler_eco2,bench_grants_per_slot,32
+scheduler_eco2,bench_uncontended_latency_cycles,28
+scheduler_eco2,bench_updates_per_slot,32
+scheduler_eco2,cell_area_um2,9679.09
+scheduler_eco2,core_area_um2,21611.2
+scheduler_eco2,die_area_um2,22289.5
+scheduler_eco2,excepted_endpoints,2988
+scheduler_eco2,exceptions,13
+scheduler_eco2,hold_slack_ns,0.010998
+scheduler_eco2,max_delays_ns,1.25
+scheduler_eco2,period_ns,1.25
+scheduler_eco2,power_mw,74.7004
+scheduler_eco2,setup_slack_ns,0.039608
+scheduler_eco2,standard_cell_power_mw,15.2061
+scheduler_eco2,synth_cells,55139
+scheduler_eco2,timed_endpoints,53648
+scheduler_eco2,wire_length_um,552930
 scheduler_lp,bench_grants_per_slot,32
 scheduler_lp,bench_uncontended_latency_cycles,28
 scheduler_lp,bench_updates_per_slot,32
