@@ -721,7 +721,8 @@ Section numbers refer to "Pontarlier-SCH scheduler: specification".
        was seen, in two rounds, and finds all 12 changed and 2 added
        registers. Sign-off's equiv check compares the routed netlist with
        the patched RTL's.
-     - Run F1 (build/eco2/map.rpt); sign-off's equiv at scheduler_eco2
+     - Run F1 (build/eco2/map.rpt); run R26: sign-off's equiv at
+       scheduler_eco2 proved all 9,790 registers' next states
    * - DR-80
      - The spare set's area takes the base over the part's cell-area goal
        of release 1.2's 9,636.3 um2.
@@ -737,7 +738,8 @@ Section numbers refer to "Pontarlier-SCH scheduler: specification".
      - The mapper joins an added register's clock to the leaf of a
        register that has the same clock in the synthesized netlist (the
        status registers of the register file, on the ungated clock).
-     - Run F1; sign-off's equiv at scheduler_eco2
+     - Run F1; run R26: sign-off's equiv proved all 9,790 registers'
+       clocks and edges
    * - DR-82
      - The set had no delay cell, so a hold miss that a fix causes could
        be mended only by a detour, and the plan said that synthesis and
@@ -756,9 +758,11 @@ Section numbers refer to "Pontarlier-SCH scheduler: specification".
        by a small product term (78 logic spares and 19 buffers over 18
        modules), and then finds one control net whose change carries the
        queue's 10 data bits and VALID with four spares. The copied cones
-       of queue_more and the added registers still miss setup by up to
-       118.8 ps, from weak spares on long nets.
-     - Runs F1 to F3 (open)
+       of queue_more and the added registers missed setup by up to
+       118.8 ps, from weak spares on long nets. The fix written as logic
+       over the base's own nets beside the register, gate by gate and
+       placed, takes 22 spares (section 22.5).
+     - Runs F1 to F6; run R26: SIGNOFF PASS at scheduler_eco2
    * - DR-84
      - Release 1.2's patch removes cells that lose their loads, and a
        metal-only ECO removes none.
@@ -782,15 +786,17 @@ Section numbers refer to "Pontarlier-SCH scheduler: specification".
      - Medium
      - The ECO's timing stage reports and bounds every clock pin's
        transition.
-     - Run F1: worst clock transition 39.0 ps, none over 40 ps
+     - Run F1: worst clock transition 39.0 ps, none over 40 ps; run R26:
+       39.1 ps at SS, as in the base
    * - DR-87
      - The ECO's frozen table kept only the grid's layers, where the
        request keeps every layer that the fix does not need, and the
        base's frozen table was missing.
      - Medium
-     - Section 22.6 gives both tables. The ECO's layers are set from its
-       layer report once its result is final.
-     - Run S1 (frozen passed); scheduler_eco2's frozen check (open)
+     - Section 22.6 gives both tables. The fix's nets use every layer
+       from M1 to M7 and V1 to V6 (run F6), so the ECO keeps M8, V8, M9
+       and V7 with the base layers.
+     - Run S1 (frozen passed); run R26: frozen passed, 9 of 9 items
    * - DR-88
      - The patch changed only the RTL, the run list named a run that the
        bench lacked, and the checks that change were not listed.
@@ -840,15 +846,15 @@ Section numbers refer to "Pontarlier-SCH scheduler: specification".
      - Low
      - The held route runs the router's antenna bridging and
        check_antennas on the routed nets and stops on a violation.
-     - Runs S1 and F1: 0 antenna violations
+     - Runs S1, F1 and R26: 0 antenna violations
    * - DR-95
      - SDFH has only QN, so a flop spliced into a chain inverts the rest
        of it, and the plan said nothing of the chain report.
      - Low
      - The mapper writes the chain report with the spliced flops, and its
        check compares it with the patched netlist's chains.
-     - make eco2-map-case (chain case); the scan shift run at
-       scheduler_eco2
+     - make eco2-map-case (chain case, run F7); run R26: the scan shift
+       run passed on 16 chains, chain 0 at 649 flops
    * - DR-96
      - The plan did not say how the spare cells reach the supplies.
      - Low
@@ -895,7 +901,8 @@ Section numbers refer to "Pontarlier-SCH scheduler: specification".
        its B input holds !RST (section 22.5). The mapper's vectors and
        sign-off's equivalence check of the routed netlist against the
        patched RTL's cover them.
-     - Run F6 (the mapper's check); sign-off's equiv at scheduler_eco2
+     - Run F6 (the mapper's check); run R26: sign-off's equiv proved every
+       output and register
    * - DR-101
      - The fix reads three base nets whose function its own moved pins
        change (_046364_, _046366_ and _046375_). The mapper's internal
@@ -905,7 +912,7 @@ Section numbers refer to "Pontarlier-SCH scheduler: specification".
      - The mapper's final check simulates the patched netlist, moves
        included, against the synthesized one at every register input, and
        sign-off's equivalence check proves the routed netlist.
-     - Run F6; sign-off's equiv at scheduler_eco2
+     - Run F6; run R26: sign-off's equiv proved every output and register
    * - DR-102
      - The fix uses every logic spare of module 3_0, the only module within
        10 um of the register file, so a second fix there must reach module
@@ -920,7 +927,7 @@ Section numbers refer to "Pontarlier-SCH scheduler: specification".
        to M6 for wires that M2 and M3, full of held wires, could not take.
      - Low
      - Listed (section 22.9). The frozen table keeps M8, V8, M9 and V7.
-     - Run F6 (layer report); sign-off's frozen check at scheduler_eco2
+     - Run F6 (layer report); run R26: frozen passed
    * - DR-104
      - The mapper buffers every net that grows by more than 30 um with the
        free BUFx4 nearest its driver, within 30 um. Once module 3_0's was

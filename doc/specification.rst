@@ -3061,17 +3061,38 @@ banks' error flags across the die, and F3, with 72 spares and 128 touched
 nets, missed setup by 118.8 ps at queue_more_unread with 149 data pins
 over 70 ps, while hold met 10 ps in every scene.
 
+F5 wrote the fix as logic over nets that the base already routes beside
+the register and let the mapper cover it: it met setup and hold, but its
+gates spread over four modules on x1 spares and 72 pins missed the 70 ps
+transition limit. F6 writes the fix gate by gate and places it (section
+22.5): 22 spares, all 20 of module 3_0 and the AND2x2 and BUFx4 of module
+2_0, and 42 nets rewired. Its stage met every part of its end check, and
+the paths through the rewired nets keep at least +301.5 ps of setup and
++16.8 ps of hold in its view.
+
+The ECO's part signs off (run R26, and run R27 with the release bars)
+with cells added, removed, resized and moved all 0, its routed netlist
+proved equal to the patched RTL's, and the base's figures but for three:
+power_mw 74.700 mW (+3.5 uW over the base), the worst shift-mode setup at
+SS +333.2 ps (from +389.2 ps, on the path whose clear the fix now drives)
+and the worst hold at FF +11.0 ps (from +11.4 ps, at a port input that
+the fix does not touch). The scan shift run passes on all 16 chains, with
+the two added registers in chain 0 (649 flops).
+
 22.9 Open items
 ---------------
 
-scheduler_eco2 is not yet built or signed off: three ECOs missed setup
-and data transitions (runs F1 to F3). The next attempt maps queue_more's
-and the added registers' next states as small cones over the event, clear
-and read signals that already exist near the register file. If that
-cannot meet timing, the set lacks drive or reach there, and the set is
-corrected in the base.
-The ECO's frozen layers are to be set from its final layer report. Its
-views, its figures beside release 1.4's and the release run of all six
-levels follow its sign-off. Functional equality of the patched netlist
-with the synthesized one rests on random and focused vectors until
-sign-off's equiv check runs on the routed ECO.
+- The fix takes every logic spare of module 3_0, the only module within
+  10 um of the register file. A second fix there must reach module 2_0,
+  19 um away, or farther, on x1 cells. The next tape-out's set should
+  give the register file a second module, or x2 variants of the
+  inverting types.
+- The fix changes the masks of M1 to M7 and V1 to V6. The held router is
+  not bounded by layer; a fix on fewer layers would cost fewer masks.
+- The mapper's buffering of nets that grow by more than 30 um put one
+  BUFx4 where it adds a stage and no drive.
+- The worst hold at FF fell 0.36 ps at a path that the fix does not
+  touch, and the base's switching power rose 0.7 uW on unchanged cells;
+  neither was traced.
+- The release run of release 1.5 is not one make signoff of all six
+  levels, but the fallback that the release allows (README).

@@ -1035,6 +1035,26 @@ and the other figures are sign-off's, at the worst corner of the main mode.
      - n/a
      - n/a
      - release-1.5
+   * - R26
+     - the ECO's part built from R25's spare base at 4eee94c, its views and figures recorded; SIGNOFF PASS, 30 passed, cells added, removed, resized and moved 0
+     - +39.6
+     - 0
+     - +11.0
+     - n/a
+     - 70,699
+     - 0
+     - 9,679
+     - release-1.5
+   * - R27
+     - the ECO's whole sign-off with the release bars at the release commit 6733c27 on R26's build, committed views and recorded figures compared; SIGNOFF PASS, 31 passed
+     - +39.6
+     - 0
+     - +11.0
+     - n/a
+     - 70,699
+     - 0
+     - 9,679
+     - release-1.5
 
 T1 and the grade's runs A to C give sign-off's slack (setup at SS in the
 func mode, hold at FF) at 1.111 ns; D gives the flow's final report, as

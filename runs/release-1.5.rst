@@ -545,12 +545,141 @@ run, scan shift, layout figures in five sessions) passed::
 Setup at SS +39.6 ps, hold at FF +11.4 ps, power_mw 74.697 mW, cell area
 9,679.1 um2 and 70,699 placed cells are S1's.
 
-10. Not run or not checked
+10. R26: the ECO's part built and signed off
+============================================
+
+R26 ran in R25's clone at 4eee94c, on twelve cores. make signoff-eco2
+removed the ECO's folders, found the spare base up to date, synthesized
+the patched copy, and rebuilt the mapping and the layout equal to F6's
+(the same edits, DEF md5 598bde9eff1307a5b3b4e4d0cc87fcf2), with its
+pictures. It was stopped at its extraction, so that make handoff-views
+could write the views into views/scheduler_eco2 before the sign-off's
+rebuilt check read them. make signoff-eco2-run SIGNOFF_FLAGS=--record then
+extracted again, built the views again, ran the whole sign-off (68
+minutes), the project's checks and the read-back of the views::
+
+    PASS  rebuilt      7 of 7 items passed, 15 s
+    PASS  frozen       9 of 9 items passed, 274 s
+    PASS  equiv        6 of 6 items passed, 974 s
+    PASS  goals        12 of 12 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS scheduler_eco2: 30 passed; not applicable: antenna, levels, faults, record
+
+The frozen check found 0 changes to ports, pins, pin order, outline, base
+layers and layers M8, V8, M9 and V7, with cells added, removed, resized
+and moved all 0 and 42 nets rerouted. The equivalence check proved all
+1,058 outputs, 9,790 registers' next states, clocks and resets and 1,152
+macro inputs of the routed netlist equal to the patched RTL's netlist.
+The views rebuilt equal to those written from the first extraction. The
+four-state run passed (0 unknown outputs), the scan shift run passed on
+all 16 chains with chain 0 at 649 flops (9,790 in all), the layout
+figures passed in five sessions, and the read-back of the views passed
+(check_sdc, and flat timing read at SS and FF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Spare base (R25)
+     - ECO's part (R26)
+     - Limit or target
+   * - power_mw
+     - 74.697 mW
+     - 74.700 mW
+     - at most 76.87 mW
+   * - Standard-cell power
+     - 15.203 mW
+     - 15.206 mW
+     - at most 17.38 mW
+   * - Setup, SS, func / shift
+     - +39.6 / +389.2 ps
+     - +39.6 / +333.2 ps
+     - at least 0
+   * - Hold, FF / SS
+     - +11.36 / +27.7 ps
+     - +11.00 / +27.7 ps
+     - at least 0, 10 ps kept
+   * - Worst data / clock transition, SS
+     - 64.2 / 39.1 ps
+     - 64.2 / 39.1 ps
+     - at most 70 / 40 ps
+   * - core_clk insertion, SS / FF
+     - 326.8 / 184.1 ps
+     - 326.8 / 184.1 ps
+     - at most 350 ps
+   * - core_clk skew, SS / FF
+     - 69.4 / 36.7 ps
+     - 69.1 / 36.6 ps
+     - at most 80 ps
+   * - Trunks on M5 to M7 / SLVT share
+     - 93.8% / 2.8%
+     - 93.8% / 2.8%
+     - at least 90% / at most 32%
+   * - Static IR drop, VDD / VSS
+     - 1.62% / 1.58%
+     - 1.62% / 1.58%
+     - at most 2%
+   * - Placed / synthesized cells
+     - 70,699 / 54,718
+     - 70,699 / 55,139
+     -
+   * - Cell area
+     - 9,679.1 um2
+     - 9,679.1 um2
+     - at most 9,720.3 um2
+   * - Wire length / vias
+     - 552,706 um / 764,775
+     - 552,930 um / 765,187
+     -
+
+The worst setup at SS in the func mode and the worst hold at SS are the
+base's paths. Two figures move with the fix. The worst shift-mode setup at
+SS has the base's ends, u_apb_bridge.access_address[1] to queue_input[0],
+whose clear now passes the fix's gates: it falls from +389.2 to +333.2
+ps. The worst hold at FF, +11.0 ps in both modes, is from the
+port req_data[753] into g_input[31]'s port_data[9], a path that the fix
+does not touch; why it fell 0.36 ps was not traced. The core_clk tree now
+has 9,722 sinks, the two added registers on the leaf of the status
+register status[2] (clknet_leaf_101_core_clk). The synthesized netlist is the patched RTL's (55,139 cells);
+the placed cells are the base's, as no cell was added. 22 of the set's
+640 logic cells and flops are used (section 8); the other 618 stay tied.
+
+11. R27: the release run's sign-off of the ECO's part
+=====================================================
+
+R27 is the ECO's whole sign-off with the release bars, in R25's clone at
+6733c27, the release commit, on R26's build: ``signoff run
+signoff/scheduler_eco2.toml -j 4 --release`` on fourteen cores, in 67
+minutes (16:43 to 17:50 UTC). At that commit the committed views are
+R26's and runs/signoff.csv holds its 17 figures, which the rebuilt and
+record checks compared::
+
+    PASS  rebuilt      7 of 7 items passed, 6 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS scheduler_eco2: 31 passed; not applicable: antenna, levels, faults
+
+Every figure is R26's. The project's checks and the read-back of the
+views were not run again in R27; R26 ran them on the same build.
+
+12. Not run or not checked
 ==========================
 
-No layout of the ECO exists yet, so sign-off, the views, the frozen
-layers of scheduler_eco2, the scan shift run through the spliced flops and
-the power of the ECO's part have not been run. The patched netlist's
-function rests on random and focused vectors (32,768 of each for each of
-two further seeds), not on a proof. The switching rise of 0.7 uW on the
-base's unchanged cells (section 4) was not traced.
+- The release run is not one make signoff of all six levels in one call
+  (README, release 1.5): it is R25's rebuild of every layout with the
+  released DEFs compared and the spare base's sign-off, and R26 and R27
+  for the ECO's part. The four released levels were not signed off again;
+  their DEFs equal those that R24 signed off.
+- R25's spare sign-off ran at abb48e1, not at the release commit. Between
+  the two, no input of the spare base changed: at 6733c27 make -n in that
+  clone finds nothing to be done for gds, eco, spare and eco2, and lists
+  only the floorplan check's DEF export and the cell-class report for g900
+  and lp.
+- make power-breakdown was not run on R26, so the ECO's power is given as
+  sign-off's totals and groups only (+3.5 uW over the base).
+- The switching rise of 0.7 uW on the base's unchanged cells (section 4)
+  and the hold at FF falling 0.36 ps at a port input that the fix does not
+  touch (section 10) were not traced.
+- Whether the fix meets its limits without the BUFx4 that the mapper put
+  at the far end of the INVx2's net (section 8) was not tried.

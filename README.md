@@ -11,29 +11,87 @@ credit, and each match leaves as a grant. A 576-bit cell bus crosses the
 block in exactly two cycles, and an APB port on its own clock holds control
 and status.
 
-![Routed layout of release 1.4's part with recovered power, run C4](runs/pictures/final-c4-small.png)
+![Routed layout of release 1.5's ECO part, the 800 MHz part to integrate, run R26](runs/pictures/final-r26-small.png)
 
-## Release 1.5 (in progress): spare cells and a metal-only ECO
+## Release 1.5: the 800 MHz part as it tapes out, with spare cells and a metal-only ECO
 
 Release 1.5 is the 800 MHz part as it goes to tape-out (specification,
-section 22). Its base, level `scheduler_spare` (signoff/scheduler_spare.toml),
-is release 1.4's routed part with 704 spare cells, 32 modules on an 8 by 4
-grid, put into its filler sites, with only their tie nets routed and every
-other cell and wire as release 1.4 has them. It signs off (run S1: SIGNOFF
-PASS, 29 passed) with release 1.4's timing and power: setup +39.6 ps, hold
-at FF +11.4 ps, power_mw 74.697 mW (+1.7 uW). Its fix, level
-`scheduler_eco2` (signoff/scheduler_eco2.toml), closes the clear window of
-UNCORRECTABLE_QUEUE: a write now clears only what the last read returned
-(interface document, section 9.4). The patched copy passes the bench, and
-its window run fails on release 1.4's RTL and passes on the ECO's (runs W1
-and W2). The ECO is made by wiring spare cells alone. Three attempts (runs F1 to
-F3) routed with every other wire held and met hold, and one rectified
-control net carries the queue's data bits with four spares, but the cones
-of queue_more and the two added registers still miss setup by up to
-118.8 ps, so **`scheduler_eco2` is not built or signed off yet**. Runs are recorded
-in [runs/release-1.5.rst](runs/release-1.5.rst).
+section 22), in two levels, both under the part's limits
+(signoff/scheduler_lp.limits.toml, power_mw at most 76.87 mW):
 
-![Where the spare cells stand in the base, run S1](runs/pictures/spares-s1.png)
+- `scheduler_spare` (signoff/scheduler_spare.toml), the base: release 1.4's
+  routed part with 704 spare cells, 32 modules on an 8 by 4 grid, put into
+  its filler sites, with only their tie nets routed and every other cell
+  and wire as release 1.4 has them. SIGNOFF PASS (run S1, and run R25 in
+  the release clone, 30 passed) with release 1.4's timing and power: setup
+  +39.6 ps, hold at FF +11.4 ps, power_mw 74.697 mW (+1.7 uW).
+- `scheduler_eco2` (signoff/scheduler_eco2.toml), the ECO's part: the fix
+  of UNCORRECTABLE_QUEUE's clear window made on the base's routed layout by
+  wiring 22 spare cells alone, with no cell added, removed, moved or
+  resized. A write now clears only what the last read returned, so an
+  event between software's read and its clearing write is still reported
+  after the write (interface document, section 9.4). SIGNOFF PASS (run
+  R26, 30 passed, figures recorded, and run R27 with the release
+  bars at the release commit, 31 passed): setup +39.6 ps, hold at FF
+  +11.0 ps, power_mw 74.700 mW. **It is the 800 MHz part to
+  integrate**, with its views in views/scheduler_eco2 (hand-off note).
+
+The fix is written as logic over nets that the base already routes beside
+the register (`eco/scheduler_eco2.logic`), gate by gate on the set's types
+and placed in the spare module beside the register file, with one x2 gate
+in the next module, and mapped, checked and wired by `make eco2-map` and
+`make eco2`. It rewires 42 nets with every other wire held. It changes the
+masks of M1 (via landings) to M7 and V1 to V6; the base layers and M8,
+V8, M9 and V7 are the base's, as sign-off's frozen check shows. Five
+earlier attempts, which copied the synthesized cones or let the mapper
+spread the gates, missed setup or the 70 ps transition limit (runs F1 to
+F5). Runs are recorded in [runs/release-1.5.rst](runs/release-1.5.rst).
+
+| Figure | Release 1.4 (R22) | Spare base (R25) | ECO's part (R26) | Limit or target |
+|---|---|---|---|---|
+| power_mw | 74.695 mW | 74.697 mW | 74.700 mW | at most 76.87 mW |
+| Standard-cell power | 15.201 mW | 15.203 mW | 15.206 mW | at most 17.38 mW |
+| Setup slack, SS, func / shift | +39.6 / +389.1 ps | +39.6 / +389.2 ps | +39.6 / +333.2 ps | >= 0 |
+| Hold slack, FF / SS | +11.4 / +27.7 ps | +11.4 / +27.7 ps | +11.0 / +27.7 ps | >= 0, 10 ps kept |
+| Worst data / clock transition, SS | 64.2 / 39.1 ps | 64.2 / 39.1 ps | 64.2 / 39.1 ps | at most 70 / 40 ps |
+| core_clk insertion / skew, SS | 326.8 / 69.4 ps | 326.8 / 69.4 ps | 326.8 / 69.1 ps | at most 350 / 80 ps |
+| Static IR drop, VDD / VSS | 1.62% / 1.58% | 1.62% / 1.58% | 1.62% / 1.58% | at most 2% |
+| Placed cells / cell area | 69,995 / 9,595.1 um2 | 70,699 / 9,679.1 um2 | 70,699 / 9,679.1 um2 | area at most 9,720.3 um2 |
+| Cells added, removed, resized, moved | | 704, 0, 0, 0 | 0, 0, 0, 0 | 0 for the ECO |
+
+![The nets that the ECO rewired, run R26](runs/pictures/eco2-r26.png)
+
+**Release 1.5 is released** at commit 6733c27 (tag v1.5 on the commit
+that adds its run records). Its release run is not one `make signoff` of
+all six levels in one call: the fix closed in the session that released
+it, too late for a run of about five hours to end within it. As the
+release allows, the release run is instead the two new levels' whole
+sign-off and a clean rebuild of every released level's DEF, all in one
+fresh clone with an empty HOME and build folder:
+
+- R25, at abb48e1: the layouts of all five built levels rebuilt by their
+  `build/release/LEVEL.built` targets, the DEFs of `scheduler`,
+  `scheduler_eco1`, `scheduler_900` and `scheduler_lp` (before and after
+  its closing stage) equal to their recorded checksums, and the spare
+  base's whole sign-off, SIGNOFF PASS with its recorded figures compared.
+  No input of those levels changes between abb48e1 and 6733c27: at
+  6733c27 `make -n` in that clone finds nothing to be done for `gds`,
+  `eco`, `spare` and `eco2`, and lists only the floorplan check's DEF
+  export and the cell-class report for `g900` and `lp`.
+- R26, at 4eee94c in the same clone: `make signoff-eco2` built the ECO's
+  part from the spare base and was stopped at its extraction, so that
+  `make handoff-views` could write the views before the sign-off's rebuilt
+  check; `make signoff-eco2-run SIGNOFF_FLAGS=--record` then extracted,
+  built the views again, signed the part off (30 passed, the views equal)
+  and ran the project's checks and the read-back of the views. Its views
+  and figures are what 6733c27 adds.
+- R27, at 6733c27 in the same clone: the ECO's whole sign-off with the
+  release bars (`signoff run signoff/scheduler_eco2.toml --release`) on
+  R26's build, with the committed views and the recorded figures
+  compared: SIGNOFF PASS, 31 passed, in 67 minutes.
+
+The released levels were not signed off again: their DEFs equal those
+that R24 signed off at release 1.4.
 
 ## Release 1.4: the 800 MHz part with recovered power
 
@@ -145,6 +203,7 @@ with every clone, so the commit is the reference.
 
 | Release | Tag | Commit | Runs | What it is |
 |---|---|---|---|---|
+| 1.5 | v1.5 | 6733c27 (signed off by R25 to R27; the tag adds its run records) | S1, F6, R25, R26, R27 | the 800 MHz part as it tapes out: spare base and metal-only ECO |
 | 1.4 | v1.4 | 4e69548 (signed off by R24; the tag adds its run records) | C4, R22, R23, R24 | the 800 MHz part with recovered power, beside releases 1.2 and 1.3 |
 | 1.3 | v1.3 | 63acfeb019c5 (signed off by R18; the tag adds its run records) | R17, R18 | the 900 MHz grade beside release 1.2 |
 | 1.2 | v1.2 | c1a4290758a5 | R14, R15 (R16 rebuilt it) | UNCORRECTABLE_QUEUE by ECO on release 1.1 |
@@ -157,6 +216,11 @@ empty build folder:
     git clone REPOSITORY pontarlier && cd pontarlier
     git checkout COMMIT
     make signoff
+
+At release 1.5's commit `make signoff` builds and signs off all six
+levels in one call, builds side by side on seven flow threads and whole
+sign-off runs one at a time; it has not been run as one call (see release
+1.5's section above for what was run instead).
 
 At release 1.4's commit `make signoff` rebuilds and signs off all four
 levels in turn, each with the project's checks and the read-back of its
@@ -175,8 +239,8 @@ Each level also has a command of its own, run in a clean clone:
 | `scheduler_eco1` | 1.2 | `make signoff-eco`, after `make gds` has built release 1.1 |
 | `scheduler_900` | 1.3 | `make signoff-900` |
 | `scheduler_lp` | 1.4 | `make signoff-lp` |
-| `scheduler_spare` | 1.5 (in progress) | `make signoff-spare`, which builds the part first where it is missing |
-| `scheduler_eco2` | 1.5 (in progress) | `make signoff-eco2`, which builds the spare base first where it is missing |
+| `scheduler_spare` | 1.5 (the base) | `make signoff-spare`, which builds the part first where it is missing |
+| `scheduler_eco2` | 1.5 (the part to integrate) | `make signoff-eco2`, which builds the spare base first where it is missing |
 
 At release 1.3's commit `make signoff` rebuilds its three levels (run R19,
 177 minutes), at release 1.2's its two levels, and at 1.1's and 1.0's
@@ -340,6 +404,22 @@ estimates.
 
 ## Status
 
+Release 1.5 is released (commit 6733c27, tag v1.5): the spare base
+`scheduler_spare` signs off (runs S1 and R25) with release 1.4's figures,
+and the ECO's part `scheduler_eco2`, the 800 MHz part to integrate,
+signs off (runs R26 and R27) with cells added, removed, resized and moved
+all 0, its routed netlist proved equal to the patched RTL's, and every
+limit and goal met. Its release run is the fallback that the release
+allows, not one `make signoff` of all six levels (see its section above).
+Open for release 1.5: the fix takes every logic spare of the one module
+within 10 um of the register file, so a second fix there must reach
+farther (design review, DR-102); it changes the masks of M1 to M7 and V1
+to V6, as the held router is not bounded by layer (DR-103); one BUFx4 of
+the fix adds a stage and no drive (DR-104); the worst hold at FF falls
+from +11.4 to +11.0 ps, at a port input that the fix does not touch,
+which was not traced; the 0.7 uW switching rise of the base's unchanged
+cells (runs/release-1.5.rst, section 4) was not traced.
+
 Release 1.4, the part with recovered power, is released (commit 4e69548, tag
 v1.4): it signs off at its level (run R22, on run C4's
 layout) with every limit and goal met and hold at FF +11.4 ps, and its
@@ -423,7 +503,7 @@ puts the spare set into the part's routed layout, `make spare-report`
 lists the spares and their spread, and `make spare-route-case` gives the
 stage that routes listed nets with every other wire held three bad inputs,
 each of which must stop it. `make eco2-map` maps the ECO onto the spares,
-`make eco2-map-case` gives the mapper eight bad inputs, each of which must
+`make eco2-map-case` gives the mapper eleven bad inputs, each of which must
 stop it, and `make eco2` builds the ECO's layout.
 `make model` runs the ordering models (outside CI). `make power-breakdown
 POWER_RUN=<sign-off run folder>` writes the run's power by group, unit and
