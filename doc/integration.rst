@@ -145,8 +145,9 @@ the effect of each reset are listed below.
        transfers end with apb_pslverr once the APB side sees the reset.
    * - apb_rst_n
      - 40 ns (4 apb_clk)
-     - Clears the APB bridge. apb_pready is low throughout. The core
-       ports go on unchanged.
+     - Clears the APB bridge. apb_pready is low in every cycle in which
+       the APB domain is in reset. A write in progress may still take
+       effect. The core ports go on unchanged.
 
 A reset of one domain leaves the other domain's registers unchanged. The
 core domain leaves reset three core_clk edges after core_rst_n is first
@@ -293,8 +294,9 @@ cell_bus_out in cycle c+2 equals cell_bus_in in cycle c. The latency is
 exactly two core_clk cycles, with one register stage at the west edge and
 one at the east edge. The bus has no handshake,
 is never stalled and is not clock gated. A core reset clears both stages,
-so cell_bus_out is 0 during the reset and for two cycles after it, and the
-cells on the bus in that time are lost.
+so cell_bus_out is 0 from the second cycle in which the core domain is in
+reset until two cycles after the reset ends, and the cells on the bus in
+that time are lost.
 
 8. Software rules
 =================

@@ -246,11 +246,15 @@ as the port register is free again. The port register holds the first
 message in cycle 0 of slot n+1, so the earliest second handshake is in
 cycle 1.
 
+req_valid may fall and req_data may change before the handshake. Only the
+values of the handshake cycle are taken.
+
 A message whose parity is even is dropped in the cycle after it is taken. It
 changes no count, adds one to PARITY_ERRORS and sets STATUS.PARITY. It still
 counts as the input's message for its slot.
 
-A message with increment 0 is legal and changes no count.
+A message with increment 0 is legal and changes no count. It is handled as
+any increment (section 4.3), so it reads and checks its count.
 
 4.2 Counts
 ----------
@@ -285,7 +289,8 @@ Each cycle the bank does the following.
    cycle (the deltas add, saturating at 16,777,215). Otherwise it takes a
    free entry, where an entry that issues in this cycle counts as free. If
    neither exists it stays in its port register, and the take is not tried
-   for another input in that cycle.
+   for another input in that cycle. A message dropped for parity is not a
+   candidate.
 
 An operation issued in cycle c completes at the end of cycle c+3. Its new
 count is visible to the matcher from cycle c+4. A message taken at the end
@@ -431,20 +436,20 @@ count held in the same SRAM word is not touched. An operation that takes a
 count still in flight from an earlier operation does not read the SRAM copy
 and sees no error.
 
-ECC_INJECT corrupts one stored codeword for test. When armed, the next count
-update written by the selected bank (not an initialization write) has bit 0
-of its codeword inverted, and bit 1 as well if DOUBLE is set. The ARM bit
-then clears. The count and the matrix take the correct new value. Only the
-stored copy is wrong, and the next operation on that count that reads the
-SRAM sees the error.
+ECC_INJECT corrupts one stored codeword for test. When armed, the next write
+of the selected bank other than an initialization write, a write-back of 0
+included, has bit 0 of its codeword inverted, and bit 1 as well if DOUBLE is
+set. The ARM bit then clears. The count and the matrix take the correct new
+value. Only the stored copy is wrong, and the next operation on that count
+that reads the SRAM sees the error.
 
 8. Cell bus
 ===========
 
 cell_bus_out in cycle c+2 equals cell_bus_in in cycle c. A core reset clears
-both register stages, so cell_bus_out is 0 for the two cycles after the
-reset ends and while it lasts. The bus carries no handshake and is never
-stalled.
+both register stages, so cell_bus_out is 0 from the second cycle in which
+the core domain is in reset until two cycles after the reset ends. The bus
+carries no handshake and is never stalled.
 
 9. APB port and registers
 =========================
@@ -471,7 +476,8 @@ or may not have taken effect.
 
 A transfer in the first cycle after an APB reset ends waits with
 apb_pready low while the APB domain is still leaving reset, and is then
-served normally. After a core reset the APB side learns of the release
+answered as any other transfer, so with apb_pslverr while the core domain
+is seen in reset. After a core reset the APB side learns of the release
 through its two-stage status synchronizer, up to three apb_clk cycles after
 the core domain has left reset. A transfer set up in that window ends with
 apb_pslverr and has no effect, so software retries it. Every transfer set up
@@ -602,7 +608,8 @@ counts. Software reads it to announce that one queue again, where the
 counter alone names only the bank. INPUT and OUTPUT are the queue's input
 and output ports. Bank b holds inputs 4b to 4b + 3.
 
-* With VALID at 0, an event loads INPUT and OUTPUT and sets VALID.
+* With VALID at 0, an event loads INPUT and OUTPUT and sets VALID. MORE
+  keeps its value, and is set if two or more banks report.
 * With VALID at 1, a further event sets MORE and changes nothing else.
 * When banks report events in the same cycle, the lowest-numbered bank's
   queue is loaded (with VALID at 0) and MORE is set.
@@ -668,9 +675,9 @@ The table below gives what each reset does at the ports.
        and registers are lost. The APB port goes on until the APB side sees
        the reset status, and then answers with apb_pslverr.
    * - apb_rst_n low
-     - apb_pready is 0 in every cycle in which the APB domain is in reset.
-       A transfer in progress is abandoned. Core ports continue without
-       change.
+     - apb_pready is 0 in every cycle in which the APB domain is in reset. A
+       transfer in progress is abandoned. A write in progress may still take
+       effect. Core ports continue without change.
    * - Both low
      - Both of the above. If apb_rst_n is released first, the APB side
        answers every transfer with apb_pslverr until the core reset status

@@ -181,8 +181,8 @@ given in section 11.
 2.3 Modes
 ---------
 
-The block has the two modes listed below. scan_en is set by case analysis
-in each of them.
+The block has the two modes listed below. scan_en is 0 by case analysis in
+func and is timed from its port in shift.
 
 .. list-table::
    :header-rows: 1
@@ -203,9 +203,9 @@ in each of them.
    * - shift
      - 10 ns
      - 10 ns
-     - 1
+     - Timed from its port
      - Held inactive
-     - Scan paths and the scan ports
+     - Every register path, scan_en and every port budget
 
 3. Ports
 ========
@@ -790,10 +790,11 @@ count read from the SRAM, because a forwarded count is newer than the SRAM
 copy. An increment that passes 16,777,215 saturates and sets
 STATUS.SATURATED. A decrement of 0 leaves 0 and sets STATUS.UNDERFLOW.
 
-ECC_INJECT inverts codeword bit 0, and bit 1 for a double error, in the
-next update write of the selected bank. After a core reset each bank writes
-all-zero words to its 64 addresses in 64 cycles with a full mask, and no
-operation issues and no message is taken before that ends.
+ECC_INJECT inverts codeword bit 0, and bit 1 for a double error, in the next
+write of the selected bank other than an initialization write, a write-back
+of 0 included. After a core reset each bank writes all-zero words to its 64
+addresses in 64 cycles with a full mask, and no operation issues and no
+message is taken before that ends.
 
 7. Request matrix and ordering rules
 ====================================
@@ -841,9 +842,13 @@ which stays 0 and sets STATUS.UNDERFLOW.
 ======================
 
 The specification's limit is 30 cycles from the handshake of a request to
-its grant, with no contention on the queue. The path of a request that
-arrives in cycle t is listed below, where w counts the cycles that it waits
-behind earlier takes and operations of its bank.
+its grant, with no contention on the queue. No contention means that the
+queue holds no earlier cell and that, while the request waits, no other
+input requests its output, its input requests no other output, both are
+enabled and the output is below its capacity. Other inputs of the bank may
+send and be granted. The path of a request that arrives in cycle t is listed
+below, where w counts the cycles that it waits behind earlier takes and
+operations of its bank.
 
 .. list-table::
    :header-rows: 1
@@ -906,8 +911,9 @@ latency run (section 18).
 cell_bus_in is registered in the west column and again in the east column,
 and cell_bus_out comes straight from the second stage, so its latency is
 exactly two core_clk cycles. Both stages are cleared by the core reset, and
-cell_bus_out is 0 during the reset and for two cycles after it. The bus has
-no handshake and is not clock gated.
+cell_bus_out is 0 from the second cycle in which the core domain is in reset
+until two cycles after the reset ends. The bus has no handshake and is not
+clock gated.
 
 10. Control and crossings
 =========================
@@ -950,11 +956,11 @@ starts at the in-reset value. A reset of one domain alone leaves every
 register of the other domain unchanged.
 
 No port accepts a transfer while the logic behind it is in reset. req_ready
-is gated by the core reset itself, and apb_pready is low in every cycle of
-the APB reset. Each clock gate's enable includes its domain's synchronized
-reset, so that a synchronous reset reaches gated registers. The holding
-registers of section 10 have no gate and keep their values. The minimum
-length of each reset is derived in section 2.2.
+is gated by the core reset itself, and apb_pready is low in every cycle in
+which the APB domain is in reset. Each clock gate's enable includes its
+domain's synchronized reset, so that a synchronous reset reaches gated
+registers. The holding registers of section 10 have no gate and keep their
+values. The minimum length of each reset is derived in section 2.2.
 
 12. Floorplan
 =============
@@ -2895,9 +2901,11 @@ cycle sets them again, as the value read is the one before the event. A
 write then keeps VALID, INPUT and OUTPUT where queue_valid_unread is 1,
 and MORE where queue_more_unread is 1, and clears the rest. A write in
 the cycle of an event takes the event after that clear: it loads the
-register where VALID is then 0 and sets MORE otherwise. A write leaves
-both registers as they are, and a core reset clears them. VALID is 1
-wherever queue_valid_unread is, and MORE wherever queue_more_unread is.
+register where VALID is then 0 and sets MORE otherwise. Where an event
+loads the register, MORE keeps its value, and is set if two or more banks
+report. A write leaves both registers as they are, and a core reset clears
+them. VALID is 1 wherever queue_valid_unread is, and MORE wherever
+queue_more_unread is.
 
 The change is a patch on the part's patched copy (eco/scheduler_eco2.patch,
 beside eco/scheduler_lp.patch). Its RTL part rewrites the next state of
